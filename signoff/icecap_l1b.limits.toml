@@ -127,3 +127,9 @@ min = 20
 [[goal]]
 figure = "bench_min_narrowest_rd_pulse_ns"
 min = 6.2
+
+# outline at RTL freeze: the 3,603.4 x 601.0 um die that 52% starting utilization gives
+
+[[goal]]
+figure = "die_area_um2"
+max = 2166000
