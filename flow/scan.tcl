@@ -5,7 +5,7 @@ read_db $build/4_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_mode func_640
-source $platform/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use
 
 proc new_net {name} {
@@ -28,6 +28,38 @@ proc center {inst} {
   global dbu
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# The reset port that reaches a flop's RESET_B through logic and the asynchronous reset of a reset
+# synchronizer, or nothing for a tied or constant reset.
+proc reset_port {inst} {
+  global scan_reset_ports
+  set front [list [[$inst findITerm RESET_B] getNet]]
+  set seen [dict create]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $scan_reset_ports} { return [$bterm getName] }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set source [$driver getInst]
+    if {[$source findITerm RESET_B] ne "NULL"} {
+      lappend front [[$source findITerm RESET_B] getNet]
+      continue
+    }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} { lappend front [$iterm getNet] }
+    }
+  }
+  return ""
 }
 
 # scan flops, with the loop through their own output that the floorplan left
@@ -143,6 +175,7 @@ set chain_file [open $build/scan_chains.txt w]
 # escapes; a lockup latch takes no shift cycle
 puts $chain_file "# chain position instance cell tree"
 set lockups 0
+set total_wire 0.0
 for {set k 0} {$k < $chain_count} {incr k} {
   set segments [dict create]
   foreach unit $chain_units($k) {
@@ -152,6 +185,43 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set xs [lmap unit [dict get $segments $tree] {lindex $unit 0}]
     list $tree [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   }]]
+  set ordered {}
+  foreach tree_entry $trees {
+    lappend ordered {*}[column_order [dict get $segments [lindex $tree_entry 0]]]
+  }
+
+  # The last flop drives scan_out, which must be known after reset. If the walk ends on a flop
+  # without a reset from a port, the unit of the last tree that adds least wire between the old
+  # end and the port is moved to the end.
+  set out_port [$block findBTerm "scan_out\[$k\]"]
+  lassign [center [lindex [$out_port getBPins] 0]] out_x out_y
+  set out_place [list [expr {$out_x + 2.0}] $out_y]
+  set tail [lindex $ordered end 3 end]
+  if {[reset_port $tail] eq ""} {
+    set tail_place [center $tail]
+    set last_tree [lindex $ordered end 2]
+    set best ""
+    for {set i 1} {$i < [llength $ordered] - 1} {incr i} {
+      set unit [lindex $ordered $i]
+      if {[lindex $unit 2] ne $last_tree || [reset_port [lindex $unit 3 end]] eq ""} continue
+      set first [center [lindex $unit 3 0]]
+      set final [center [lindex $unit 3 end]]
+      set before [center [lindex $ordered [expr {$i - 1}] 3 end]]
+      set after [center [lindex $ordered [expr {$i + 1}] 3 0]]
+      set cost [expr {[distance $before $after] - [distance $before $first] - [distance $final $after]
+        + [distance $tail_place $first] + [distance $final $out_place] - [distance $tail_place $out_place]}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $i
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      error "chain $k: no flop on tree $last_tree has a reset from [join $scan_reset_ports {, }]"
+    }
+    set unit [lindex $ordered $best]
+    set ordered [lreplace $ordered $best $best]
+    lappend ordered $unit
+  }
 
   # scan input through a port buffer
   set in_port [$block findBTerm "scan_in\[$k\]"]
@@ -163,46 +233,48 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set previous_clock ""
   set previous_tree ""
   set previous_flop ""
+  set previous_place [list [expr {$in_x + 2.0}] $in_y]
+  set wire 0.0
   set position 0
 
-  foreach tree_entry $trees {
-    set tree [lindex $tree_entry 0]
-    foreach unit [column_order [dict get $segments $tree]] {
-      foreach flop [lindex $unit 3] {
-        # A negative-level latch on the clock of the tree left behind holds the last bit of that tree
-        # for half a cycle, so the next tree takes it whatever the skew between the two.
-        if {$previous_tree ne "" && $tree ne $previous_tree} {
-          lassign [center $previous_flop] x y
-          set latch [new_inst $latch_master scan_lockup_$lockups $x $y]
-          set tie [new_inst $tie_master scan_lockup_tie_$lockups $x $y]
-          set tie_net [new_net scan_lockup_reset_$lockups]
-          [$tie findITerm $tie_port] connect $tie_net
-          [$latch findITerm $latch_reset] connect $tie_net
-          [$latch findITerm $latch_data] connect $previous_net
-          [$latch findITerm $latch_gate] connect $previous_clock
-          set previous_net [new_net scan_lockup_out_$lockups]
-          [$latch findITerm $latch_output] connect $previous_net
-          puts $chain_file "$k $position scan_lockup_$lockups $latch_master $previous_tree"
-          incr position
-          incr lockups
-        }
-        [$flop findITerm SCD] connect $previous_net
-        set output [$flop findITerm Q]
-        if {[$output getNet] eq "NULL"} {
-          $output connect [new_net "[$flop getName]_scan"]
-        }
-        set previous_net [$output getNet]
-        set previous_clock [[$flop findITerm CLK] getNet]
-        set previous_tree $tree
-        set previous_flop $flop
-        puts $chain_file "$k $position [string map {\\ {}} [$flop getName]] [[$flop getMaster] getName] $tree"
+  foreach unit $ordered {
+    set tree [lindex $unit 2]
+    foreach flop [lindex $unit 3] {
+      # A negative-level latch on the clock of the tree left behind holds the last bit of that tree
+      # for half a cycle, so the next tree takes it whatever the skew between the two.
+      if {$previous_tree ne "" && $tree ne $previous_tree} {
+        lassign [center $previous_flop] x y
+        set latch [new_inst $latch_master scan_lockup_$lockups $x $y]
+        set tie [new_inst $tie_master scan_lockup_tie_$lockups $x $y]
+        set tie_net [new_net scan_lockup_reset_$lockups]
+        [$tie findITerm $tie_port] connect $tie_net
+        [$latch findITerm $latch_reset] connect $tie_net
+        [$latch findITerm $latch_data] connect $previous_net
+        [$latch findITerm $latch_gate] connect $previous_clock
+        set previous_net [new_net scan_lockup_out_$lockups]
+        [$latch findITerm $latch_output] connect $previous_net
+        puts $chain_file "$k $position scan_lockup_$lockups $latch_master $previous_tree"
         incr position
+        incr lockups
       }
+      [$flop findITerm SCD] connect $previous_net
+      set output [$flop findITerm Q]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [new_net "[$flop getName]_scan"]
+      }
+      set previous_net [$output getNet]
+      set previous_clock [[$flop findITerm CLK] getNet]
+      set previous_tree $tree
+      set previous_flop $flop
+      puts $chain_file "$k $position [string map {\\ {}} [$flop getName]] [[$flop getMaster] getName] $tree"
+      incr position
+      set place [center $flop]
+      set wire [expr {$wire + [distance $previous_place $place]}]
+      set previous_place $place
     }
   }
 
   # scan output through a port buffer, in place of the tie cell of the RTL
-  set out_port [$block findBTerm "scan_out\[$k\]"]
   set out_net [$out_port getNet]
   foreach iterm [$out_net getITerms] {
     set inst [$iterm getInst]
@@ -212,14 +284,35 @@ for {set k 0} {$k < $chain_count} {incr k} {
       error "scan_out\[$k\] drives [$inst getName]"
     }
   }
-  lassign [center [lindex [$out_port getBPins] 0]] out_x out_y
-  set buffer [new_inst $scan_buffer scan_out_buffer_$k [expr {$out_x + 2.0}] $out_y]
+  set buffer [new_inst $scan_buffer scan_out_buffer_$k {*}$out_place]
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm X] connect $out_net
-  puts [format "scan: chain %d, %d flops, trees %s" $k $chain_flops($k) [join [lmap entry $trees {lindex $entry 0}] ,]]
+  set wire [expr {$wire + [distance $previous_place $out_place]}]
+  set total_wire [expr {$total_wire + $wire}]
+  puts [format "scan: chain %d, %d flops, trees %s, %.2f mm" $k $chain_flops($k) [join [lmap entry $trees {lindex $entry 0}] ,] [expr {$wire / 1000.0}]]
 }
 close $chain_file
-puts "scan: $flop_count flops in $chain_count chains, $lockups lockup latches"
+puts [format "scan: %d flops in %d chains, %d lockup latches, %.2f mm of chain wire" $flop_count $chain_count $lockups [expr {$total_wire / 1000.0}]]
+
+# chain ends as stitched
+set bad_ends {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set driver [driver_of [[[$block findInst scan_out_buffer_$k] findITerm A] getNet]]
+  set last [expr {$driver eq "" ? "nothing" : [string map {\\ {}} [[$driver getInst] getName]]}]
+  if {$driver eq "" || [[$driver getInst] findITerm SCD] eq "NULL"} {
+    lappend bad_ends "chain $k ends on $last, not on a scan flop"
+  } elseif {[string match *meta_q* $last]} {
+    lappend bad_ends "chain $k ends on the synchronizer's first stage $last"
+  } elseif {[set port [reset_port [$driver getInst]]] eq ""} {
+    lappend bad_ends "chain $k ends on $last, whose reset is tied or constant"
+  } else {
+    puts "scan: chain $k ends on $last, reset by $port"
+  }
+}
+if {[llength $bad_ends]} {
+  puts [join $bad_ends \n]
+  error "[llength $bad_ends] scan chains end on a flop without a reset from a port"
+}
 
 global_connect
 check_supplies

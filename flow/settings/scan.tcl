@@ -5,3 +5,5 @@ set scan_buffer sg13g2_buf_4
 # Each chain walks its part of the strip in columns of this width, up one and down the next.
 set column_width 60.0
 
+# The last flop of a chain must be reset from one of these ports, because the chip sees scan_out.
+set scan_reset_ports {rst_core_n rst_rd_n presetn}
