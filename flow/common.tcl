@@ -70,6 +70,26 @@ proc check_supplies {} {
   }
 }
 
+# Wire estimates of placement and global routing: the platform's nominal per-layer values, with
+# the capacitance of each corner scaled as the extraction scales it. With nominal values at the
+# slow corner, paths met at placement came out up to 0.9 ns short once routed.
+proc set_wire_estimates {} {
+  global platform capacitance_scale corners
+  source $platform/setRC.tcl
+  set file [open $platform/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  foreach corner $corners {
+    set scale [expr {[dict exists $capacitance_scale $corner] ? [dict get $capacitance_scale $corner] : 1.0}]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+      if {![regexp -- {-capacitance\s+(\S+)} $arguments -> capacitance]} continue
+      regsub -- {-capacitance\s+\S+} $arguments "-capacitance [expr {$capacitance * $scale}]" arguments
+      $command {*}$arguments -corner $corner
+    }
+  }
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }

@@ -4,7 +4,7 @@ source flow/settings/route.tcl
 read_db $build/4_5_repair.odb
 set ::clock_tree_built 1
 read_mode func_640
-source $platform/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]

@@ -4,7 +4,7 @@ source flow/settings/place.tcl
 read_db $build/3_pdn.odb
 set block [ord::get_db_block]
 read_mode func_640
-source $platform/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use
 
 # one tie cell per load, placed next to it

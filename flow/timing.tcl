@@ -10,7 +10,7 @@ if {[file exists $build/${stage}_[lindex $corners 0].spef]} {
     read_spef -corner $corner $build/${stage}_$corner.spef
   }
 } else {
-  source $platform/setRC.tcl
+  set_wire_estimates
   estimate_parasitics -placement
 }
 check_constraints $mode
