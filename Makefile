@@ -209,7 +209,7 @@ FINAL_NETLIST := $(BUILD)/6_final.v
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
 
 # parasitics of the routed database, with CORNER for the corner's name; empty to extract them here
-ROUTED_SPEF ?=
+ROUTED_SPEF ?= $(BUILD)/6_final_CORNER.spef
 
 .PHONY: scan-shift clock-skew reset-sim feed-points
 
@@ -226,7 +226,9 @@ build/checks/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
 scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 	scripts/scan_shift.py $(FINAL_NETLIST) --order $(SCAN_CHAINS)
 
-clock-skew: $(CLOCK_TREE_DB) $(ROUTED_DB)
+# The limits are judged on the routed database with its extracted parasitics. The clock-tree
+# database gives an estimate with placement parasitics, printed only.
+clock-skew: $(CLOCK_TREE_DB) $(ROUTED_DB) $(subst CORNER,slow,$(ROUTED_SPEF)) $(subst CORNER,fast,$(ROUTED_SPEF))
 	WORK=build/checks/clock_skew_tree scripts/clock_skew.sh $(CLOCK_TREE_DB)
 	WORK=build/checks/clock_skew_routed SPEF=$(ROUTED_SPEF) scripts/clock_skew.sh $(ROUTED_DB)
 

@@ -3,9 +3,10 @@ source flow/settings/cts.tcl
 
 read_db $build/4_1_scan.odb
 read_mode func_640
-source $platform/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # The tree builder takes a net that already feeds a buffer for a built tree, so the ro_clk port
 # buffer is taken off the readout root and joined to a leaf of the readout tree afterwards.
@@ -63,6 +64,91 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $copies buffers added under clock nets over the fanout limit"
+
+# The builder clusters the sinks of a tree only above about 200 of them. The small gated trees of
+# trigger_match and gather stop at eight sinks a leaf, and such a leaf buffer can sit 700 um from
+# its registers, which slows their clock edges. The registers of a far-reaching leaf are grouped
+# by position, the leaf buffer moves to the first group, and each other group gets a buffer of its
+# own at its centre on the same input, so that the tree keeps its depth. These buffers are smaller
+# than the leaf's, since their input wire is the long one.
+proc register_clock_pin {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"}]
+}
+
+proc position {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc groups_by_position {points diameter} {
+  set groups {}
+  set group {}
+  foreach point [lsort -real -index 1 $points] {
+    set trial [concat $group [list $point]]
+    set xs [lmap entry $trial {lindex $entry 1}]
+    set ys [lmap entry $trial {lindex $entry 2}]
+    if {[llength $group] && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $diameter
+        || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $diameter)} {
+      lappend groups $group
+      set trial [list $point]
+    }
+    set group $trial
+  }
+  lappend groups $group
+  return $groups
+}
+
+set far_leaves 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength [lmap iterm $loads {expr {[register_clock_pin $iterm] ? $iterm : [continue]}}]]} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [position $driver] driver_x driver_y
+  set points [lmap iterm $loads {list $iterm {*}[position $iterm]}]
+  set reach [tcl::mathfunc::max {*}[lmap point $points {
+    expr {abs([lindex $point 1] - $driver_x) + abs([lindex $point 2] - $driver_y)}
+  }]]
+  if {$reach <= $leaf_reach} continue
+  incr far_leaves
+
+  # room on the buffer's input net, within the fanout limit
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  set room [expr {$cluster_size - [llength [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]}]
+  set groups [groups_by_position $points $leaf_diameter]
+  while {[llength $groups] > $room + 1} {
+    set diameter [expr {[info exists diameter] ? $diameter * 1.5 : $leaf_diameter * 1.5}]
+    set groups [groups_by_position $points $diameter]
+  }
+  unset -nocomplain diameter
+
+  set first 1
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+    if {$first} {
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      set first 0
+      continue
+    }
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_copy] clock_leaf_$leaf_copies]
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_leaf_out_$leaf_copies]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $output
+    foreach entry $group {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $output
+    }
+    incr leaf_copies
+  }
+}
+puts "cts: $far_leaves leaf buffers reaching over $leaf_reach um moved to their registers, with $leaf_copies copies"
 
 proc nearest_leaf {x y candidates} {
   global cluster_size
@@ -144,7 +230,6 @@ foreach {clock root chain} [list clk_rd320 rd320_clock $chain_640 clk_rd640 rd64
 }
 
 # ro_clk from the leaf next to the link registers, so that it leaves with the data it clocks
-set dbu [$block getDbUnitsPerMicron]
 set port_x [[$port_buffer getBBox] xMin]
 set port_y [[$port_buffer getBBox] yMin]
 set best ""

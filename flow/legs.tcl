@@ -5,51 +5,64 @@ read_db $build/4_2_cts.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_mode scan_shift
-source $platform/setRC.tcl
+set_wire_estimates
 estimate_parasitics -placement
 
-# mean register arrival behind each test mux, in ns at the slow and fast corners
-proc leg_arrivals {} {
-  global leg_of_tree
-  set sums [dict create]
+# earliest and latest register arrival of each tree, in ns at the slow and fast corners
+proc tree_ranges {} {
+  set ranges [dict create]
   dict for {clock pins} [::clock_arrival::latencies {sg13g2_slgcp_1}] {
     dict for {pin corners} $pins {
-      set leg [dict get $leg_of_tree [tree_of [sta::sta_to_db_pin $pin]]]
+      set tree [tree_of [sta::sta_to_db_pin $pin]]
       dict for {corner seconds} $corners {
-        dict lappend sums [list $leg $corner] $seconds
+        set value [sta::time_sta_ui $seconds]
+        if {[dict exists $ranges $tree $corner]} {
+          lassign [dict get $ranges $tree $corner] low high
+          dict set ranges $tree $corner [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+        } else {
+          dict set ranges $tree $corner [list $value $value]
+        }
       }
     }
   }
-  set means [dict create]
-  dict for {key values} $sums {
-    dict set means {*}$key [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
-  }
-  return $means
+  return $ranges
 }
 
-proc show_legs {label means} {
-  dict for {leg corners} $means {
-    puts [format "legs %s: %-20s slow %.3f ns, fast %.3f ns" $label $leg [dict get $corners slow] [dict get $corners fast]]
+# middle of the range that a group of trees covers at a corner
+proc middle {ranges trees corner} {
+  set lows [lmap tree $trees {lindex [dict get $ranges $tree $corner] 0}]
+  set highs [lmap tree $trees {lindex [dict get $ranges $tree $corner] 1}]
+  return [expr {([tcl::mathfunc::min {*}$lows] + [tcl::mathfunc::max {*}$highs]) / 2.0}]
+}
+
+proc show_ranges {label ranges} {
+  foreach corner {slow fast} {
+    set lows {}
+    set highs {}
+    dict for {tree corners} $ranges {
+      lassign [dict get $corners $corner] low high
+      puts [format "legs %s: %-11s %-4s %.3f to %.3f ns" $label $tree $corner $low $high]
+      lappend lows $low
+      lappend highs $high
+    }
+    puts [format "legs %s: spread %s %.3f ns" $label $corner [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]]
   }
 }
 
-# Each leg is delayed by cells ahead of its test mux until its registers reach the latest mean at
-# the slow corner. A cell that overshoots is taken out and a shorter one tried.
-set means [leg_arrivals]
-show_legs before $means
-set target [tcl::mathfunc::max {*}[lmap {leg corners} $means {dict get $corners slow}]]
+# Delay cells go ahead of the leg's input pin, longest first, until the middle of its trees' range
+# at the slow corner comes within the tolerance of the target. A cell that overshoots is taken out
+# and a shorter one tried.
 set count 0
-dict for {leg corners} $means {
-  set pin [get_pins $leg/A1]
+proc delay_leg {pin trees target} {
+  global block leg_cells leg_tolerance count
   foreach cell $leg_cells {
-    while {$target - [dict get [leg_arrivals] $leg slow] > $leg_tolerance} {
-      set before [dict get [leg_arrivals] $leg slow]
+    while {$target - [middle [tree_ranges] $trees slow] > $leg_tolerance} {
       set name scan_leg_delay_$count
-      set net [get_full_name [get_nets -of_objects $pin]]
-      insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -buffer_name $name -net_name scan_leg_$count
+      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      insert_buffer -buffer_cell $cell -net $net -load_pins [list [get_pins $pin]] -buffer_name $name -net_name scan_leg_$count
       estimate_parasitics -placement
       incr count
-      if {[dict get [leg_arrivals] $leg slow] - $target > $leg_tolerance} {
+      if {[middle [tree_ranges] $trees slow] - $target > $leg_tolerance} {
         remove_buffers [[$block findInst [lindex [lsort [lmap inst [$block getInsts] {
           expr {[string match ${name}* [$inst getName]] ? [$inst getName] : [continue]}
         }]] end]] getName]
@@ -59,7 +72,25 @@ dict for {leg corners} $means {
     }
   }
 }
-show_legs after [leg_arrivals]
+
+set ranges [tree_ranges]
+show_ranges before $ranges
+
+# In shift the readout tree bypasses the rate switch, while the switch's own registers keep the
+# delay that matches them to the switched clock. The readout leg first joins them.
+foreach {pin trees reference} $inner_legs {
+  delay_leg $pin $trees [middle [tree_ranges] $reference slow]
+}
+
+# Then every leg is delayed until the middle of its trees' range meets the latest one, so that
+# the widest tree sets the spread.
+set ranges [tree_ranges]
+set target [tcl::mathfunc::max {*}[lmap {pin trees} $outer_legs {middle $ranges $trees slow}]]
+foreach {pin trees} $outer_legs {
+  delay_leg $pin $trees $target
+}
+show_ranges after [tree_ranges]
+puts "legs: $count delay cells"
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

@@ -37,7 +37,7 @@ for run in "${runs[@]}"; do
   grep -E '^(func_|scan_)' "$log" || true
   grep -E '^(  earliest|problem:)' "$log" || true
   status=$(cat "$WORK/$run.status" 2>/dev/null || echo missing)
-  if [ "$status" != 0 ] || ! grep -q "^clock_skew .*: PASS$" "$log"; then
+  if [ "$status" != 0 ] || ! grep -q -E "^clock_skew .*: (PASS|ESTIMATE)$" "$log"; then
     grep -q "^clock_skew .*: FAIL$" "$log" || tail -5 "$log"
     echo "clock_skew: $run failed (status $status), see $log"
     failed=$((failed + 1))
@@ -48,4 +48,8 @@ if [ "$failed" -ne 0 ]; then
   echo "clock_skew: FAIL, $failed of ${#runs[@]} mode and corner runs"
   exit 1
 fi
-echo "clock_skew: PASS, ${#runs[@]} mode and corner runs"
+if grep -q -h "^parasitics: placement estimate" "$WORK"/*.log; then
+  echo "clock_skew: ESTIMATE, ${#runs[@]} mode and corner runs with placement parasitics; the limits are judged after routing"
+else
+  echo "clock_skew: PASS, ${#runs[@]} mode and corner runs"
+fi

@@ -122,7 +122,9 @@ if {[string match func_* $mode] && ![dict exists $arrivals readout]} {
   lappend problems "no register is clocked through the rate switch"
 }
 
-# skew and insertion delay per domain
+# skew and insertion delay per domain. The limits are judged on the routed database with
+# extracted parasitics; a database before routing gives an estimate, which is printed only.
+set estimate [expr {$parasitics eq "placement estimate"}]
 set skew_limit 0.6
 set insertion_limits [dict create clk_core 3.0 readout 2.7]
 set failed 0
@@ -138,9 +140,14 @@ foreach domain [lsort [dict keys $arrivals]] {
   }
   set limit [expr {[dict exists $insertion_limits $domain] ? [dict get $insertion_limits $domain] : ""}]
   set passed [expr {$skew <= $skew_limit && ($limit eq "" || $insertion <= $limit)}]
-  if {!$passed} { incr failed }
+  if {$estimate} {
+    set verdict [expr {$passed ? "estimate" : "over"}]
+  } else {
+    set verdict [expr {$passed ? "pass" : "FAIL"}]
+    if {!$passed} { incr failed }
+  }
   puts [format "%-10s %-5s %-16s %6d %9.3f %9.3f %8.3f %10.3f %8s  %s" $mode $corner $domain [llength $rows] \
-    $earliest $latest $skew $insertion [expr {$limit eq "" ? "-" : $limit}] [expr {$passed ? "pass" : "FAIL"}]]
+    $earliest $latest $skew $insertion [expr {$limit eq "" ? "-" : $limit}] $verdict]
   if {!$passed} {
     puts "  earliest $earliest_pin, latest $latest_pin"
   }
@@ -155,4 +162,4 @@ if {$failed || [llength $problems]} {
   puts "clock_skew $mode $corner: FAIL"
   exit 1
 }
-puts "clock_skew $mode $corner: PASS"
+puts "clock_skew $mode $corner: [expr {$estimate ? "ESTIMATE" : "PASS"}]"

@@ -11,3 +11,9 @@ set cell_padding 1
 # tied rise later than they fall, and one such pair ahead of the port buffer brings the two edges
 # back together.
 set duty_cells {sg13g2_nand2_1 sg13g2_nor2_1}
+
+# A leaf buffer that reaches registers farther than this (um) is moved or copied to them, in
+# groups no wider than the diameter.
+set leaf_reach 200
+set leaf_diameter 150
+set leaf_copy sg13g2_buf_8
