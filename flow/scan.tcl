@@ -62,6 +62,13 @@ proc reset_port {inst} {
   return ""
 }
 
+# scan_mode behind its port buffer
+set scan_mode_loads [[[$block findBTerm scan_mode] getNet] getITerms]
+if {[llength $scan_mode_loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $scan_mode_loads 0] getInst] getMaster] getName]]} {
+  error "scan_mode does not feed one port buffer"
+}
+set scan_mode_net [[[[lindex $scan_mode_loads 0] getInst] findITerm X] getNet]
+
 # scan flops, with the loop through their own output that the floorplan left
 set flops {}
 foreach inst [$block getInsts] {
@@ -284,8 +291,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
       error "scan_out\[$k\] drives [$inst getName]"
     }
   }
+  # The last flop can take an unknown value after reset from data that has no reset, so scan_out
+  # is held low by scan_mode in functional use.
+  set gate [new_inst $scan_out_gate scan_out_gate_$k {*}$out_place]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $scan_mode_net
+  set gated [new_net scan_out_gated_$k]
+  [$gate findITerm X] connect $gated
   set buffer [new_inst $scan_buffer scan_out_buffer_$k {*}$out_place]
-  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm X] connect $out_net
   set wire [expr {$wire + [distance $previous_place $out_place]}]
   set total_wire [expr {$total_wire + $wire}]
@@ -297,7 +311,7 @@ puts [format "scan: %d flops in %d chains, %d lockup latches, %.2f mm of chain w
 # chain ends as stitched
 set bad_ends {}
 for {set k 0} {$k < $chain_count} {incr k} {
-  set driver [driver_of [[[$block findInst scan_out_buffer_$k] findITerm A] getNet]]
+  set driver [driver_of [[[$block findInst scan_out_gate_$k] findITerm A] getNet]]
   set last [expr {$driver eq "" ? "nothing" : [string map {\\ {}} [[$driver getInst] getName]]}]
   if {$driver eq "" || [[$driver getInst] findITerm SCD] eq "NULL"} {
     lappend bad_ends "chain $k ends on $last, not on a scan flop"

@@ -10,6 +10,7 @@ PLAIN_FLOP = re.compile(r"sg13g2_df")
 LATCH = re.compile(r"sg13g2_dl[hl]")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
+SCAN_OUT_GATE = re.compile(r"sg13g2_and2_")
 HELD_HIGH = {"scan_mode", "scan_en", "rst_core_n", "rst_rd_n", "presetn"}
 SRAM_MODELS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 SRAM_CORES = {"RM_IHPSG13_1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
@@ -274,7 +275,26 @@ class Connectivity:
                     stack.append((self.output_net(cell, "X"), inverted))
                 elif INVERTER.match(master) and pin == "A" and self.output_net(cell, "Y"):
                     stack.append((self.output_net(cell, "Y"), not inverted))
+                elif (SCAN_OUT_GATE.match(master) and pin == "A" and self.output_net(cell, "X")
+                      and self.from_scan_mode(self.output_net(cell, "B"))):
+                    stack.append((self.output_net(cell, "X"), inverted))
         return found
+
+    # whether a net is the scan_mode input, directly or through buffers
+    def from_scan_mode(self, bit):
+        if bit is None:
+            return False
+        ports = {self.find(port_bit) for port_bit in self.netlist.bits("scan_mode")}
+        root = self.find(bit)
+        for _ in range(8):
+            if root in ports:
+                return True
+            drivers = [cell for cell, pin in self.loads.get(root, [])
+                       if pin == "X" and BUFFER.match(self.netlist.masters[cell])]
+            if len(drivers) != 1 or len(self.netlist.cells[drivers[0]].get("A", [])) != 1:
+                return False
+            root = self.find(self.netlist.cells[drivers[0]]["A"][0])
+        return False
 
 
 # chain order written by the scan stage: chain, position, instance, cell and tree, as Tcl lists
