@@ -97,12 +97,13 @@ $(BUILD)/4_3_legs.odb: $(BUILD)/4_2_cts.odb $(STAMPS)/legs.sha
 	$(call run,$(OPENROAD) flow/legs.tcl,legs)
 	@grep '^legs' $(BUILD)/legs.log
 
-# timing repair, one mode a session
+# Timing repair, one mode a session. Shift comes first: its hold cells on functional D pins can
+# lengthen functional paths, which only the functional session sees and mends.
 $(BUILD)/4_4_repair.odb: $(BUILD)/4_3_legs.odb $(STAMPS)/repair.sha
-	$(call run,MODE=func_640 INPUT=4_3_legs OUTPUT=4_4_repair $(OPENROAD) flow/repair.tcl,repair_func_640)
+	$(call run,MODE=scan_shift INPUT=4_3_legs OUTPUT=4_4_repair $(OPENROAD) flow/repair.tcl,repair_scan_shift)
 
 $(BUILD)/4_5_repair.odb: $(BUILD)/4_4_repair.odb $(STAMPS)/repair.sha
-	$(call run,MODE=scan_shift INPUT=4_4_repair OUTPUT=4_5_repair $(OPENROAD) flow/repair.tcl,repair_scan_shift)
+	$(call run,MODE=func_640 INPUT=4_4_repair OUTPUT=4_5_repair $(OPENROAD) flow/repair.tcl,repair_func_640)
 
 cts: $(BUILD)/4_5_repair.odb
 
@@ -119,14 +120,15 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route.sha
 $(BUILD)/%_slow.spef $(BUILD)/%_fast.spef: $(BUILD)/%.odb $(STAMPS)/extract.sha
 	$(call run,STAGE=$* $(OPENROAD) flow/extract.tcl,extract_$*)
 
-# the last timing misses mended on the routed database, one mode a session
+# the last timing misses mended on the routed database, one mode a session, shift first as in
+# the repair
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(STAMPS)/eco.sha
-	$(call run,MODE=func_640 INPUT=5_2_route OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl,eco_func_640)
-	@grep '^eco' $(BUILD)/eco_func_640.log
+	$(call run,MODE=scan_shift INPUT=5_2_route OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl,eco_scan_shift)
+	@grep '^eco' $(BUILD)/eco_scan_shift.log
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_slow.spef $(STAMPS)/eco.sha
-	$(call run,MODE=scan_shift INPUT=5_3_eco OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl,eco_scan_shift)
-	@grep '^eco' $(BUILD)/eco_scan_shift.log
+	$(call run,MODE=func_640 INPUT=5_3_eco OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl,eco_func_640)
+	@grep '^eco' $(BUILD)/eco_func_640.log
 
 route: $(BUILD)/5_4_eco.odb
 
@@ -235,3 +237,23 @@ clock-skew: $(CLOCK_TREE_DB) $(ROUTED_DB) $(subst CORNER,slow,$(ROUTED_SPEF)) $(
 reset-sim: $(FINAL_NETLIST)
 	WORK=build/checks/reset_sim_rtl scripts/reset_sim.sh
 	WORK=build/checks/reset_sim_final scripts/reset_sim.sh $(FINAL_NETLIST)
+
+# reports for timing closure, not checks; logs and reports go to REPORTS
+REPORTS ?= build/checks
+report = rm -f $(REPORTS)/$(2).txt; REPORT=$(REPORTS)/$(2).txt $(1) > $(REPORTS)/$(2).log 2>&1 \
+  || { tail -20 $(REPORTS)/$(2).log; exit 1; }; cat $(REPORTS)/$(2).txt
+
+.PHONY: delay-cells electrical-margin
+
+# hold cells by class and by the repair session that added them
+delay-cells: DATABASE ?= $(BUILD)/4_5_repair.odb
+delay-cells:
+	@mkdir -p $(REPORTS)
+	$(call report,DATABASE=$(DATABASE) $(OPENROAD) scripts/delay_cells.tcl,delay_cells_$(notdir $(basename $(DATABASE))))
+
+# nets and pins above 80% of their capacitance or slew limit, func_640 at slow
+electrical-margin: DATABASE ?= $(BUILD)/6_final.odb
+electrical-margin: SPEF ?= $(basename $(DATABASE))_slow.spef
+electrical-margin:
+	@mkdir -p $(REPORTS)
+	$(call report,DATABASE=$(DATABASE) SPEF=$(SPEF) $(OPENROAD) scripts/electrical_margin.tcl,electrical_margin_$(notdir $(basename $(DATABASE))))

@@ -15,7 +15,7 @@ foreach corner $corners {
 }
 
 # wire estimates for the nets that the repair adds or changes
-source $platform/setRC.tcl
+set_wire_estimates
 
 proc slacks {} {
   return [format "setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -29,16 +29,52 @@ proc net_terms {} {
     if {[$net getSigType] in {POWER GROUND}} continue
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]
     }
     dict set terms [$net getName] [lsort $pins]
   }
   return $terms
 }
 
+# Drivers of nets whose slew or capacitance comes within the margin of its limit at the slow
+# corner, from the extracted parasitics. The resizer reads its own wire estimates, which miss
+# some of these, such as a long wire from a small buffer to an SRAM pin.
+proc drivers_near_limit {fraction} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 100000000 -scenes slow -digits 5
+  set text [sta::redirect_string_end]
+  set drivers {}
+  set number {-?[0-9.]+}
+  foreach line [split $text \n] {
+    if {![regexp "^(\\S+)\\s+($number)\\s+($number)\\s+($number) \\((MET|VIOLATED)\\)$" $line -> name limit value]} continue
+    if {$limit <= 0 || $value < $fraction * $limit || [string first / $name] < 0} continue
+    set pin [get_pins $name]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+# the next drive strength of the driver's cell, if the library has one that may be used
+proc next_size {inst_name} {
+  global dont_use
+  set master [get_property [get_cells $inst_name] ref_name]
+  if {![regexp {^(.+)_(\d+)$} $master -> base size]} { return "" }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $cell]
+    if {![regexp {_(\d+)$} $name -> other] || $other <= $size || $name in $dont_use} continue
+    if {$best eq "" || $other < [lindex $best 0]} { set best [list $other $name] }
+  }
+  return [lindex $best 1]
+}
+
+set near_limit [drivers_near_limit $electrical_fraction]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco $mode: $electrical slew and capacitance misses"
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical} {
+puts "eco $mode: $electrical slew and capacitance misses, [llength $near_limit] drivers above [expr {round($electrical_fraction * 100)}]% of a limit"
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical || [llength $near_limit]} {
   set before [net_terms]
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -52,6 +88,14 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electri
   global_route -start_incremental
   set_dont_use $dont_use
   repair_design -cap_margin $cap_margin
+  set resized 0
+  foreach name $near_limit {
+    set cell [next_size $name]
+    if {$cell eq ""} continue
+    replace_cell $name $cell
+    incr resized
+  }
+  puts "eco $mode: $resized drivers near a limit sized up"
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
 

@@ -7,14 +7,24 @@ set mode $::env(MODE)
 read_db $build/$::env(INPUT).odb
 set ::clock_tree_built 1
 read_mode $mode
-source $platform/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use
 estimate_parasitics -placement
 
-# Slew and capacitance keep a margin for the routed wires, which the estimates read short.
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+# Slew and capacitance keep a margin for the routed wires, which the estimates read short, and
+# long wires are buffered, since their routes detour most.
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
+
+# Hold delay cells may not take a path's setup slack below the loss that routing brings, or they
+# land on a segment that a long path shares with a short one.
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin
+
+# A hold cell lands where the short paths of an endpoint join, which can be the middle of a long
+# path too. Setup is then repaired again by sizing and buffering the logic, with the hold cells
+# kept, and hold once more for what that sped up.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
