@@ -87,14 +87,12 @@ set reset_ports [get_ports {rst_core_n rst_rd_n presetn}]
 set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# The scan chain ends carry no budget in functional use, where scan_in is held low, so their
-# paths are only bounded in length like the other asynchronous ports.
+# The scan inputs carry no budget in functional use, where they are held low, so their paths are
+# only bounded in length like the other asynchronous ports. The scan outputs are held low by
+# scan_mode and have no path.
 set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
 set_max_delay 8.0 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
-set_max_delay 8.0 -ignore_clock_latency -to $scan_outputs
-set_false_path -hold -to $scan_outputs
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
