@@ -152,20 +152,25 @@ $(BUILD)/reports/timing_6_final_%.txt: $(BUILD)/6_final.odb $(BUILD)/6_final_slo
 
 final: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/reports/timing_6_final_$(mode)_$(corner).txt))
 
-# hand-off views: SDC per mode, Liberty per corner, each in a session of its own, and the abstract
+# hand-off views: SDC per mode, Liberty per functional mode and corner, each in a session of its
+# own, and the abstract
+LIBERTY_MODES := func_640 func_320
+LIBERTY_VIEWS := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(CORNERS),icecap_l1b_$(mode)_$(corner).lib))
+views_inputs += scripts/liberty_view.py
 VIEWS := $(foreach mode,$(MODES),$(BUILD)/views/icecap_l1b_$(mode).sdc) \
-  $(BUILD)/views/icecap_l1b_slow.lib $(BUILD)/views/icecap_l1b_fast.lib $(BUILD)/views/icecap_l1b.lef
+  $(addprefix $(BUILD)/views/,$(LIBERTY_VIEWS)) $(BUILD)/views/icecap_l1b.lef
 $(BUILD)/views/icecap_l1b_%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(STAMPS)/views.sha
 	@mkdir -p $(@D)
 	$(call run,VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl,views_$*)
 
 $(BUILD)/views/icecap_l1b_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(STAMPS)/views.sha
 	@mkdir -p $(@D)
-	$(call run,VIEW=liberty MODE=func_640 CORNERS=$* $(OPENROAD) flow/views.tcl,views_$*)
+	$(call run,VIEW=liberty MODE=$(patsubst %_$(call corner_of,$*),%,$*) CORNERS=$(call corner_of,$*) \
+	  $(OPENROAD) flow/views.tcl,views_$*)
 
 $(BUILD)/views/icecap_l1b.lef: $(BUILD)/6_final.odb $(STAMPS)/views.sha
 	@mkdir -p $(@D)
-	$(call run,VIEW=lef MODE=func_640 $(OPENROAD) flow/views.tcl,views_lef)
+	$(call run,VIEW=lef $(OPENROAD) flow/views.tcl,views_lef)
 
 $(BUILD)/views/icecap_l1b.v: $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
@@ -257,3 +262,48 @@ electrical-margin: SPEF ?= $(basename $(DATABASE))_slow.spef
 electrical-margin:
 	@mkdir -p $(REPORTS)
 	$(call report,DATABASE=$(DATABASE) SPEF=$(SPEF) $(OPENROAD) scripts/electrical_margin.tcl,electrical_margin_$(notdir $(basename $(DATABASE))))
+
+# hand-off records and tables
+
+.PHONY: update-views pin-table rate-switch-timing rate-switch-logs liberty-arcs
+
+# LEF and Liberty views kept in views/, which every whole sign-off compares with the ones it built
+COMMITTED_VIEWS := $(addprefix $(BUILD)/views/,icecap_l1b.lef $(LIBERTY_VIEWS))
+update-views: $(COMMITTED_VIEWS)
+	@mkdir -p views
+	cp $^ views/
+
+# pin order tables for the neighbours, doc/pin_table.rst
+pin-table: $(ROUTED_DB)
+	DATABASE=$(ROUTED_DB) $(OPENROAD) scripts/pin_table.tcl
+
+# rate switch on the routed database, one mode and corner a session
+ROUTED_SPEFS := $(if $(ROUTED_SPEF),$(ROUTED_SPEF),$(ROUTED_DB:.odb=_CORNER.spef))
+rate-switch-timing: $(ROUTED_DB) $(subst CORNER,slow,$(ROUTED_SPEFS)) $(subst CORNER,fast,$(ROUTED_SPEFS))
+	@failed=0; \
+	for run in $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner))); do \
+	  log=$(BUILD)/rate_switch_$$run.log; report=$(BUILD)/reports/rate_switch_$$run.txt; rm -f $$report; \
+	  MODE=$${run%_*} CORNERS=$${run##*_} DATABASE=$(ROUTED_DB) SPEF=$(ROUTED_SPEFS) \
+	    $(OPENROAD) scripts/rate_switch_timing.tcl > $$log 2>&1 || { tail -3 $$log; failed=1; }; \
+	  cat $$report 2>/dev/null; \
+	done; \
+	test $$failed = 0
+
+# the rate-switch run of the bench as the sign-off run kept it, on the RTL and on the final netlist
+SIGNOFF_OUT := build/signoff/icecap_l1b
+rate-switch-logs:
+	@for log in "$(SIGNOFF_OUT)/bench/run.test=rate_switch.log" "$(SIGNOFF_OUT)"/gatesim/final/run.test=rate_switch.*.log; do \
+	  echo "$$log:"; \
+	  grep -E '^(FIGURE|notes|BENCH)' "$$log" || { echo "rate-switch-logs: nothing to quote in $$log"; exit 1; }; \
+	done
+
+# a few arcs of each Liberty view against the block's own timing of the same database and corner
+liberty-arcs: $(addprefix $(BUILD)/views/,$(LIBERTY_VIEWS))
+	@failed=0; \
+	for run in $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner))); do \
+	  log=$(BUILD)/liberty_arcs_$$run.log; report=$(BUILD)/reports/liberty_arcs_$$run.txt; rm -f $$report; \
+	  MODE=$${run%_*} CORNERS=$${run##*_} DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final_CORNER.spef \
+	    $(OPENROAD) scripts/liberty_arcs.tcl > $$log 2>&1 || { tail -3 $$log; failed=1; }; \
+	  cat $$report 2>/dev/null; \
+	done; \
+	test $$failed = 0

@@ -107,6 +107,28 @@ gated_by = ["u_apb.u_ack_sync.*"]
 reason = "read data and error are held while the acknowledge is open and taken once the synchronized acknowledge toggle changes"
 
 
+# hand-off views, kept in views/ by make update-views
+
+[[rebuilt]]
+committed = "views/icecap_l1b.lef"
+built = "build/flow/views/icecap_l1b.lef"
+
+[[rebuilt]]
+committed = "views/icecap_l1b_func_640_slow.lib"
+built = "build/flow/views/icecap_l1b_func_640_slow.lib"
+
+[[rebuilt]]
+committed = "views/icecap_l1b_func_640_fast.lib"
+built = "build/flow/views/icecap_l1b_func_640_fast.lib"
+
+[[rebuilt]]
+committed = "views/icecap_l1b_func_320_slow.lib"
+built = "build/flow/views/icecap_l1b_func_320_slow.lib"
+
+[[rebuilt]]
+committed = "views/icecap_l1b_func_320_fast.lib"
+built = "build/flow/views/icecap_l1b_func_320_fast.lib"
+
 
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1 supply pins, as
 # written by scripts/feed_points.tcl from the routed database (make feed-points).
