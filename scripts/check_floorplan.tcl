@@ -225,8 +225,23 @@ foreach inst [$block getInsts] {
 judge scan_flops [expr {![llength $plain]}] [expr {[llength $plain] ? "[llength $plain] plain flip-flops: [lrange $plain 0 2]" : "every flip-flop is a scan flop"}]
 
 # Scan chains, once stitched: each runs from scan_in[k] to scan_out[k] through buffers, delay
-# cells and lockup latches, the chains hold every scan flop, and none ends on a synchronizer's
-# first stage.
+# cells, lockup latches and an AND gate with scan_mode, the chains hold every scan flop, and none
+# ends on a synchronizer's first stage.
+proc from_scan_mode {net} {
+  for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_mode"} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc scan_next {net} {
   set front [list $net]
   set seen [dict create]
@@ -245,6 +260,10 @@ proc scan_next {net} {
       if {$pin eq "SCD"} { return [list flop $inst] }
       if {$pin eq "D" && [string match sg13g2_dllrq* $master]} { return [list latch $inst] }
       if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend front $output }
+      }
+      if {$pin eq "A" && [string match sg13g2_and2_* $master] && [from_scan_mode [[$inst findITerm B] getNet]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} { lappend front $output }
       }
