@@ -1,5 +1,8 @@
 set setup_margin 0.02
-set hold_margin 0.03
+
+# Sign-off's own extraction read one scan_in hold path 0.043 ns worse than the flow's parasitics,
+# so the ECO keeps more than that in hand.
+set hold_margin 0.08
 
 # Sign-off counts the antenna diodes of a net into its load, and the repair does not.
 set cap_margin 10
