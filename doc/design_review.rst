@@ -34,7 +34,7 @@ Plan review
      - "A test mux on each clock root" and "three test muxes" disagree. With three, the switch's registers have no clock in shift. With muxes only at the switch inputs, shifted enables stop the readout tree.
      - serious
      - Five test muxes: clk_core root, pclk root, both switch inputs and the readout root after the switch, with every scan_clk leg balanced.
-     - ``make scan-shift`` through all eight chains of the final netlist, including the switch's registers, and ``make clock-skew`` in scan_shift (0.56 ns at slow on the routed database); bench run ``+test=latency`` checks that the readout root follows ``scan_clk``
+     - ``make scan-shift`` through all eight chains of the final netlist, including the switch's registers, and ``make clock-skew`` in scan_shift (0.513 ns at slow and 0.298 ns at fast on the routed database, run ``signoff_release``); bench run ``+test=latency`` checks that the readout root follows ``scan_clk``
    * - 4
      - No stored field holds the triggered crossing's number. At latency 500, a trigger at crossing number 236 for crossing 3,300 (BCR at 3,564) builds its header from (236 - 500) mod 4,096 = 3,832, which is not in the orbit. This hits 500 of every 3,564 crossings.
      - serious
@@ -43,8 +43,8 @@ Plan review
    * - 5
      - The spine taps lie 228 to 1,508 um from the root, so an unmatched spine gives 0.26 to 0.64 ns between taps. With a 0.3 ns SRAM clock advance and 0.3 ns of leaf skew, the domain reaches 0.83 to 1.27 ns against 0.6.
      - serious
-     - Taps are driven through delays matched to the outermost one (0.2 ns), leaves get 0.3 ns and 0.1 ns is kept in hand. The fixed SRAM advance is dropped, since a bank read has about 0.95 ns of slack without it.
-     - ``make clock-skew`` on the clock-tree and routed databases (clk_core 0.48 ns of skew and 2.46 ns of insertion at slow, routed)
+     - The fixed SRAM advance is dropped, since a bank read has about 0.95 ns of slack without it. The matched spine was planned and then not built: the builder's tree with the SRAM clocks on the slice leaves meets the budget with 0.132 ns in hand, and its extreme sinks lie near the hub, not at the strip's ends (specification, Floorplan).
+     - ``make clock-skew`` on the routed database (clk_core 0.468 ns of skew and 2.40 ns of insertion at slow, run ``signoff_release``); the clock-tree database gives an estimate only
    * - 6
      - The header count is written 8 to 10 cycles after the trigger, before read_gather applies the cap. A cap write in between makes the count disagree with the clusters sent.
      - minor
@@ -69,7 +69,7 @@ Plan review
      - The narrowest ``ro_clk`` phase is 6.2375 ns, 37.5 ps above the limit. A mux that falls 31 to 51 ps later than it rises, two of them and an unbalanced output leg can take a phase below 6.2 ns on silicon, while a simulation with ideal clocks still shows 6.24 ns.
      - minor
      - The switch-to-pin path is kept duty-balanced, both phases are reported, and the duty distortion at slow and fast is taken from the routed database as well as from simulation.
-     - bench run ``+test=rate_switch``; the routed database's duty figures (run ``routed``: 6.230 ns at slow, 6.226 ns at fast)
+     - bench run ``+test=rate_switch``; the routed database's phases (``make rate-switch-timing``, run ``signoff_release``: 6.210 ns at slow, 6.232 ns at fast)
    * - 11
      - read_gather placed between the table and the FIFO is 2.8 mm from bank 0, not the stated 1.7 mm.
      - minor
@@ -97,7 +97,7 @@ Second review
      - Case analysis on the switch enables removes the clock-gating checks. If at fast the clock reaches a gate 0.5 ns after the enable register's clock, the enable can fall inside the last high phase and cut a 640 Mb/s pulse to 5.94 ns while timing and a zero-delay simulation are clean.
      - serious
      - The switch is built from integrated clock gates whose enables carry no case analysis. Each functional mode stops the unselected clock at its gate's output, so the gating setup and hold on both enables are timed at both corners.
-     - constraints of func_640 and func_320; the sign-off timing checks at slow and fast on the routed database, gating checks included (run ``signoff``)
+     - constraints of func_640 and func_320; the sign-off timing checks at slow and fast on the routed database, gating checks included (run ``signoff_release``)
    * - 14
      - Scan patterns can be shifted but not captured. With ``scan_mode`` at 1 the muxes keep ``scan_clk``, which is for shift only; with ``scan_mode`` at 0 the reset bypass ends, a shifted 0 in a reset synchronizer clears its domain and shifted enables can stop the readout clock.
      - serious

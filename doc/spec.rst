@@ -352,8 +352,10 @@ the parameter that moves it most. The first synthesis gives 15,770 cells at
 (12,033 logic cells, 3,775 scan flip-flops, 1,959 buffers, 4,228 tie cells and
 the ten macros; run ``placement`` in runs/). Since the bank count cannot go
 higher, the planned size is corrected to about 22,000 placed instances before
-the clock trees and repair, which add about 15 to 20%. The design is neither
-padded nor cut to meet the old estimate. The locked sign-off size, twice
+the clock trees and repair, which add about 15 to 20%. The routed database
+of the release holds 26,744 cells and the ten macros (run
+``signoff_release``), with 799 buffers on long wires and 1,827 hold cells. The
+design is neither padded nor cut to meet the old estimate. The locked sign-off size, twice
 31,000 cells, still bounds the synthesized netlist.
 
 The banks form one row along the south core edge, flipped so that their pins
@@ -374,14 +376,29 @@ supply pins and over the logic band, and TopMetal1 straps about 75 um apart
 that are the block's supply pins. TopMetal2 belongs to the chip and carries
 nothing of the block. Signals route on Metal2 to Metal5.
 
-clk_core enters at the middle of the north edge. A buffered spine runs east
-and west along the middle of the band with one tap for each bank slice, each
-tap driven through a delay matched to the outermost tap so that the taps
-agree within 0.2 ns. The domain's 0.6 ns of skew is split into 0.2 ns at the
-taps and 0.3 ns in the leaves, with 0.1 ns in hand, and insertion is at most
-3.0 ns. The readout tree is local to the east end (at most 2.7 ns from the
-switch inputs), and ``ro_clk`` is taken from it next to the ``ro_*`` pins.
-The pclk tree is local to the west end.
+clk_core enters at the middle of the north edge. Its tree is the flow's clock
+tree builder's H-tree over the whole band, with the registers clustered by
+eight within 60 um and the clock gates balanced against the free branches.
+The SRAM clock pins are joined to the leaf next to their slice registers once
+the tree is built, so that each macro's clock arrives with the registers that
+feed and read it. The builder clusters no tree of fewer than about 200 sinks,
+so a leaf buffer of the small gated trees (the queue entries and the gather
+return) that reaches registers more than 200 um away is moved to them, with a
+further buffer on the same input for each other group, and the depth is kept.
+
+The plan proposed a buffered spine with one tap for each bank slice, each tap
+driven through a delay matched to the outermost one, and 0.6 ns of skew split
+into 0.2 ns at the taps and 0.3 ns in the leaves with 0.1 ns in hand. The
+spine was not built. The tree as built spreads the register and macro clock
+arrivals of clk_core by 0.468 ns at slow and 0.230 ns at fast on the routed
+database with extracted parasitics, with 2.40 ns of insertion at slow (run
+``signoff_release``), so 0.132 ns of the 0.6 ns budget is in hand. Its earliest and
+latest sinks are registers of two gated trees near the hub (ring_writer and
+the trigger queue), not the ends of the strip, and a spine would not bring
+them together. Insertion is at most 3.0 ns.
+The readout tree is local to the east end (at most 2.7 ns from the switch
+inputs, 1.33 ns built), and ``ro_clk`` is taken from it next to the ``ro_*``
+pins. The pclk tree is local to the west end.
 
 Budgets
 -------
