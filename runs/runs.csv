@@ -11,3 +11,9 @@ first_route,route,-1.337,-5.071,-0.082,0,0,,func_640 extracted at slow before th
 signoff_timing,final,0.244,0,0.022,0,0,484800,sign-off slack passed in every mode and corner; electrical and clocks failed on test mux select slew, SRAM DOUT load and gated tree root fanout
 routed,final,0.094,0,0.031,0,0,484652,all modes and corners met in the flow and in sign-off slack; one output over 300 fF and 13 clock pins over 150 ps at typical left open
 signoff,signoff,0.094,0,0.024,0,0,484650,make signoff from a clean clone; SIGNOFF FAIL on clocks (13 gated-tree pins at typical) and electrical (one 318.5 fF output); DRC and LVS clean
+closure_baseline,final,0.094,0,0.031,0,0,484652,first pass rebuilt on a new machine with identical figures; func_640 before the ECO setup -1.376 and hold -0.053 through hold cells on the queue head's mux tree
+trial_leaves_legs,final,0.061,0,0.031,0,0,,far leaf buffers moved to their registers and legs aligned by range; hold repair setup margin 0.5 and wires over 500 um buffered; before the ECO -0.406 and -0.309; two SRAM inputs over their slew limit after the ECO
+trial_shift_first,final,0.256,0,0.030,0,0,,estimates scaled per corner; setup repaired to 0.6 with shift first; before the ECO +0.258 and -0.015; clk_core 0.505 routed; scan_out[3] unknown until 4511 ns on the final netlist
+closure_candidate,final,0.383,0,0.030,0,0,502699,scan_out held by scan_mode and further leaf buffers sg13g2_buf_8 (ECO hold margin still 0.03); before the ECO +0.384 and +0.020; clk_core 0.469 and scan_clk 0.514 routed at slow; every project check passes
+signoff_attempt,signoff,0.383,0,-0.013,0,0,502699,make signoff on a clean clone of 347b736; SIGNOFF FAIL on one hold item in scan_shift at fast (scan_in[0] to the pclk tree's first chain flop); DRC and LVS clean and every project check passed
+signoff_release,signoff,0.379,0,0.035,0,0,504300,make signoff on a clean clone of 8763120 beside the locked limits; SIGNOFF PASS with 30 checks passed and scan-shift clock-skew reset-sim and check-floorplan passing
