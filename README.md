@@ -15,29 +15,40 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 packet format in [doc/interface.rst](doc/interface.rst), and the review
 findings with the test that covers each in
 [doc/design_review.rst](doc/design_review.rst).
+The integration notes, with the pin order offered to the neighbours, are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures from the routed database (run ``routed``), the project's checks on it
-and the sign-off command; each run is recorded in [runs/](runs/).
+Figures from the whole sign-off of commit 8763120 (run `signoff_release` in
+[runs/](runs/), `make signoff SIGNOFF_FLAGS=--record` on a clean clone) and
+the project's checks that it ran on the same database. Each run is recorded in
+[runs/](runs/), the closure runs in [runs/closure.rst](runs/closure.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.094 ns (func_640, func_320), +9.77 ns (scan_shift) | `routed`; sign-off `slack` passes 63 of 63 items |
-| Hold, every mode, slow and fast | slack >= 0 | +0.024 ns (sign-off), +0.031 ns (flow) | `routed` |
-| Skew per domain, each mode | <= 0.6 ns | clk_core 0.48, readout 0.02, pclk 0.02, scan_clk 0.56 at slow | `make clock-skew` on the routed database |
-| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | 2.46 / 1.15 ns at slow | `make clock-skew` on the routed database |
-| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; 6.230 ns slow, 6.226 ns fast from the routed duty | bench `+test=rate_switch`; `routed` |
+| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.379 ns in sign-off; +0.379 ns func_640 and func_320, +9.519 ns scan_shift in the flow's timing | `signoff_release` (`slack`) |
+| Hold, every mode, slow and fast | slack >= 0 | +0.035 ns in sign-off; +0.047 ns at fast (scan_shift), +0.195 ns at slow in the flow's timing | `signoff_release` (`slack`) |
+| Skew per domain, each mode, routed | <= 0.6 ns | clk_core 0.468, readout 0.015, pclk 0.010, scan_clk 0.513 at slow; 0.230, 0.010, 0.011, 0.298 at fast | `signoff_release` (`make clock-skew`) |
+| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | 2.40 / 1.33 ns at slow | `signoff_release` (`make clock-skew`) |
+| Clock-pin slew at typical | <= 150 ps | 55.2 ps at registers in sign-off; 75 ps at an SRAM clock pin (`scripts/clock_slew.tcl`) | `signoff_release` (`clocks`; `scripts/clock_slew.tcl`) |
+| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; 6.210 ns slow, 6.232 ns fast at the routed pin | bench `+test=rate_switch`; `make rate-switch-timing` |
 | Rate switches under readout | >= 20 each way | 27 to 320, 27 to 640 | bench `+test=rate_switch` |
 | Trigger rate, 8-cluster packets at 320 Mb/s | >= 1,000 kHz | 1,083.2 kHz | bench `+test=workload` |
 | Trigger to first FIFO word | <= 12 cycles | 5 cycles | bench `+test=latency` |
-| Starting utilization | 52% | 52.0% at the floorplan, 61% routed with the macros | `placement`, `routed` |
-| Static IR drop per rail | <= 3% | 0.07% VDD (0.79 mV), 0.06% VSS (0.77 mV) at 31.9 mW | sign-off `ir` with the chip's feed points |
-| Size | about 31,000 instances planned | 25,734 placed (15,808 synthesized cells) at NBANKS = 8; the plan's size is corrected in the specification | `first_synthesis`, `routed` |
-| DRC, LVS | clean | 0 violations; LVS matched | sign-off `drc`, `lvs` (run `signoff`) |
-| Coverage | 90% lines and branches | 98.9% lines, 98.9% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off `mutants` |
+| Outline | die <= 2,166,000 um2 | 3,603.4 x 601.0 um (2,165,691 um2) | `signoff_release` (`goals`) |
+| Starting utilization | 52% | 52.0% at the floorplan, 57.2% after scan, 61.9% routed, with the macros | `placement`, `make check-floorplan`, `signoff_release` |
+| Static IR drop per rail | <= 3% | 0.07% VDD (0.87 mV), 0.06% VSS (0.69 mV) at 32.1 mW | `signoff_release` (`ir`, with the chip's feed points) |
+| Size | about 31,000 instances planned | 26,744 cells and 10 SRAM macros placed and routed (15,808 synthesized cells, buffers and ties aside) at NBANKS = 8; the plan's size is corrected in the specification | `first_synthesis`, `signoff_release` (`size`) |
+| DRC, LVS | clean | 0 DRC violations (862 rules); LVS matched | `signoff_release` (`drc`, `lvs`) |
+| Coverage | 90% lines and branches | 100% lines (805 of 805), 100% branches (278 of 278) | `signoff_release` (`coverage`) |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff_release` (`mutants`) |
 
+Skew here is the spread of the register and macro clock arrivals of one
+domain (`make clock-skew`): the readout domain is the registers behind the
+rate switch, 0.015 ns. [runs/routed.rst](runs/routed.rst) gave the spread of
+the whole `clk_rd640` clock of the first pass, the switch's own registers
+included (0.170 ns at slow in func_640), which is a wider set of registers.
 
 ## Build and test
 
@@ -56,7 +67,16 @@ the flow stage by stage, each from the checkpoint of the one before; a stage
 runs again when the content of one of its inputs changes. `make signoff`
 rebuilds everything and runs the whole sign-off and the project's own checks
 (`scan-shift`, `clock-skew`, `reset-sim`, `check-floorplan`). Results go to
-`build/`, which may be a link to a cache folder.
+`build/`, which may be a link to a cache folder. `make clock-skew` judges skew
+and insertion on the routed database with its extracted parasitics and prints
+the clock-tree database's figures as an estimate.
+
+Reports for closure and hand-off: `make delay-cells` (hold cells by class and
+by the repair session that added them), `make electrical-margin` (pins above
+80% of a slew or capacitance limit), `scripts/clock_slew.tcl` (clock-pin slew
+at typical), `make rate-switch-timing`, `make liberty-arcs`, `make pin-table`
+(writes doc/pin_table.rst) and `make update-views` (copies the LEF and Liberty
+views into views/).
 
 Required tools: `signoff` (the sign-off command; only its SIGNOFF PASS signs
 the design off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
@@ -65,34 +85,36 @@ Icarus Verilog, KLayout, GNU make and Python 3, and the IHP SG13G2 kit in
 
 ## Status
 
-The block is **not signed off**. The whole sign-off (`make signoff`) has run
-from a clean checkout (run `signoff` in runs/); its verdict is SIGNOFF FAIL,
-and every miss stands in [signoff/pending](signoff/pending) with its figure.
+The block is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on a clean
+clone of commit 8763120, beside the locked limits, gave SIGNOFF PASS (30
+checks passed; frozen, levels, faults and record not applicable), and the
+project's checks `scan-shift`, `clock-skew`, `reset-sim` and `check-floorplan`
+passed on the same database (run `signoff_release`,
+[runs/signoff_release.rst](runs/signoff_release.rst)).
+[signoff/pending](signoff/pending) is empty.
 
 Closed:
 
 - RTL of every unit, reference model and self-checking testbench (ten runs),
   with coverage and mutants in CI.
-- Flow from synthesis to GDS and hand-off views (netlist, SPEF per corner, SDC
-  per mode, LEF, Liberty per corner): setup and hold met in all three modes at
-  slow and fast, no routing overflow or violation, no antenna violation, DRC
-  and LVS clean, static drop far under its limit.
-- Scan: eight chains of 471 to 472 flip-flops with four lockup latches; the
-  shift simulation passes on the final netlist (`make scan-shift`).
+- Flow from synthesis to GDS and hand-off views: setup and hold met in all
+  three modes at slow, typical and fast with no ECO needed for setup, every
+  slew, capacitance and clock-pin slew within its limit, no routing or
+  antenna violation, DRC and LVS clean, static drop far under its limit.
+- Scan: eight chains of 471 to 472 flip-flops with four lockup latches, each
+  ending on a flip-flop reset from a port, with `scan_out` held low by
+  `scan_mode` in functional use; the shift simulation passes on the final
+  netlist (`make scan-shift`), and the four-state reset simulation finds every
+  output known after each reset (`make reset-sim`).
+- The clk_core tree as built is the recorded decision in the specification;
+  the spine of the plan was not built (0.132 ns of the skew budget in hand).
+- Hand-off views for both link rates in [views/](views/), compared with the
+  rebuilt ones by every whole sign-off; integration notes and pin order in
+  [doc/integration.rst](doc/integration.rst).
 
-Open, as listed in signoff/pending:
-
-- `electrical`: one hub register drives 318.5 fF against its 300 fF limit.
-- `clocks`: 13 clock pins of the queue's gated tree have edges up to 204 ps at
-  typical, against 150 ps.
-- The four-state reset simulation finds `scan_out` unknown for 6 us after
-  power-up on the final netlist, because chains end on data flip-flops
-  without a reset. Every functional output is known.
-- The scan_clk spread on the clock-tree database is 0.77 ns at slow with
-  placement parasitics; on the routed database it is 0.56 ns.
-- The clk_core spine with matched tap delays was not built, since the stock
-  tree with the SRAM clocks moved onto the slice leaves already meets the skew
-  budget.
+Not agreed yet: the pin order with the four neighbours (see the integration
+notes). Thin margins: the narrowest `ro_clk` phase at the routed pin is
+6.210 ns at slow against 6.2 ns, and scan_clk spreads 0.513 ns against 0.6 ns.
 
 Weaknesses found and not mended: the ECC test register reaches only cluster 0,
 which always lies in an even bank, so the decoders of the odd banks cannot be
