@@ -33,7 +33,7 @@ else
   if [ -n "${CHECK_CASE:-}" ]; then
     mkdir -p "$work/rtl"
     cp "${sources[@]}" "$work/rtl/"
-    patch -s -d "$work/rtl" -p1 < "$CHECK_CASE" || fail "$CHECK_CASE does not apply"
+    patch -s -d "$work" -p1 < "$CHECK_CASE" || fail "$CHECK_CASE does not apply"
     sources=("${sources[@]/#rtl/$work/rtl}")
     echo "reset_sim: RTL with $CHECK_CASE"
   else

@@ -107,6 +107,45 @@ gated_by = ["u_apb.u_ack_sync.*"]
 reason = "read data and error are held while the acknowledge is open and taken once the synchronized acknowledge toggle changes"
 
 
+# The project's own checks, each seen to fail on a bad input from tests/cases planted in a copy
+# of the build. The commands are the scripts that the make targets run, called directly, so
+# that make does not rebuild the copied stages.
+
+[[fault]]
+name = "check_floorplan_flipped_bank"
+build = "DATABASE=build/flow/4_1_scan.odb CHECK_CASE=tests/cases/flipped_bank.tcl openroad -no_splash -exit scripts/plant_case.tcl"
+command = "openroad -no_splash -exit scripts/check_floorplan.tcl"
+says = "checks failed on build/flow/4_1_scan.odb"
+needs = ["build/flow/4_1_scan.odb"]
+
+[[fault]]
+name = "scan_shift_broken_chain"
+build = "DATABASE=build/flow/6_final.odb NETLIST=build/flow/6_final.v CHECK_CASE=tests/cases/broken_chain.tcl openroad -no_splash -exit scripts/plant_case.tcl"
+command = "scripts/scan_shift.py build/flow/6_final.v --order build/flow/scan_chains.txt"
+says = "scan_shift: FAIL"
+needs = ["build/flow/6_final.odb", "build/flow/6_final.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "scan_shift_closed_clock_gate"
+build = "DATABASE=build/flow/6_final.odb NETLIST=build/flow/6_final.v CHECK_CASE=tests/cases/closed_clock_gate.tcl openroad -no_splash -exit scripts/plant_case.tcl"
+command = "scripts/scan_shift.py build/flow/6_final.v --order build/flow/scan_chains.txt"
+says = "chains do not shift"
+needs = ["build/flow/6_final.odb", "build/flow/6_final.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "clock_skew_late_sink"
+build = "DATABASE=build/flow/6_final.odb CHECK_CASE=tests/cases/clock_skew_late_sink.tcl openroad -no_splash -exit scripts/plant_case.tcl"
+command = "WORK=build/checks/clock_skew_routed SPEF=build/flow/6_final_CORNER.spef scripts/clock_skew.sh build/flow/6_final.odb"
+says = "clock_skew: FAIL"
+needs = ["build/flow/6_final.odb", "build/flow/6_final_slow.spef", "build/flow/6_final_fast.spef"]
+
+[[fault]]
+name = "reset_sim_unset_numbering"
+patch = "tests/cases/reset_unset_numbering.patch"
+command = "WORK=build/checks/reset_sim_rtl scripts/reset_sim.sh"
+says = "reset_sim: FAIL"
+
+
 # hand-off views, kept in views/ by make update-views
 
 [[rebuilt]]
