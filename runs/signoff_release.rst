@@ -74,7 +74,7 @@ working build, netlist for netlist.
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS icecap_l1b: 30 passed; not applicable: frozen, levels, faults, record
 
-.. list-table:: Worst slack in sign-off (ns), every endpoint of each mode and corner
+.. list-table:: Worst slack in sign-off (ns), register to register paths of each mode and corner
    :header-rows: 1
 
    * - Mode
@@ -118,8 +118,12 @@ working build, netlist for netlist.
      - +19.074
      - +0.041
 
-The slack items above are the register paths; the port items and the
-gating, recovery and removal checks also passed (63 of 63). The smallest
+The table gives the register to register paths. The run's own figures per
+mode and corner cover every item, the port paths included, and differ from the
+table only in scan_shift. There ``setup_slack_scan_shift_slow_1p08V_125C_ns``
+is +9.430 ns, set by the port paths under the 10 ns scan budgets, against
++18.125 ns between registers. The gating, recovery and removal checks also
+passed (63 of 63 items). The smallest
 slack of all items is +0.035 ns, removal in scan_shift at fast from
 ``presetn`` to ``u_rst_apb.meta_q_reg``. The worst setup path is
 ``u_seq.slot_r1_reg`` to ``u_trig.head_select[5]_reg`` at slow.
