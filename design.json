@@ -86,6 +86,7 @@
       "+test=core_reset",
       "+test=readout_reset",
       "+test=apb_reset",
+      "+test=apb_order",
       "+test=ecc",
       "+test=queue",
       "+test=orbit",

@@ -157,8 +157,8 @@ Crossings and fast commands
 A crossing is accepted in each cycle in which ``clu_strobe`` is high. Its
 clusters are the lanes whose ``clu_valid`` bit is set, taken in lane order,
 so lane order is cluster order. ``clu_strobe`` must be high in one cycle of
-every three. A strobe that comes one or two cycles after the previous one is
-ignored, together with the bus and fast commands of its cycle.
+every three. A strobe that comes one or two cycles after the last accepted one
+is ignored, together with the bus and fast commands of its cycle.
 
 The block numbers crossings in two ways:
 
@@ -190,7 +190,8 @@ Fast commands are one cycle wide and are sampled only in the cycle in which
 belongs to the crossing whose strobe it coincides with. ``fc_phase`` is high
 in exactly the cycles in which the next strobe is expected, that is three
 cycles after each accepted strobe, so that the command source can align to
-it. ``fc_phase`` is low after a core reset until the first strobe.
+it. After a core reset ``fc_phase`` stays low until three cycles after the
+first accepted strobe.
 
 ``fc_l1a``
    Triggers the crossing that came ``L`` crossings before the one it arrives
@@ -479,10 +480,31 @@ APB
 
 Accesses follow APB3 with wait states. Core registers are reached through a
 handshake into the ``clk_core`` domain, so each access takes ``pready`` low
-for a few ``pclk`` cycles (five cycles in all at best, setup included). An
-access always completes. ``prdata`` and ``pslverr`` are valid in the cycle in
-which ``pready`` is high. An access that is waiting for the core when
-``rst_core_n`` falls completes with ``pslverr`` and no effect.
+for a few ``pclk`` cycles (five cycles in all, setup included, outside the
+cases around resets below). An access always completes. ``prdata`` and
+``pslverr`` are valid in the cycle in which ``pready`` is high, and both are 0
+in every cycle in which ``pready`` is low. An access that is waiting for the
+core when ``rst_core_n`` falls completes with ``pslverr`` and no effect.
+
+Counting the setup cycle as cycle 1, edge *n* is the rising edge of ``pclk``
+that ends cycle *n*. The slave takes an access at edge 1, the first edge at
+which ``psel`` is high while no access is open, whatever ``penable`` is. With
+the clocks of the port table the core's answer is in from edge 4 on, and
+``pready`` is high for one cycle, the cycle after the first edge from edge 4
+on that samples ``penable`` high. An access in APB3 order therefore ends in
+cycle 5. Accesses with ``penable`` out of the APB3 order end as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``penable`` already high in the setup cycle
+     - As in order, ``pready`` is high in cycle 5.
+   * - ``penable`` low in one or more cycles after the setup cycle, because it comes late or falls before ``pready``
+     - ``pready`` stays low and rises in the cycle after the first edge from edge 4 on that samples ``penable`` high. The access has the outcome it has in order.
+   * - Any access, in order or not, taken from the third rising edge of ``pclk`` after ``rst_core_n`` falls until ``rst_core_n`` rises
+     - The access is answered at edge 1 whatever ``penable`` is, with ``pready`` and ``pslverr`` high in cycle 2, and has no effect. If ``psel`` stays high with ``penable`` low, cycle 3 is the setup cycle of a new access.
 
 Resets
 ------
@@ -517,7 +539,11 @@ does, gives a no-data packet. A readout reset discards what the FIFO holds and t
 built; the next packet starts with the next queued trigger. The flush counts
 once in ``FLUSH_LOSSES`` if it discarded any word. An APB reset moves the link
 to 320 Mb/s, since the rate returns to its reset value; a receiver at 640 Mb/s
-must be set up again.
+must be set up again. The rate returns to 0 as ``presetn`` falls, without
+waiting for a clock edge. From 640 Mb/s, ``ro_clk`` then has no rising edge
+from ``clk_rd640`` after the third rising edge of ``clk_rd640`` that follows
+the fall, and its first rising edge from ``clk_rd320`` comes no later than the
+sixth rising edge of ``clk_rd320`` after the fall.
 
 The first access after a reset ends:
 
@@ -531,6 +557,6 @@ The first access after a reset ends:
    * - ``rst_core_n``
      - An access that starts within four ``pclk`` cycles after ``rst_core_n`` rises may complete with ``pslverr`` and no effect, or normally. Later accesses complete normally.
    * - ``rst_core_n``, cluster bus
-     - A strobe in the first cycle after ``rst_core_n`` rises is ignored. From the third cycle on, strobes are accepted.
+     - Cycle *n* after the rise is the one that ends with the *n*-th rising edge of ``clk_core`` after ``rst_core_n`` rises. A strobe in the first or second cycle is ignored, with the bus and fast commands of its cycle. The first strobe from the third cycle on is accepted as the first crossing after the reset.
    * - ``rst_rd_n``
      - ``ro_clk`` starts within eight cycles of the selected readout clock after ``rst_rd_n`` rises. The first two bytes are 0x00 with ``ro_k`` 0, the reset value of the output registers, and idles follow until a packet is complete in the FIFO.

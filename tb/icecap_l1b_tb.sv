@@ -131,6 +131,9 @@ module icecap_l1b_tb;
   int xtag_values[$];
   int phase_cycles[$];
   bit core_checks = 0;
+  int release_lead = 0;
+  bit release_strobes = 0;
+  int release_cycle = -100;
 
   function automatic plan_t crossing_plan(int count = -1);
     plan_t plan;
@@ -300,19 +303,33 @@ module icecap_l1b_tb;
       if (model == null) continue;
       model.tick($realtime);
       drive_between_strobes();
+
+      // release one or two cycles ahead of the strobe
+      if (core_release_request && release_lead > 0 && core_cycle == next_strobe - release_lead) begin
+        rst_core_n = 1;
+        core_release_request = 0;
+        release_cycle = core_cycle;
+        model.core_reset_release($realtime);
+      end
+
       if (core_cycle == next_strobe) begin
         next_strobe += 3;
         last_strobe = core_cycle;
         if (core_release_request) begin
           rst_core_n = 1;
           core_release_request = 0;
+          release_cycle = core_cycle;
           model.core_reset_release($realtime);
           drive_ignored_strobe();
         end else if (!rst_core_n) begin
           drive_ignored_strobe();
+        end else if (core_cycle <= release_cycle + 1) begin
+          drive_ignored_strobe();
         end else begin
           accept_crossing();
         end
+      end else if (release_strobes && core_cycle <= release_cycle + 1) begin
+        drive_ignored_strobe();
       end else if (core_cycle == extra_cycle) begin
         drive_ignored_strobe();
       end else if (core_cycle == loose_cycle) begin
@@ -497,6 +514,103 @@ module icecap_l1b_tb;
     if (!presetn && $realtime > 60.0 && (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'h0))
       fail($sformatf("APB reset: pready %0b pslverr %0b prdata 0x%08h", pready, pslverr, prdata));
   end
+
+  // pslverr and prdata stay 0 outside the pready cycle
+  always @(negedge pclk) begin
+    if ($realtime > 60.0 && !scan_mode && pready !== 1'b1 && (pslverr !== 1'b0 || prdata !== 32'h0))
+      fail($sformatf("pslverr %0b prdata 0x%08h while pready is %0b", pslverr, prdata, pready));
+  end
+
+  // An access with penable out of the APB3 order, checked in every cycle. penable
+  // is high from the setup cycle (early), low in the late cycles after it, or high
+  // in the two cycles after it and low in the next drop cycles, and high from then
+  // on. The messages count the setup cycle as cycle 1, as the interface
+  // description does.
+  task automatic apb_unordered(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                               input bit early, input int late, input int drop,
+                               output logic [31:0] rdata, output bit err);
+    bit enables[$];
+    bit in_reset;
+    bit expect_ready;
+    bit guard_triggers;
+    bit guard_clusters;
+    int answer;
+    int cycle;
+    real from;
+    real to;
+    logic [7:0] word;
+    string kind;
+
+    kind = "read";
+    if (write) kind = "write";
+    enables.push_back(early);
+    for (int i = 0; i < late; i++) enables.push_back(1'b0);
+    if (drop > 0) begin
+      enables.push_back(1'b1);
+      enables.push_back(1'b1);
+      for (int i = 0; i < drop; i++) enables.push_back(1'b0);
+    end
+
+    word = {addr[7:2], 2'b00};
+    guard_triggers = write && (word == ADDR_CTRL || word == ADDR_LATENCY || word == ADDR_CAP);
+    guard_clusters = write && word == ADDR_ECC_TEST;
+    if (guard_triggers) quiet_triggers++;
+    if (guard_clusters) quiet_clusters++;
+    if (guard_triggers || guard_clusters) repeat (CONFIG_GUARD_CYCLES + 3) @(posedge clk_core);
+
+    // setup cycle
+    @(posedge pclk);
+    #1.0;
+    from = $realtime - 1.0;
+    in_reset = model.core_in_reset && from > model.core_reset_from + 3.0 * PCLK_PERIOD;
+    if (model.core_in_reset && !in_reset) fail("stimulus: unordered APB access too close to the core reset");
+    if (!model.core_in_reset && from <= model.core_reset_to + 5.0 * PCLK_PERIOD)
+      fail("stimulus: unordered APB access too close to the end of the core reset");
+    psel = 1;
+    penable = early;
+    pwrite = write;
+    paddr = addr;
+    pwdata = write ? data : $urandom;
+    model.apb_begin(write, addr, from);
+
+    // the answer is in from edge 4, pready follows the first edge from there that samples penable
+    answer = 3;
+    while (answer < enables.size() && !enables[answer]) answer++;
+    cycle = 0;
+    forever begin
+      @(negedge pclk);
+      expect_ready = in_reset ? cycle % 2 == 1 : cycle == answer + 1;
+      if (pready !== expect_ready)
+        fail($sformatf("APB %s 0x%02h, penable early %0b late %0d drop %0d: pready %0b in cycle %0d, expected %0b",
+                       kind, addr, early, late, drop, pready, cycle + 1, expect_ready));
+      if (in_reset && pready === 1'b1 && pslverr !== 1'b1)
+        fail($sformatf("APB access 0x%02h answered without pslverr during the core reset", addr));
+      if ((pready === 1'b1 && penable) || cycle > answer + 4) break;
+      @(posedge pclk);
+      #1.0;
+      cycle++;
+      penable = cycle < enables.size() ? enables[cycle] : 1'b1;
+    end
+    rdata = prdata;
+    err = pslverr;
+    @(posedge pclk);
+    to = $realtime;
+    #1.0;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = $urandom;
+    pwdata = {$urandom};
+    if (model.core_in_reset != in_reset) fail("stimulus: core reset changed during an unordered APB access");
+    model.apb_end(write, addr, data, rdata, err, from, to);
+    access_from = from;
+    @(negedge pclk);
+    if (pready !== 1'b0) fail($sformatf("APB %s 0x%02h: pready high for more than one cycle", kind, addr));
+
+    if (guard_triggers || guard_clusters) repeat (3) @(posedge clk_core);
+    if (guard_triggers) quiet_triggers--;
+    if (guard_clusters) quiet_clusters--;
+  endtask
 
   // link and readout clock
 
@@ -956,6 +1070,7 @@ module icecap_l1b_tb;
     wait_crossings(20);
     trigger_outstanding = 8;
     wait_delivered(15);
+    core_release_phases();
     finish_run();
   endtask
 
@@ -1033,6 +1148,185 @@ module icecap_l1b_tb;
     read_all();
     wait_delivered(10);
     if (switches_to_320 == 0) fail("the link did not return to 320 Mb/s after the APB reset");
+    rate_reset_phases();
+    finish_run();
+  endtask
+
+  // core reset released zero, one or two cycles ahead of a strobe, then with a
+  // strobe in every cycle of the two that are ignored
+  task automatic core_release_phases();
+    localparam int LATENCY_AFTER = 80;
+    logic [31:0] rdata;
+    bit err;
+    plan_t plan;
+
+    for (int variant = 0; variant < 6; variant++) begin
+      trigger_outstanding = 6;
+      wait_delivered(3);
+      while (!(model.rx_open && model.rx_bytes <= 2)) @(negedge ro_clk);
+      assert_core_reset();
+      trigger_outstanding = 0;
+
+      // the first three crossings after the release and the triggers that select them
+      for (int index = 0; index < 3; index++) plan_at[index] = crossing_plan(index == 0 ? NBANKS : 2 * index + 1);
+      for (int index = LATENCY_AFTER - 1; index <= LATENCY_AFTER + 2; index++) begin
+        plan = crossing_plan();
+        plan.l1a = 1;
+        plan_at[index] = plan;
+      end
+
+      // penable late while the core is in reset
+      repeat (4) @(posedge pclk);
+      apb_unordered(0, ADDR_CAP, '0, 0, variant + 1, 0, rdata, err);
+      repeat (20) @(posedge clk_core);
+
+      release_lead = variant % 3;
+      release_strobes = variant >= 3;
+      release_core_reset();
+      repeat (5) @(posedge pclk);
+      release_lead = 0;
+      release_strobes = 0;
+      write_reg(ADDR_LATENCY, LATENCY_AFTER);
+      write_reg(ADDR_CTRL, 32'h3);
+      while (model.crossings < LATENCY_AFTER + 6) @(posedge clk_core);
+      wait_drained();
+    end
+  endtask
+
+  // ro_clk pulses seen while the rate falls back after presetn
+  bit drop_watch = 0;
+  real drop_rises[$];
+  real drop_widths[$];
+  real rd640_rise = -1.0;
+
+  always @(posedge clk_rd640) rd640_rise = $realtime;
+
+  always @(negedge ro_clk) begin
+    if (drop_watch) begin
+      drop_rises.push_back(ro_rise);
+      drop_widths.push_back($realtime - ro_rise);
+    end
+  end
+
+  // presetn at 640 Mb/s: no clk_rd640 pulse on ro_clk after the third clk_rd640
+  // edge after the fall, clk_rd320 pulses from the sixth clk_rd320 edge at the latest
+  task automatic check_rate_drop(int phase);
+    real fall;
+    real fast_edges[$];
+    real slow_edges[$];
+    int last_fast;
+    int first_slow;
+
+    fall = $realtime;
+    drop_rises.delete();
+    drop_widths.delete();
+    drop_watch = 1;
+    presetn = 0;
+    model.apb_reset_assert(fall);
+    fork
+      while (slow_edges.size() < 8) begin
+        @(posedge clk_rd320);
+        slow_edges.push_back($realtime);
+      end
+      while (slow_edges.size() < 8) begin
+        @(posedge clk_rd640);
+        fast_edges.push_back($realtime);
+      end
+    join
+    drop_watch = 0;
+
+    last_fast = 0;
+    first_slow = 0;
+    foreach (drop_rises[i]) begin
+      int edge_count;
+      if (drop_rises[i] <= fall) continue;
+      if (drop_widths[i] < 9.0) begin
+        edge_count = 0;
+        foreach (fast_edges[j]) if (fast_edges[j] <= drop_rises[i] + 0.001) edge_count++;
+        if (edge_count > 3)
+          fail($sformatf("presetn at phase %0d: ro_clk pulse from clk_rd640 on its edge %0d after the fall", phase,
+                         edge_count));
+        last_fast = edge_count;
+      end else if (first_slow == 0) begin
+        foreach (slow_edges[j]) if (slow_edges[j] <= drop_rises[i] + 0.001) first_slow++;
+      end
+    end
+    if (first_slow == 0 || first_slow > 6)
+      fail($sformatf("presetn at phase %0d: ro_clk not on clk_rd320 by its sixth edge after the fall", phase));
+    $display("notes: presetn at phase %0d (%0.3f ns after a clk_rd320 edge): last clk_rd640 pulse on edge %0d, first clk_rd320 pulse on edge %0d",
+             phase, fall - slow_edges[0] + RD320_PERIOD, last_fast, first_slow);
+  endtask
+
+  // presetn alone at 640 Mb/s under readout, just after each of six clk_core
+  // edges that follow a clk_rd320 edge
+  task automatic rate_reset_phases();
+    logic [31:0] rdata;
+    bit err;
+
+    for (int phase = 0; phase < 6; phase++) begin
+      write_reg(ADDR_RATE, 1);
+      #1600.0;
+      if (stable_class != 1) fail("the link did not reach 640 Mb/s before the APB reset");
+      while (!model.rx_open) @(posedge clk_core);
+
+      @(posedge clk_rd320);
+      repeat (phase + 1) @(posedge clk_core);
+      #0.3;
+
+      // keep the fall clear of a clk_rd640 edge, where the edge count is not defined
+      if ($realtime - rd640_rise < 0.1 || rd640_rise + RD640_PERIOD - $realtime < 0.1) #0.5;
+      check_rate_drop(phase);
+
+      @(posedge pclk);
+      #1.0;
+      presetn = 1;
+      apb_access(0, ADDR_RATE, '0, rdata, err, 1);
+      #1600.0;
+      check_reg(ADDR_RATE);
+    end
+  endtask
+
+  // each unordered access follows one refused with pslverr, so that a wrong
+  // pslverr in its wait cycles shows
+  task automatic run_apb_order();
+    logic [31:0] rdata;
+    bit err;
+
+    configure(40, NBANKS, 0, 1);
+    fill_count = -1;
+    wait_crossings(45);
+    trigger_outstanding = 4;
+    wait_delivered(2);
+
+    // penable already high in the setup cycle
+    write_reg(ADDR_INFO, 32'h3);
+    apb_unordered(0, ADDR_RATE, '0, 1, 0, 0, rdata, err);
+    apb_unordered(1, ADDR_INFO, 32'h1, 1, 0, 0, rdata, err);
+
+    // penable late by one to six cycles
+    for (int late = 1; late <= 6; late++) begin
+      write_reg(8'h40, late);
+      case (late % 3)
+        0: apb_unordered(0, ADDR_CAP, '0, 0, late, 0, rdata, err);
+        1: apb_unordered(1, ADDR_RATE, late % 2, 0, late, 0, rdata, err);
+        default: apb_unordered(0, ADDR_LATENCY, '0, 0, late, 0, rdata, err);
+      endcase
+      apb_unordered(late % 2, 8'h7C, late, 0, late, 0, rdata, err);
+      apb_unordered(1, ADDR_LATENCY, 32'd7, 0, late, 0, rdata, err);
+    end
+
+    // penable falling before pready and rising again
+    for (int drop = 1; drop <= 4; drop++) begin
+      write_reg(ADDR_DROPPED, drop);
+      if (drop % 2) apb_unordered(0, ADDR_INFO, '0, 0, 0, drop, rdata, err);
+      else apb_unordered(1, ADDR_STATUS_CLEAR, 32'h1, 0, 0, drop, rdata, err);
+      apb_unordered(1, ADDR_CAP, NBANKS + drop, 0, 0, drop, rdata, err);
+      check_reg(ADDR_CAP);
+    end
+
+    // penable two cycles late still ends in cycle 5, then an access in order
+    apb_unordered(1, ADDR_TRIGGER_LATENCY, 32'h1, 0, 2, 0, rdata, err);
+    check_reg(ADDR_RATE);
     finish_run();
   endtask
 
@@ -1327,6 +1621,7 @@ module icecap_l1b_tb;
       "core_reset": run_core_reset();
       "readout_reset": run_readout_reset();
       "apb_reset": run_apb_reset();
+      "apb_order": run_apb_order();
       "ecc": run_ecc();
       "queue": run_queue();
       "orbit": run_orbit();
