@@ -87,6 +87,7 @@
       "+test=readout_reset",
       "+test=apb_reset",
       "+test=ecc",
+      "+test=ecc_patterns",
       "+test=queue",
       "+test=orbit",
       "+test=ring_full"

@@ -117,4 +117,4 @@ Second review
      - The packet content was undefined when a cluster failed its ECC or tag check: a discarded word leaves fewer clusters than the header count, and a forwarded one looks valid.
      - serious
      - The header count always equals the cluster words sent, and a word that fails its check is sent with its error bit set.
-     - bench run ``+test=ecc``: single and double errors through ``ECC_TEST``
+     - bench run ``+test=ecc``: single and double errors through ``ECC_TEST``; ``+test=ecc_patterns``: codewords that leave a wrong tag or cluster, miscorrected three-bit patterns

@@ -290,9 +290,9 @@ bits.
    * - 31
      - 0 (marks a cluster)
    * - 30
-     - error: the stored word had an uncorrectable error, or its tag did not match the crossing
+     - error: the stored word was uncorrectable, or its tag after correction is not that of the selected crossing
    * - 29
-     - corrected: one bit of the stored word was corrected
+     - corrected: the syndrome of the stored word was odd and one bit was corrected
    * - 28:15
      - 0
    * - 14:0
@@ -300,8 +300,10 @@ bits.
 
 The header's ``count`` is always the number of cluster words that follow. A
 cluster whose stored word fails its check is still sent, in its place, with
-bit 30 set. Its cluster field then carries the stored bits without
-correction.
+bit 30 set. For an uncorrectable word the cluster field carries the stored
+bits without correction. For a tag mismatch it carries the cluster after
+correction, and bit 29 is also set if a bit was corrected. The decoding is
+given in the specification (storage formats).
 
 Link
 ----
@@ -412,17 +414,17 @@ and a copy that disagrees is corrected in the next cycle.
      - ``ECC_CORRECTED``
      - RO
      - 0
-     - cluster words read with one corrected bit
+     - cluster words read with an odd syndrome, that is with one corrected bit
    * - 0x30
      - ``ECC_UNCORRECTABLE``
      - RO
      - 0
-     - cluster words read with an uncorrectable error
+     - cluster words read with an even syndrome other than zero
    * - 0x34
      - ``TAG_MISMATCH``
      - RO
      - 0
-     - cluster words read, without uncorrectable error, whose tag is not that of the selected crossing. The ring holds 512 crossings of ``NBANKS`` words, more than the largest latency, so only an upset in the table, the queue or an address path sets it
+     - cluster words read, without uncorrectable error, whose tag after correction is not that of the selected crossing. The ring holds 512 crossings of ``NBANKS`` words, more than the largest latency, so in operation only an upset in the table, the queue or an address path sets it. ``ECC_TEST`` sets it with the patterns given below
    * - 0x38
      - ``FLUSH_LOSSES``
      - RO
@@ -447,10 +449,55 @@ the FIFO.
 written, which is cluster 0 of the next stored crossing that has clusters.
 Its bit *i* inverts bit *i* of the 32-bit ring word: bits 14:0 hold the
 cluster, bits 25:15 the tag (the ring index of the crossing) and bits 31:26
-the check bits. One inverted bit is corrected and counted in
-``ECC_CORRECTED``; two are flagged in the cluster word and counted in
-``ECC_UNCORRECTABLE``. A second write before the word is written replaces the
+the check bits. A second write before the word is written replaces the
 pattern. The register reads back the pattern still waiting.
+
+The outcome is that of the pattern's syndrome, decoded as the specification
+gives it (storage formats). A pattern of an odd number of bits always has an
+odd syndrome and is counted as corrected, even when the bit it corrects is
+the wrong one. A pattern of an even number of bits is counted as
+uncorrectable, unless it is a codeword and so has a zero syndrome. A word
+that is not uncorrectable then has its tag checked after correction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Syndrome
+     - Cluster word
+     - Counted in
+   * - one bit
+     - odd
+     - cluster as received, bit 29
+     - ``ECC_CORRECTED``
+   * - two bits
+     - even
+     - stored cluster bits, bit 30
+     - ``ECC_UNCORRECTABLE``
+   * - a tag bit with the check bits of its column (four bits for word bits 15 to 19, six for 20 to 25)
+     - zero
+     - cluster as received, bit 30
+     - ``TAG_MISMATCH``
+   * - a cluster bit with the check bits of its column (four bits)
+     - zero
+     - cluster with that bit inverted, no flag
+     - nothing
+   * - all 32 bits
+     - zero
+     - cluster with every bit inverted, bit 30
+     - ``TAG_MISMATCH``
+   * - three bits whose columns XOR to the column of a fourth bit
+     - odd
+     - stored cluster bits, with the fourth bit inverted if it is a cluster bit; bit 29, and bit 30 if the tag is then wrong
+     - ``ECC_CORRECTED``, and ``TAG_MISMATCH`` with bit 30
+
+A cluster bit inverted together with its check bits gives a clean word with
+a wrong cluster. It carries no flag and counts nowhere, so the packet looks as
+if the inverted cluster had been received.
+
+Every crossing starts on an even bank, so the pattern always lands in an even
+bank, and the decoders and tag checks of the odd banks cannot be exercised
+from the ports.
 
 Register accesses that meet:
 

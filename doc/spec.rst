@@ -83,6 +83,45 @@ bits. Their parity-check matrix gives the data bits the twenty weight-three
 and the six weight-five columns of six bits, and each check bit a
 weight-one column.
 
+Row *j* of the matrix is check bit *j*, stored in word bit 26 + *j*, and a
+column is read as a six-bit number with row *j* as bit *j*. Data bits 0 to 19
+take the weight-three columns in ascending order (0x07, 0x0B, 0x0D and so on
+up to 0x38), and data bits 20 to 25 take the weight-five columns in ascending
+order (0x1F up to 0x3E). Check bit *j* has the column with only bit *j* set.
+The check bits written are the XOR of the columns of the data bits that
+are 1.
+
+A word is decoded by its syndrome, which is the stored check bits XOR the
+check bits computed from the stored data bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Data taken
+     - Result
+   * - zero
+     - as stored
+     - clean
+   * - odd weight
+     - as stored, with the data bit whose column equals the syndrome inverted (none if the syndrome names a check bit)
+     - corrected
+   * - even weight, not zero
+     - as stored
+     - uncorrectable
+
+The 26 data columns and the six check columns are together all 32 odd
+vectors of six bits, so every odd syndrome names exactly one bit and no odd
+syndrome is left as uncorrectable. Since every column has odd weight, the
+syndrome of an error pattern has the parity of its number of inverted bits.
+An odd number of errors from three up is therefore miscorrected and reported
+as corrected. An even number is detected as uncorrectable unless the pattern
+is itself a codeword, in which case the syndrome is zero and the word is
+taken as clean with wrong data. A data bit inverted together with the check
+bits of its column is such a codeword, and so is the inversion of all 32
+bits. For every word that is not uncorrectable, the tag after correction is
+compared with the ring index of the selected crossing.
+
 The ring has ``NBANKS`` x 512 entries. Entry *e* lies in bank
 ``e mod NBANKS`` at row ``e / NBANKS``, so consecutive entries of one crossing
 lie in different banks and one read slot fetches a whole crossing. Each

@@ -1114,6 +1114,88 @@ module icecap_l1b_tb;
     wait_crossings(2);
   endtask
 
+  // a data bit inverted with the check bits of its column is a codeword
+  function automatic logic [31:0] codeword(int data_bit);
+    return (32'h1 << data_bit) | (32'(ecc_column(data_bit)) << RING_CHECK_LSB);
+  endfunction
+
+  // three cluster bits whose syndrome is the given one
+  function automatic logic [31:0] three_bits(logic [5:0] syndrome);
+    for (int first = 0; first < 15; first++) begin
+      for (int second = first + 1; second < 15; second++) begin
+        for (int third = second + 1; third < 15; third++) begin
+          if ((ecc_column(first) ^ ecc_column(second) ^ ecc_column(third)) == syndrome)
+            return (32'h1 << first) | (32'h1 << second) | (32'h1 << third);
+        end
+      end
+    end
+    fail($sformatf("no three cluster bits give syndrome 0x%02h", syndrome));
+    return '0;
+  endfunction
+
+  task automatic check_ecc_counters(int corrected, int uncorrectable, int mismatches);
+    logic [31:0] value;
+    wait_crossings(model.latency + 4);
+    wait_drained();
+    read_reg(ADDR_ECC_CORRECTED, value);
+    if (value != corrected) fail($sformatf("ECC_CORRECTED reads %0d, the patterns give %0d", value, corrected));
+    read_reg(ADDR_ECC_UNCORRECTABLE, value);
+    if (value != uncorrectable)
+      fail($sformatf("ECC_UNCORRECTABLE reads %0d, the patterns give %0d", value, uncorrectable));
+    read_reg(ADDR_TAG_MISMATCH, value);
+    if (value != mismatches) fail($sformatf("TAG_MISMATCH reads %0d, the patterns give %0d", value, mismatches));
+  endtask
+
+  task automatic run_ecc_patterns();
+    int corrected;
+    int uncorrectable;
+    int mismatches;
+
+    configure(20, NBANKS, 1, 1);
+    fill_count = 0;
+    wait_crossings(25);
+    write_reg(ADDR_STATUS_CLEAR, 32'h1);
+    corrected = 0;
+    uncorrectable = 0;
+    mismatches = 0;
+
+    // codewords of one data bit: wrong tag flagged, wrong cluster not
+    for (int data_bit = 0; data_bit < RING_DATA_BITS; data_bit++) begin
+      flip_crossing(codeword(data_bit));
+      if (data_bit >= RING_TAG_LSB) mismatches++;
+    end
+    check_ecc_counters(corrected, uncorrectable, mismatches);
+
+    // two codewords, and all 32 bits
+    flip_crossing(codeword(3) ^ codeword(22));
+    flip_crossing(codeword(14) ^ codeword(7));
+    flip_crossing(32'hFFFF_FFFF);
+    mismatches += 2;
+    check_ecc_counters(corrected, uncorrectable, mismatches);
+
+    // a tag codeword with one more bit, corrected while the tag stays wrong
+    flip_crossing(codeword(16) | 32'h0000_0200);
+    flip_crossing(codeword(24) | 32'h0800_0000);
+    corrected += 2;
+    mismatches += 2;
+
+    // three bits, miscorrected
+    flip_crossing(three_bits(ecc_column(3)));
+    flip_crossing(three_bits(ecc_column(15)));
+    flip_crossing(three_bits(6'h01));
+    flip_crossing(32'h1C00_0000);
+    corrected += 4;
+    mismatches += 1;
+    check_ecc_counters(corrected, uncorrectable, mismatches);
+
+    // even patterns that are not codewords
+    flip_crossing(32'h0000_000F);
+    flip_crossing(codeword(20) | 32'h0000_0001 | 32'h0001_0000);
+    uncorrectable += 2;
+    check_ecc_counters(corrected, uncorrectable, mismatches);
+    finish_run();
+  endtask
+
   task automatic mark_crossing(int count, bit overflow);
     plan_t plan;
     plan = crossing_plan(count);
@@ -1328,6 +1410,7 @@ module icecap_l1b_tb;
       "readout_reset": run_readout_reset();
       "apb_reset": run_apb_reset();
       "ecc": run_ecc();
+      "ecc_patterns": run_ecc_patterns();
       "queue": run_queue();
       "orbit": run_orbit();
       "ring_full": run_ring_full();

@@ -96,6 +96,61 @@ package l1b_model_pkg;
     endcase
   endfunction
 
+  // ring word
+  localparam int RING_DATA_BITS = 26;
+  localparam int RING_TAG_LSB = 15;
+  localparam int RING_CHECK_LSB = 26;
+  localparam int WEIGHT_THREE_BITS = 20;
+
+  // data bits 0 to 19 take the weight-three columns, bits 20 to 25 the
+  // weight-five ones, each in ascending order
+  function automatic logic [5:0] ecc_column(int data_bit);
+    int weight;
+    int rank;
+    weight = data_bit < WEIGHT_THREE_BITS ? 3 : 5;
+    rank = data_bit < WEIGHT_THREE_BITS ? data_bit : data_bit - WEIGHT_THREE_BITS;
+    for (int value = 1; value < 64; value++) begin
+      if ($countones(value) == weight) begin
+        if (rank == 0) return value[5:0];
+        rank--;
+      end
+    end
+    return '0;
+  endfunction
+
+  function automatic logic [5:0] ecc_check(logic [RING_DATA_BITS-1:0] data);
+    logic [5:0] check;
+    check = '0;
+    for (int i = 0; i < RING_DATA_BITS; i++) begin
+      if (data[i]) check ^= ecc_column(i);
+    end
+    return check;
+  endfunction
+
+  function automatic logic [31:0] ecc_encode(logic [10:0] tag, logic [14:0] cluster);
+    return {ecc_check({tag, cluster}), tag, cluster};
+  endfunction
+
+  function automatic logic [5:0] ecc_syndrome(logic [31:0] word);
+    return word[RING_CHECK_LSB +: 6] ^ ecc_check(word[RING_DATA_BITS-1:0]);
+  endfunction
+
+  // Every odd syndrome is the column of one bit, so three or more inverted
+  // bits of odd count are miscorrected rather than detected.
+  function automatic void ecc_decode(logic [31:0] word, output logic [RING_DATA_BITS-1:0] data, output bit corrected,
+                                     output bit uncorrectable);
+    logic [5:0] syndrome;
+    syndrome = ecc_syndrome(word);
+    data = word[RING_DATA_BITS-1:0];
+    corrected = $countones(syndrome) % 2 == 1;
+    uncorrectable = syndrome != '0 && !corrected;
+    if (corrected) begin
+      for (int i = 0; i < RING_DATA_BITS; i++) begin
+        if (ecc_column(i) == syndrome) data[i] = ~data[i];
+      end
+    end
+  endfunction
+
   class crossing_record;
     int index;
     int ring_index;
@@ -757,31 +812,24 @@ package l1b_model_pkg;
 
       for (int i = 0; i < count; i++) begin
         int entry;
-        logic [31:0] flips;
+        logic [31:0] stored;
+        logic [RING_DATA_BITS-1:0] data;
         logic [31:0] word;
-        int weight;
+        bit corrected;
+        bit uncorrectable;
         bit mismatch;
 
         entry = wrap(item.start + i, RING_ENTRIES);
-        flips = ring_flip[entry];
-        weight = $countones(flips);
-        mismatch = ring_tag[entry] != selected.ring_index[10:0];
+        stored = ecc_encode(ring_tag[entry], ring_cluster[entry]) ^ ring_flip[entry];
+        ecc_decode(stored, data, corrected, uncorrectable);
+        mismatch = !uncorrectable && data[RING_TAG_LSB +: 11] != selected.ring_index[10:0];
         word = '0;
-        word[14:0] = ring_cluster[entry];
-        if (weight == 1) begin
-          word[29] = 1'b1;
-          item.ecc_events.push_back(counters[ECC_CORRECTED].add(item.arrival_time, NEVER, 1));
-        end else if (weight == 2) begin
-          word[30] = 1'b1;
-          word[14:0] = ring_cluster[entry] ^ flips[14:0];
-          item.ecc_events.push_back(counters[ECC_UNCORRECTABLE].add(item.arrival_time, NEVER, 1));
-        end else if (weight > 2) begin
-          fail("stimulus: more than two bits inverted in one ring word");
-        end
-        if (weight < 2 && mismatch) begin
-          word[30] = 1'b1;
-          item.ecc_events.push_back(counters[TAG_MISMATCH].add(item.arrival_time, NEVER, 1));
-        end
+        word[14:0] = data[14:0];
+        word[29] = corrected;
+        word[30] = uncorrectable || mismatch;
+        if (corrected) item.ecc_events.push_back(counters[ECC_CORRECTED].add(item.arrival_time, NEVER, 1));
+        if (uncorrectable) item.ecc_events.push_back(counters[ECC_UNCORRECTABLE].add(item.arrival_time, NEVER, 1));
+        if (mismatch) item.ecc_events.push_back(counters[TAG_MISMATCH].add(item.arrival_time, NEVER, 1));
         item.words.push_back(word);
         item.care.push_back(32'hFFFF_FFFF);
       end
