@@ -17,3 +17,5 @@ trial_shift_first,final,0.256,0,0.030,0,0,,estimates scaled per corner; setup re
 closure_candidate,final,0.383,0,0.030,0,0,502699,scan_out held by scan_mode and further leaf buffers sg13g2_buf_8 (ECO hold margin still 0.03); before the ECO +0.384 and +0.020; clk_core 0.469 and scan_clk 0.514 routed at slow; every project check passes
 signoff_attempt,signoff,0.383,0,-0.013,0,0,502699,make signoff on a clean clone of 347b736; SIGNOFF FAIL on one hold item in scan_shift at fast (scan_in[0] to the pclk tree's first chain flop); DRC and LVS clean and every project check passed
 signoff_release,signoff,0.379,0,0.035,0,0,504300,make signoff on a clean clone of 8763120 beside the locked limits; SIGNOFF PASS with 30 checks passed and scan-shift clock-skew reset-sim and check-floorplan passing
+release_1_0,signoff,0.379,0,0.035,0,0,504300,release 1.0 (952449e): make signoff --record on a clean clone; SIGNOFF PASS with faults 5 of 5; mutants 29/30 and 19/20
+release_1_0_bars,signoff,0.379,0,0.035,0,0,504300,release 1.0 (952449e): signoff run --release on the same build; SIGNOFF PASS with record 20 of 20

@@ -20,29 +20,32 @@ The integration notes, with the pin order offered to the neighbours, are in
 
 ## Targets and results
 
-Figures from the whole sign-off of commit 8763120 (run `signoff_release` in
-[runs/](runs/), `make signoff SIGNOFF_FLAGS=--record` on a clean clone) and
-the project's checks that it ran on the same database. Each run is recorded in
-[runs/](runs/), the closure runs in [runs/closure.rst](runs/closure.rst).
+Figures of release 1.0 (commit 952449e), from its whole sign-off (run
+`release_1_0`, `make signoff SIGNOFF_FLAGS=--record` on a clean clone,
+[runs/release_1_0.rst](runs/release_1_0.rst)) and the project's checks that it
+ran on the same database. The routed `ro_clk` phases come from the hand-off
+records of commit 8763120, whose netlist and layout release 1.0 rebuilt
+unchanged. Each run is recorded in [runs/](runs/), the closure runs in
+[runs/closure.rst](runs/closure.rst).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.379 ns in sign-off; +0.379 ns func_640 and func_320, +9.519 ns scan_shift in the flow's timing | `signoff_release` (`slack`) |
-| Hold, every mode, slow and fast | slack >= 0 | +0.035 ns in sign-off; +0.047 ns at fast (scan_shift), +0.195 ns at slow in the flow's timing | `signoff_release` (`slack`) |
-| Skew per domain, each mode, routed | <= 0.6 ns | clk_core 0.468, readout 0.015, pclk 0.010, scan_clk 0.513 at slow; 0.230, 0.010, 0.011, 0.298 at fast | `signoff_release` (`make clock-skew`) |
-| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | 2.40 / 1.33 ns at slow | `signoff_release` (`make clock-skew`) |
-| Clock-pin slew at typical | <= 150 ps | 55.2 ps at registers in sign-off; 75 ps at an SRAM clock pin (`scripts/clock_slew.tcl`) | `signoff_release` (`clocks`; `scripts/clock_slew.tcl`) |
-| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; 6.210 ns slow, 6.232 ns fast at the routed pin | bench `+test=rate_switch`; `make rate-switch-timing` |
-| Rate switches under readout | >= 20 each way | 27 to 320, 27 to 640 | bench `+test=rate_switch` |
-| Trigger rate, 8-cluster packets at 320 Mb/s | >= 1,000 kHz | 1,083.2 kHz | bench `+test=workload` |
-| Trigger to first FIFO word | <= 12 cycles | 5 cycles | bench `+test=latency` |
-| Outline | die <= 2,166,000 um2 | 3,603.4 x 601.0 um (2,165,691 um2) | `signoff_release` (`goals`) |
-| Starting utilization | 52% | 52.0% at the floorplan, 57.2% after scan, 61.9% routed, with the macros | `placement`, `make check-floorplan`, `signoff_release` |
-| Static IR drop per rail | <= 3% | 0.07% VDD (0.87 mV), 0.06% VSS (0.69 mV) at 32.1 mW | `signoff_release` (`ir`, with the chip's feed points) |
-| Size | about 31,000 instances planned | 26,744 cells and 10 SRAM macros placed and routed (15,808 synthesized cells, buffers and ties aside) at NBANKS = 8; the plan's size is corrected in the specification | `first_synthesis`, `signoff_release` (`size`) |
-| DRC, LVS | clean | 0 DRC violations (862 rules); LVS matched | `signoff_release` (`drc`, `lvs`) |
-| Coverage | 90% lines and branches | 100% lines (805 of 805), 100% branches (278 of 278) | `signoff_release` (`coverage`) |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff_release` (`mutants`) |
+| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.379 ns func_640 and func_320 (register paths); scan_shift +18.125 ns between registers, +9.430 ns at the outputs under the 10 ns scan budgets | `release_1_0` (`slack`), 952449e |
+| Hold, every mode, slow and fast | slack >= 0 | +0.035 ns in all (removal, scan_shift, fast); registers +0.080 ns func at fast, +0.041 ns scan_shift at fast, +0.195 ns at slow | `release_1_0` (`slack`), 952449e |
+| Skew per domain, each mode, routed | <= 0.6 ns | clk_core 0.468, readout 0.015, pclk 0.010, scan_clk 0.513 at slow; 0.230, 0.010, 0.011, 0.298 at fast | `release_1_0` (`make clock-skew`), 952449e |
+| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | 2.40 / 1.33 ns at slow | `release_1_0` (`make clock-skew`), 952449e |
+| Clock-pin slew at typical | <= 150 ps | 55.2 ps at registers in sign-off; 75 ps at an SRAM clock pin (`scripts/clock_slew.tcl`) | `release_1_0` (`clocks`), 952449e; `signoff_release` (`scripts/clock_slew.tcl`), 8763120 |
+| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; 6.210 ns slow, 6.232 ns fast at the routed pin | `release_1_0` (bench `+test=rate_switch`), 952449e; `signoff_release` (`make rate-switch-timing`), 8763120 |
+| Rate switches under readout | >= 20 each way | 27 to 320, 27 to 640 | `release_1_0` (bench `+test=rate_switch`), 952449e |
+| Trigger rate, 8-cluster packets at 320 Mb/s | >= 1,000 kHz | 1,083.2 kHz | `release_1_0` (bench `+test=workload`), 952449e |
+| Trigger to first FIFO word | <= 12 cycles | 5 cycles | `release_1_0` (bench `+test=latency`), 952449e |
+| Outline | die <= 2,166,000 um2 | 3,603.4 x 601.0 um (2,165,691 um2) | `release_1_0` (`goals`), 952449e |
+| Starting utilization | 52% | 52.0% at the floorplan, 57.2% after scan, 61.9% routed, with the macros | `release_1_0` (`check-floorplan` on the scan database in `faults`, `placement` figures), 952449e |
+| Static IR drop per rail | <= 3% | 0.07% VDD (0.87 mV), 0.06% VSS (0.69 mV) at 32.1 mW | `release_1_0` (`ir`, with the chip's feed points), 952449e |
+| Size | about 31,000 instances planned | 26,744 cells and 10 SRAM macros placed and routed (15,808 synthesized cells, buffers and ties aside) at NBANKS = 8; the plan's size is corrected in the specification | `release_1_0` (`size`, `placement`), 952449e |
+| DRC, LVS | clean | 0 DRC violations (862 rules); LVS matched | `release_1_0` (`drc`, `lvs`), 952449e |
+| Coverage | 90% lines and branches | 100% lines (805 of 805), 100% branches (278 of 278) | `release_1_0` (`coverage`), 952449e |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `release_1_0` (`mutants`), 952449e |
 
 Skew here is the spread of the register and macro clock arrivals of one
 domain (`make clock-skew`): the readout domain is the registers behind the
@@ -66,7 +69,10 @@ Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
 the flow stage by stage, each from the checkpoint of the one before; a stage
 runs again when the content of one of its inputs changes. `make signoff`
 rebuilds everything and runs the whole sign-off and the project's own checks
-(`scan-shift`, `clock-skew`, `reset-sim`, `check-floorplan`). Results go to
+(`scan-shift`, `clock-skew`, `reset-sim`, `check-floorplan`). The sign-off's
+`faults` check plants a bad input from tests/cases for each of these checks
+in a copy of the build and sees it fail (`scripts/plant_case.tcl` puts a case
+into a built database). Results go to
 `build/`, which may be a link to a cache folder. `make clock-skew` judges skew
 and insertion on the routed database with its extracted parasitics and prints
 the clock-tree database's figures as an estimate.
@@ -85,18 +91,14 @@ Icarus Verilog, KLayout, GNU make and Python 3, and the IHP SG13G2 kit in
 
 ## Status
 
-The block is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on a clean
-clone of commit 8763120, beside the locked limits, gave SIGNOFF PASS (30
-checks passed; frozen, levels, faults and record not applicable), and the
-project's checks `scan-shift`, `clock-skew`, `reset-sim` and `check-floorplan`
-passed on the same database (run `signoff_release`,
-[runs/signoff_release.rst](runs/signoff_release.rst)).
-[signoff/pending](signoff/pending) is empty.
+The block is **signed off** as release 1.0 (commit 952449e, section Release
+1.0 below). [signoff/pending](signoff/pending) is empty.
 
 Closed:
 
-- RTL of every unit, reference model and self-checking testbench (ten runs),
-  with coverage and mutants in CI.
+- RTL of every unit, reference model and self-checking testbench (twelve
+  runs), with coverage and mutants in CI. The model decodes each ring word by
+  its syndrome, so it predicts any `ECC_TEST` pattern.
 - Flow from synthesis to GDS and hand-off views: setup and hold met in all
   three modes at slow, typical and fast with no ECO needed for setup, every
   slew, capacitance and clock-pin slew within its limit, no routing or
@@ -106,6 +108,8 @@ Closed:
   `scan_mode` in functional use; the shift simulation passes on the final
   netlist (`make scan-shift`), and the four-state reset simulation finds every
   output known after each reset (`make reset-sim`).
+- The project's checks fail on a planted bad input in every whole sign-off
+  (`faults`, five entries).
 - The clk_core tree as built is the recorded decision in the specification;
   the spine of the plan was not built (0.132 ns of the skew budget in hand).
 - Hand-off views for both link rates in [views/](views/), compared with the
@@ -116,12 +120,49 @@ Not agreed yet: the pin order with the four neighbours (see the integration
 notes). Thin margins: the narrowest `ro_clk` phase at the routed pin is
 6.210 ns at slow against 6.2 ns, and scan_clk spreads 0.513 ns against 0.6 ns.
 
-Weaknesses found and not mended: the ECC test register reaches only cluster 0,
-which always lies in an even bank, so the decoders of the odd banks cannot be
-exercised from the ports, and mutants there survive other draws of the mutant
-check; the tag mismatch path cannot be reached from the ports at all.
+Weaknesses found and not mended:
+
+- The ECC test register inverts bits only in cluster 0 of the next stored
+  crossing, which always lies in an even bank, so the decoders and tag checks
+  of the odd banks cannot be exercised from the ports. Mutant 33 (a syndrome
+  bit of bank 5) survives for this reason. In the even banks every decoding
+  outcome is reached from the ports (bench runs `ecc` and `ecc_patterns`): a
+  tag bit inverted with the check bits of its column gives a clean word with
+  a wrong tag, counted in `TAG_MISMATCH` and flagged, and a cluster bit with
+  its check bits gives a clean word with a wrong cluster and no flag.
+- Mutant 103 (the load condition of bank 3's expected tag) survives. By
+  analysis the register only reloads the same tag before the compare, and
+  with the change in every bank every run passed; no proof was made.
+- An APB master that drops `psel` before `pready` (outside APB3) leaves its
+  access open, and the slave answers it in the access phase of the next
+  access, whose own request is not sent. A core reset while an answered
+  access waits for a late `penable` ends that access with `pslverr`, although
+  a `RATE` write has already taken effect. Neither case is specified or
+  tested.
 
 RTL freeze: the RTL is frozen at commit 7dd45a4. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message.
 
+## Release 1.0
+
+Release 1.0 is commit 952449e. A clean clone of it, beside the locked
+limits, gave two verdicts on one build
+([runs/release_1_0.rst](runs/release_1_0.rst)):
+
+- `make signoff SIGNOFF_FLAGS=--record` (run `release_1_0`, 51 minutes, with
+  the kit's extra DRC rules): SIGNOFF PASS, 31 checks passed, frozen, levels
+  and record not applicable; `faults` 5 of 5; the project's checks passed.
+  [runs/signoff.csv](runs/signoff.csv) is the file it wrote.
+- `signoff run signoff/icecap_l1b.toml --release` (run `release_1_0_bars`,
+  with that record committed): SIGNOFF PASS, 32 checks passed, frozen and
+  levels not applicable; `record` 20 of 20.
+
+The RTL, flow and constraints are those of commit 8763120 (run
+`signoff_release`, [runs/signoff_release.rst](runs/signoff_release.rst)), and
+the netlist and layout came out the same. The hand-off views in
+[views/](views/) are those of this build, which `rebuilt` compared (5 of 5).
+To rebuild them from a clean checkout:
+
+    make views          # flow to GDS, then SDC, Liberty and LEF in build/flow/views/
+    make update-views   # copies the LEF and the four Liberty views into views/
