@@ -16,7 +16,8 @@ Whole sign-off
 (synthesis to GDS and the hand-off views) and ran every check, the kit's
 extra DRC rules included, and then the project's checks on the same database.
 It took 51 minutes. The run wrote runs/signoff.csv, which came out equal to
-the committed file, byte for byte.
+the committed file, byte for byte. The sign-off's log folder is given below
+through the build link, which pointed to a cache folder.
 
 .. code-block:: text
 
