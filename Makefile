@@ -307,3 +307,18 @@ liberty-arcs: $(addprefix $(BUILD)/views/,$(LIBERTY_VIEWS))
 	  cat $$report 2>/dev/null; \
 	done; \
 	test $$failed = 0
+
+# ECO 1 (release 1.1): the RTL and testbench changes are patches in eco/, applied to a copy of
+# rtl/, tb/ and design.json in build/eco/src, so that rtl/ and tb/ stay at release 1.0
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+.PHONY: eco-sources
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("$(ECO_SRC)/design.json")); \
+	  d["files"] = ["$(ECO_SRC)/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = ["$(ECO_SRC)/" + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open("$(ECO_SRC)/design.json", "w"), indent=2)'
