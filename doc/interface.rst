@@ -350,7 +350,8 @@ The registers are 32 bits wide on APB. ``paddr[1:0]`` is ignored. An access
 to an address that is not listed, and a write to a read-only register,
 completes with ``pslverr`` and has no effect. Reads of unused bits return 0.
 The configuration registers are held in three copies with majority voting,
-and a copy that disagrees is corrected in the next cycle.
+and a copy that disagrees is corrected in the next cycle. The test registers
+``ECC_TEST`` and ``ECC_TEST_CLUSTER`` are held in one copy.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +386,7 @@ and a copy that disagrees is corrected in the next cycle.
      - ``ECC_TEST``
      - RW
      - 0
-     - bits 31:0 are inverted in the next ring word written, then the register clears
+     - bits 31:0 are inverted in one ring word of the next crossing that qualifies (see below), then the register clears
    * - 0x14
      - ``STATUS_CLEAR``
      - W (reads 0)
@@ -396,6 +397,11 @@ and a copy that disagrees is corrected in the next cycle.
      - RO
      - ``NBANKS``
      - bits 3:0, ``NBANKS``
+   * - 0x1C
+     - ``ECC_TEST_CLUSTER``
+     - RW
+     - 0
+     - bits 2:0, index within its crossing of the cluster that the ``ECC_TEST`` pattern is applied to, 0 to ``NBANKS`` - 1. Added in release 1.1, before which the address is not listed
    * - 0x20
      - ``DROPPED``
      - RO
@@ -446,12 +452,26 @@ bad word read for two triggers counts twice.
 samples ``fc_l1a``, up to and including the one that writes the header into
 the FIFO.
 
-``ECC_TEST`` applies to the first cluster word written after the register is
-written, which is cluster 0 of the next stored crossing that has clusters.
-Its bit *i* inverts bit *i* of the 32-bit ring word: bits 14:0 hold the
-cluster, bits 25:15 the tag (the ring index of the crossing) and bits 31:26
-the check bits. A second write before the word is written replaces the
-pattern. The register reads back the pattern still waiting.
+A pattern written to ``ECC_TEST`` waits until it is applied to one cluster
+word. It is applied to cluster number ``ECC_TEST_CLUSTER``, counted in
+cluster order, of the next crossing that is stored with more clusters than
+that number, and the register then clears. A crossing with no more clusters
+than ``ECC_TEST_CLUSTER``, including one without clusters, and a dropped
+crossing leave the pattern waiting. For a truncated crossing the number of
+clusters stored after truncation (at most ``NBANKS``) is compared. The index
+is read in the cycle in which the pattern is applied, and
+``ECC_TEST_CLUSTER`` keeps its value afterwards.
+
+The word of cluster *i* of a crossing that starts in bank *b* lies in bank
+(*b* + *i*) mod ``NBANKS``, so the indices 0 to ``NBANKS`` - 1 reach every
+bank. ``ECC_TEST_CLUSTER`` exists from release 1.1. Release 1.0 always
+applies the pattern to cluster 0, which is what release 1.1 does with
+``ECC_TEST_CLUSTER`` at its reset value.
+
+Bit *i* of the pattern inverts bit *i* of the 32-bit ring word: bits 14:0
+hold the cluster, bits 25:15 the tag (the ring index of the crossing) and
+bits 31:26 the check bits. A second write before the word is written
+replaces the pattern. The register reads back the pattern still waiting.
 
 The outcome is that of the pattern's syndrome, decoded as the specification
 gives it (storage formats). A pattern of an odd number of bits always has an
@@ -496,9 +516,10 @@ A cluster bit inverted together with its check bits gives a clean word with
 a wrong cluster. It carries no flag and counts nowhere, so the packet looks as
 if the inverted cluster had been received.
 
-Every crossing starts on an even bank, so the pattern always lands in an even
-bank, and the decoders and tag checks of the odd banks cannot be exercised
-from the ports.
+Every crossing starts on an even bank. In release 1.0 the pattern therefore
+always lands in an even bank, and the decoders and tag checks of the odd
+banks cannot be exercised from the ports. From release 1.1 an odd
+``ECC_TEST_CLUSTER`` places it in an odd bank.
 
 Register accesses that meet:
 
@@ -519,6 +540,20 @@ Register accesses that meet:
      - The switch ends on the last rate written. The order in which it passes through the rates is free, and every pulse meets the limit above. A switch ends within about 110 ns, less than one APB access, so over APB this case does not arise.
    * - ``ECC_TEST`` write in the cycle a word is written
      - The order is free: the pattern applies either to that word or to the next one.
+   * - ``ECC_TEST_CLUSTER`` write while a pattern waits
+     - Taken. The waiting pattern is applied at the new index, since the index is read when the pattern is applied.
+   * - ``ECC_TEST_CLUSTER`` write in the cycle the pattern is applied
+     - The order is free: the pattern is applied at either the old or the new index.
+   * - ``ECC_TEST_CLUSTER`` write of a value above ``NBANKS`` - 1
+     - ``pslverr``; the register is unchanged. The whole 32-bit value is checked, so 9 is refused rather than cut to 1.
+   * - Crossing stored with no more clusters than ``ECC_TEST_CLUSTER`` (none included) while a pattern waits
+     - The crossing is stored without the pattern, which keeps waiting.
+   * - Truncated crossing while a pattern waits
+     - The number of clusters stored after truncation is compared with ``ECC_TEST_CLUSTER``, as for any crossing.
+   * - Crossing dropped while a pattern waits
+     - The pattern keeps waiting.
+   * - ``rst_core_n`` while a pattern waits
+     - The pattern is discarded, ``ECC_TEST`` reads 0 and ``ECC_TEST_CLUSTER`` returns to 0. An APB reset alone changes neither.
    * - Status event and ``STATUS_CLEAR`` in one cycle
      - The counter is 0.
 

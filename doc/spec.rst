@@ -169,6 +169,20 @@ pair). At eight clusters per crossing and ``L = 500``, only 11 crossings of
 queue wait fit, so a heavier backlog drops crossings, as specified, and the
 drops are counted.
 
+ECC test
+--------
+
+The ECC test pattern is inverted into one candidate word in ring_writer,
+after SEC-DED encoding and ahead of the rotation to the bank lanes. It goes
+into that word whether or not the crossing is then stored, which keeps the
+drop decision off the data path, and counts as used only when the crossing
+is stored. In release 1.0 the word is that of cluster 0, which always lies in
+an even bank. From release 1.1 it is the word of the cluster chosen by
+``ECC_TEST_CLUSTER``, so the pattern can reach every bank. The index is a
+test register like the pattern, held in one copy without voting and cleared
+by the core reset. The registers and the rules for applying the pattern are
+given in the interface description.
+
 Crossing numbers
 ----------------
 
@@ -476,3 +490,8 @@ RTL freeze
 The RTL is frozen at commit 7dd45a4, after the first whole sign-off run. From
 then on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
+
+Release 1.1 adds ``ECC_TEST_CLUSTER`` as an ECO on the routed database of
+release 1.0. Its RTL change is kept as a patch (``eco/rtl.patch``) that the
+build applies to a copy of the sources, so the RTL itself stays at release
+1.0.
