@@ -130,7 +130,8 @@ accesses that meet, the status counters, APB and Resets), the specification
 patch in eco/, read against the release 1.0 RTL. It was done by working cases
 through these documents by hand. Nothing was simulated, synthesized or built,
 and the only thing run was a check that the patch applies to rtl/. The Fix and
-Covered by columns give what the review proposes.
+Covered by columns give what the design does about each finding, and which
+of the checks have run.
 
 .. list-table::
    :header-rows: 1
@@ -144,55 +145,55 @@ Covered by columns give what the review proposes.
    * - 1
      - After a core reset every crossing carries eight clusters, so cluster *i* lies in bank *i*. With ``ECC_TEST_CLUSTER`` = 1 and ``ECC_TEST`` = 0xF500_0000 (tag bit 24 with the check bits of its column 0x3D), cluster 1 should come back with bit 30 and count once in ``TAG_MISMATCH``. The method copies fan-in cones and reconnects register inputs only, so ``bank_word[56]_reg`` keeps its release 1.0 loads, the slices of banks 1, 3, 5 and 7. Banks 3, 5 and 7 then store bit 24 inverted alone, and clusters 3, 5 and 7 come back with bit 29 and add 3 to ``ECC_CORRECTED``. The 42 new tag registers drive nothing and are swept as dead logic.
      - serious
-     - Merged registers are matched by input function before names. For every register whose loads differ between the two netlists, the loads move to the register that drives them in the new netlist (the 42 tag inputs of the slices of banks 1, 3, 5 and 7). The next-state comparison covers every unit, not only config_regs and ring_writer.
-     - sign-off equivalence of the ECO configuration against the resynthesized netlist; bench run ``+test=ecc_banks`` on the ECO netlist with each tag bit and its check bits in every odd bank
+     - Registers of the two netlists are matched by name, the numbered ones (``register_N``) by the named registers around them, and the merged ones by their input function (``scripts/eco_cones.py``). Every register, macro and port input whose function differs is connected anew, the 42 tag inputs of the slices of banks 1, 3, 5 and 7 among them, to the register that drives it in the new netlist. The nine merged registers of release 1.0 that keep their function take the names ``table_address[8:0]``.
+     - sign-off equivalence of the ECO configuration against the resynthesized netlist, and bench run ``+test=ecc_banks`` in its gate simulation (the ECO sign-off has not run yet)
    * - 2
      - The new hub registers come from the netlist clocked by the hub clock gate's output net, which in the database is the root of the built gated tree. The ``u_writer`` hub registers are already the earliest clk_core sinks, with 0.132 ns of the 0.6 ns in hand at slow, so a register hung on the root skips the tree's buffer levels, and any level slower than 0.132 ns takes the domain over the limit. The risk stated in the plan points the other way, since load on the hub leaves makes the earliest sinks later.
      - serious
-     - Each new register's clock pin is connected to the leaf net of the hub register of the same lane beside it, a few per leaf buffer. The three index registers take a config_regs leaf and the nearest core reset buffer. The added sinks are listed under the frozen clock tree's exceptions.
-     - ``make clock-skew`` on the ECO database in every mode at slow and fast; the sign-off clocks check
+     - Each new register takes the clock, reset and scan enable nets of the released register that served its loads in release 1.0, so the tag registers join the hub leaves of their lane and the index registers a config_regs leaf. Leaves that then exceed the fanout limit are not yet split. The added sinks go under the frozen clock tree's exceptions.
+     - ``make clock-skew`` on the ECO database in every mode at slow and fast; the sign-off clocks and electrical checks (not run yet)
    * - 3
      - The release 1.0 bench run ``+test=latency`` treats 0x1C as unlisted and expects ``pslverr`` on a read and on a write of 5. On the patched sources the read returns 0 and the write is taken, so the run fails. ``make eco-sources`` applies ``eco/tb.patch``, which the change does not contain, and stops there. The plan reports that ``+test=ecc_banks`` fails on release 1.0 and passes on the patched copy, but no bench in the change holds that run.
      - serious
-     - ``eco/tb.patch`` is written. The model takes the register, its refusal, its reset and the rule of application (the word at the write pointer plus the index, stored count above the index). ``+test=latency`` moves 0x1C to the listed registers (reset 0, 7 taken and read back, 8, 9 and 0xFFFF_FFF8 refused), and ``+test=ecc_banks`` is added. The plan gives the run's result once it has run.
-     - ``make eco-sources`` from a clean checkout, then ``signoff run signoff/icecap_l1b_eco1.toml --only bench`` with every run passing; ``+test=ecc_banks`` failing on the release 1.0 sources
+     - ``eco/tb.patch`` holds the model's register, refusal, reset and rule of application. ``+test=latency`` takes 0x9C as its unlisted address. ``+test=ecc_banks`` is added, and the checks of ``+test=ecc_patterns`` move into ``+test=ecc``, since the sign-off bench allows twelve runs.
+     - ``make eco-sources`` and the bench, coverage and mutants of the ECO configuration: every run passes; ``+test=ecc_banks`` fails on the release 1.0 RTL
    * - 4
      - The interface description gives the bank as (*b* + *i*) mod ``NBANKS`` but does not say how *b* follows from the ports. After a core reset a test writes index *k* = 0 to 7 in turn and sends one crossing of *k* + 1 clusters for each. The write pointer moves by 2, 2, 4, 4, 6, 6, 8 and 8 entries, so the crossings start in banks 0, 2, 4, 0, 4, 2, 0 and 0 and the patterns land in banks 0, 3, 6, 3, 0, 7, 6 and 7. Banks 1, 2, 4 and 5 are never reached.
      - minor
-     - The interface description says where a crossing starts. The write pointer is 0 after a core reset and moves by the pair-rounded count of each stored crossing, and a crossing starts in bank (pointer mod ``NBANKS``). After a core reset, crossings of exactly ``NBANKS`` clusters all start in bank 0, so index *i* reaches bank *i*.
-     - bench run ``+test=ecc_banks`` with crossings of mixed sizes between the patterns, checking from the model's bank number that every bank takes every kind of pattern
+     - The ``ECC_TEST`` text gives the start bank from the write pointer, which is 0 after a core reset and moves by the pair-rounded count of each stored crossing.
+     - bench run ``+test=ecc_banks``: start banks and indices varied, each pattern first meeting a crossing of exactly the index's clusters
    * - 5
      - With ``CAP`` = 4, ``ECC_TEST_CLUSTER`` = 5 and ``ECC_TEST`` = 0x0000_0001, the next 8-cluster crossing takes the pattern and ``ECC_TEST`` reads 0. The trigger for that crossing reads four clusters and sends them with the capped flag, so cluster 5 is never decoded and ``ECC_CORRECTED`` stays 0, which looks like a dead decoder in that bank. In release 1.0 only ``CAP`` = 0 could hide the pattern.
      - minor
-     - The ``ECC_TEST`` text says that the word is decoded and counted only when a trigger selects its crossing with ``CAP`` above the index, and that a test sets ``CAP`` to ``NBANKS``.
-     - bench run ``+test=ecc_banks`` with one case of ``CAP`` equal to the index (header capped, counters unchanged)
+     - The ``ECC_TEST`` text says that the word is decoded and counted only when a trigger reads it with ``CAP`` above the index, so a test sets ``CAP`` to ``NBANKS``.
+     - not covered by a bench run
    * - 6
      - Pattern 0x0000_0001 waits, and the core takes an ``ECC_TEST`` write of 0x0000_0003 in the cycle in which ring_writer applies the waiting pattern (cycle 1 of the slot schedule). The word gets 0x1, and the use reported in the next cycle clears the register, which by then holds 0x3. The new pattern is never applied and ``ECC_TEST`` reads 0. The table says it applies to that word or to the next one, and the text says that a second write replaces the waiting pattern. Release 1.0 behaves the same way.
      - minor
-     - The table gives the outcome. With a pattern waiting, a write that meets its application can be discarded while the waiting pattern is applied, so a test writes a new pattern only after ``ECC_TEST`` reads 0. The window is given at the ports as a qualifying crossing whose strobe comes while the write access is open.
-     - bench run ``+test=ecc_banks`` with an ``ECC_TEST`` write over a qualifying crossing while a pattern waits, the model taking each stated outcome
+     - The table of accesses that meet gives the outcome, as in release 1.0: the waiting pattern is applied and the new one can be discarded, so a test writes a new pattern only after ``ECC_TEST`` reads 0.
+     - not covered by a bench run, which keeps its writes away from that cycle
    * - 7
      - The new registers are copied from the synthesized netlist, where they are plain flip-flops, because the floorplan stage is where scan flip-flops replace them. No step of the method replaces them, gives them a scan enable from the ``scan_en`` buffer tree or stitches them, so the project's floorplan check on the ECO database fails on 45 plain flip-flops.
      - minor
-     - A step is added. Each new register becomes the floorplan's scan flip-flop, takes its scan enable from the nearest ``scan_en`` buffer and is stitched after a register of the same leaf. The chain order file and the chain lengths in the README follow.
-     - ``make check-floorplan`` (scan flip-flops and chains) and ``make scan-shift`` on the ECO database
+     - The ECO stage makes each new register a scan flip-flop with the scan enable of the register beside it, and stitches it after that register, or ahead of it where that register ends its chain. It writes the chain order file of the ECO build.
+     - ``make check-floorplan`` and ``make scan-shift`` on the ECO database (not run yet)
    * - 8
      - The plan gives the new cells no starting place. A cell created in the database stands at the origin, the south-west corner, and detailed placement only legalizes from where a cell stands. A copy of ``bank_word[239]_reg`` (lane 7) left there lies about 1.8 mm from its inputs at the hub and about 3.3 mm from its load, the slice of bank 7.
      - minor
-     - Each new cell starts at the mean place of the pins it connects to, as the scan stage also gives each cell it creates a place. The displacement of the legalization is bounded and reported.
-     - the ECO stage's displacement report and ``check_placement``; the sign-off placement and timing checks
+     - Each new cell starts at the mean place of the placed cells it connects to, and detailed placement legalizes the new cells with every released cell locked. The stage's log gives the displacement.
+     - the ECO stage's placement report and ``check_placement``; the sign-off placement and timing checks
    * - 9
      - The two syntheses name their internal nets independently, so the cone copy stops only at registers and ports. Every one of the 256 ``bank_word`` inputs changes, so the whole SEC-DED encoding and rotation of ring_writer is copied (1,023 cells more than release 1.0 by the plan's count) and the old cones are swept. All of it lies at the hub, between x = 1,680 and 1,870 um, where every global-route overflow of release 1.0 lay until the layer adjustments were changed (run ``global_route``), and the goals set no bound.
      - minor
-     - The change is made at the D pins of the hub registers. Each new input is the old one XOR (the mask bit AND the difference of the old and new lane selects), with eight lane selects from ``pointer_pair``, the index, the count and the pending flag. That is about 550 cells, and the release 1.0 encoding and rotation stay as placed and routed. ``cells_added`` and ``cells_removed`` are bounded in the goals.
-     - sign-off equivalence against the resynthesized netlist; the frozen figures against the goals; global-route overflow of the ECO run
+     - Not taken. The stage copies the cones of the resynthesized netlist, as the method lays down, and a cone stops at any net that the routed database already has with the same function. The goals will bound the cells added and removed at the stage's figures.
+     - the frozen figures against the goals of the ECO configuration; global-route overflow of the ECO stage
    * - 10
      - Step 6 of the method starts incremental global routing after steps 3 to 5 have edited the database, but ``-start_incremental`` only starts the listener for later changes, so the new and rewired nets get no new guides. The release 1.0 ECO stage starts it before its edits. The repair of step 7 comes after routing and adds buffers that nothing places or routes. No antenna repair follows the rerouting, although the new tag wire to bank 7 runs about 1.5 mm from the hub.
      - minor
-     - The stage follows the order of the release 1.0 ECO stage. Fillers are removed and incremental routing is started, then the edits and the repair are made and the new cells legalized. The wires of every net whose pins changed are destroyed, incremental routing is ended, fillers go back in, the design is routed and the antennas are repaired.
-     - the ECO stage's log (nets routed again, antenna rounds); the sign-off routing, antenna and DRC checks
+     - The stage follows the order of the release 1.0 ECO stage: incremental global routing starts before the edits, the wires of every net whose pins changed are destroyed, and the antennas are repaired after detailed routing. The timing repair of release 1.0 (``flow/eco.tcl``) then runs on the routed ECO database and routes its own changes.
+     - the ECO stage's log; the sign-off routing, antenna and DRC checks
    * - 11
      - ``signoff/icecap_l1b_eco1.toml`` holds no ``[frozen]`` table, no ``files.synth`` and no goals, so a run on it would pass an ECO database in which every cell had been placed again. The goals in the plan have no figures. The nine registers renamed to ``table_address`` also count as removed start cells in the frozen placement check, and the 45 new registers as added clock-tree sinks.
      - minor
-     - The ``[frozen]`` table starts from the release 1.0 routed database and keeps ports, pins, pin order, outline, placement and clock tree. The new cells, the 45 registers, the nine renamed ones and the swept cones are listed by name with a reason. ``files.synth`` is the resynthesized netlist, and the goals take figures from the chosen method.
-     - the sign-off frozen check and goals of the ECO configuration
+     - The ``[frozen]`` table, ``files.synth`` and goals go into the ECO configuration once the ECO database is final.
+     - the sign-off frozen check and goals of the ECO configuration (not written yet)

@@ -464,7 +464,13 @@ is read in the cycle in which the pattern is applied, and
 
 The word of cluster *i* of a crossing that starts in bank *b* lies in bank
 (*b* + *i*) mod ``NBANKS``, so the indices 0 to ``NBANKS`` - 1 reach every
-bank. ``ECC_TEST_CLUSTER`` exists from release 1.1. Release 1.0 always
+bank. A crossing starts in bank *p* mod ``NBANKS``, where *p* is the write
+pointer in ring entries. The pointer is 0 after a core reset and moves by the
+pair-rounded count of each stored crossing, so after a core reset crossings
+of ``NBANKS`` clusters all start in bank 0 and index *i* reaches bank *i*.
+The word is decoded and counted only when a trigger reads it, that is when
+the crossing is selected and ``CAP`` is above the index, so a test sets
+``CAP`` to ``NBANKS``. ``ECC_TEST_CLUSTER`` exists from release 1.1. Release 1.0 always
 applies the pattern to cluster 0, which is what release 1.1 does with
 ``ECC_TEST_CLUSTER`` at its reset value.
 
@@ -540,6 +546,8 @@ Register accesses that meet:
      - The switch ends on the last rate written. The order in which it passes through the rates is free, and every pulse meets the limit above. A switch ends within about 110 ns, less than one APB access, so over APB this case does not arise.
    * - ``ECC_TEST`` write in the cycle a word is written
      - The order is free: the pattern applies either to that word or to the next one.
+   * - ``ECC_TEST`` write while a pattern waits, taken in the cycle in which the waiting pattern is applied
+     - The waiting pattern is applied and the new one can be discarded, so ``ECC_TEST`` then reads 0. A test writes a new pattern only after ``ECC_TEST`` reads 0.
    * - ``ECC_TEST_CLUSTER`` write while a pattern waits
      - Taken. The waiting pattern is applied at the new index, since the index is read when the pattern is applied.
    * - ``ECC_TEST_CLUSTER`` write in the cycle the pattern is applied
