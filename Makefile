@@ -322,3 +322,59 @@ eco-sources:
 	  d["files"] = ["$(ECO_SRC)/" + f for f in d["files"]]; \
 	  d["bench"]["files"] = ["$(ECO_SRC)/" + f for f in d["bench"]["files"]]; \
 	  json.dump(d, open("$(ECO_SRC)/design.json", "w"), indent=2)'
+
+# ECO 1 on the routed database of release 1.0, in a build folder of its own
+ECO_BUILD := build/eco/flow
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+eco_synth_inputs := $(synth_inputs) $(ECO_PATCHES)
+eco_cones_inputs := scripts/eco_cones.py
+eco_edit_inputs := $(common_inputs) flow/eco1.tcl flow/settings/eco1.tcl flow/settings/route.tcl
+
+$(ECO_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(eco_$*_inputs) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco-synth eco-route
+eco-synth: $(ECO_BUILD)/1_synth.v
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.sha
+	$(MAKE) eco-sources
+	@mkdir -p $(ECO_BUILD)
+	BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 \
+	  || { tail -40 $(ECO_BUILD)/synth.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/synth_units.txt
+
+# registers matched, cones to copy and inputs to connect anew, from the two synthesized netlists
+$(ECO_BUILD)/eco_patch.json: $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb $(ECO_STAMPS)/cones.sha
+	@mkdir -p $(ECO_BUILD)/reports
+	scripts/eco_cones.py $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v --routed $(BUILD)/6_final.v \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib --patch $@.part \
+	  > $(ECO_BUILD)/reports/eco_cones.txt
+	mv $@.part $@
+	@head -4 $(ECO_BUILD)/reports/eco_cones.txt
+
+# the patch applied to the routed database, placed and routed incrementally
+$(ECO_BUILD)/5_2_route.odb: $(BUILD)/6_final.odb $(ECO_BUILD)/eco_patch.json $(ECO_STAMPS)/edit.sha
+	BUILD=$(ECO_BUILD) BASE=$(BUILD) $(OPENROAD) flow/eco1.tcl > $(ECO_BUILD)/eco1.log 2>&1 \
+	  || { tail -40 $(ECO_BUILD)/eco1.log; exit 1; }
+	@grep '^eco1' $(ECO_BUILD)/eco1.log
+eco-route: $(ECO_BUILD)/5_2_route.odb
+
+# timing repair of release 1.0 on the routed ECO database, shift first, then func_640
+.PRECIOUS: $(ECO_BUILD)/%_slow.spef $(ECO_BUILD)/%_fast.spef
+$(ECO_BUILD)/%_slow.spef $(ECO_BUILD)/%_fast.spef: $(ECO_BUILD)/%.odb
+	BUILD=$(ECO_BUILD) STAGE=$* $(OPENROAD) flow/extract.tcl > $(ECO_BUILD)/extract_$*.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/extract_$*.log; exit 1; }
+
+$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/5_2_route.odb $(ECO_BUILD)/5_2_route_slow.spef
+	BUILD=$(ECO_BUILD) MODE=scan_shift INPUT=5_2_route OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl \
+	  > $(ECO_BUILD)/eco_scan_shift.log 2>&1 || { tail -40 $(ECO_BUILD)/eco_scan_shift.log; exit 1; }
+	@grep '^eco' $(ECO_BUILD)/eco_scan_shift.log
+
+$(ECO_BUILD)/5_4_eco.odb: $(ECO_BUILD)/5_3_eco.odb $(ECO_BUILD)/5_3_eco_slow.spef
+	BUILD=$(ECO_BUILD) MODE=func_640 INPUT=5_3_eco OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl \
+	  > $(ECO_BUILD)/eco_func_640.log 2>&1 || { tail -40 $(ECO_BUILD)/eco_func_640.log; exit 1; }
+	@grep '^eco' $(ECO_BUILD)/eco_func_640.log
+.PHONY: eco-repair
+eco-repair: $(ECO_BUILD)/5_4_eco.odb

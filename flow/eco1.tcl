@@ -1,0 +1,343 @@
+source flow/common.tcl
+source flow/settings/route.tcl
+source flow/settings/eco1.tcl
+package require json
+
+# the routed database of release 1.0 and the patch that scripts/eco_cones.py wrote from the two
+# synthesized netlists
+read_db $::env(BASE)/6_final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set file [open $build/eco_patch.json]
+set patch [json::json2dict [read $file]]
+close $file
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+
+# instances and nets by their names as the netlists write them
+set insts [dict create]
+foreach inst [$block getInsts] {
+  dict set insts [string map {\\ {}} [$inst getName]] $inst
+}
+proc inst_of {name} {
+  global insts
+  if {![dict exists $insts $name]} {
+    error "eco1: $name is not in the released database"
+  }
+  return [dict get $insts $name]
+}
+
+# connections and places of every net, to find the ones whose wires go
+proc net_terms {} {
+  set terms [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set terms [$net getName] [lsort $pins]
+  }
+  return $terms
+}
+set before [net_terms]
+
+# net of an output pin, made if the pin has none
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco1: [$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] eco_[string map {\\ {} . _ [ _ ] _} [$inst getName]]_$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set new_nets [dict create]
+set ties 0
+proc source_net {source} {
+  global new_nets block db ties tie_low tie_high
+  if {[dict exists $source new]} {
+    set name [dict get $source new]
+    if {![dict exists $new_nets $name]} {
+      dict set new_nets $name [odb::dbNet_create $block eco_net_[dict size $new_nets]]
+    }
+    return [dict get $new_nets $name]
+  }
+  if {[dict exists $source register]} {
+    return [pin_net [inst_of [dict get $source register]] [dict get $source pin]]
+  }
+  if {[dict exists $source cell]} {
+    return [pin_net [inst_of [dict get $source cell]] [dict get $source pin]]
+  }
+  if {[dict exists $source port]} {
+    return [[$block findBTerm [dict get $source port]] getNet]
+  }
+  set tie [expr {[dict get $source const] ? $tie_high : $tie_low}]
+  set inst [odb::dbInst_create $block [$db findMaster [lindex $tie 0]] eco_tie_$ties]
+  set net [odb::dbNet_create $block eco_tie_net_$ties]
+  [$inst findITerm [lindex $tie 1]] connect $net
+  incr ties
+  return $net
+}
+
+# Every source is found by its released name before any register is renamed.
+set plan {}
+foreach cell [dict get $patch cells] {
+  set pins {}
+  dict for {pin source} [dict get $cell pins] {
+    lappend pins $pin [source_net $source]
+  }
+  lappend plan [list eco_[dict get $cell name] [dict get $cell master] $pins ""]
+}
+foreach cell [dict get $patch created] {
+  set sibling [inst_of [dict get $cell sibling]]
+  set pins {}
+  dict for {pin source} [dict get $cell pins] {
+    switch $pin {
+      CLK - RESET_B { lappend pins $pin [[$sibling findITerm $pin] getNet] }
+      default { lappend pins $pin [source_net $source] }
+    }
+  }
+  lappend pins SCE [[$sibling findITerm SCE] getNet]
+  lappend plan [list [dict get $cell name] $scan_flop $pins $sibling]
+}
+set reconnect {}
+foreach connection [dict get $patch connections] {
+  set cell [dict get $connection cell]
+  set pin [dict get $connection pin]
+  if {[dict exists $insts $cell]} {
+    lappend reconnect [list [inst_of $cell] $pin [source_net [dict get $connection net]]]
+  }
+}
+
+# renames in two steps, since some names change places
+set renamed [dict get $patch renamed]
+dict for {old new} $renamed {
+  [inst_of $old] rename eco_renaming_$new
+}
+dict for {old new} $renamed {
+  set inst [inst_of $old]
+  $inst rename $new
+  dict set insts $new $inst
+}
+
+# new cells at the centre of what they connect to
+set created {}
+foreach item $plan {
+  lassign $item name master pins sibling
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco1: cannot create $name"
+  }
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  dict set insts $name $inst
+  lappend created [list $inst $sibling]
+}
+foreach item $reconnect {
+  lassign $item inst pin net
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "eco1: [llength $created] cells created, [llength $reconnect] inputs connected anew, [dict size $renamed] registers renamed"
+
+# Logic left without a load goes, repeatedly. Its nets go after routing, since the incremental
+# global router stopped with a crash on nets removed while it listened.
+set removed 0
+set empty_nets {}
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$outputs && !$loads} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    lappend empty_nets {*}$nets
+    incr removed
+  }
+}
+puts "eco1: $removed cells without a load removed"
+
+# scan: each new flip-flop follows its sibling in the sibling's chain, or comes ahead of it where
+# the sibling ends the chain, since chains end on flip-flops reset from a port
+proc scan_successor {inst} {
+  set net [[$inst findITerm Q] getNet]
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set load [$iterm getInst]
+    if {$pin eq "SCD" || ([string match scan_lockup_* [$load getName]] && $pin eq "D")} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set order [dict create]
+set file [open $::env(BASE)/scan_chains.txt]
+gets $file header
+while {[gets $file line] >= 0} {
+  lassign $line chain position name master tree
+  dict lappend order $chain [list $name $master $tree]
+}
+close $file
+dict for {old new} $renamed {
+  dict for {chain members} $order {
+    set index [lsearch -index 0 -exact $members $old]
+    if {$index >= 0} {
+      dict set order $chain [lreplace $members $index $index [lreplace [lindex $members $index] 0 0 eco_renaming_$new]]
+    }
+  }
+}
+dict for {chain members} $order {
+  dict set order $chain [lmap member $members {lreplace $member 0 0 [string map {eco_renaming_ {}} [lindex $member 0]]}]
+}
+
+foreach item $created {
+  lassign $item inst sibling
+  if {$sibling eq ""} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set sibling_name [string map {\\ {}} [$sibling getName]]
+  set next [scan_successor $sibling]
+  if {$next ne ""} {
+    [$inst findITerm SCD] connect [[$sibling findITerm Q] getNet]
+    $next disconnect
+    $next connect [pin_net $inst Q]
+    set after 1
+  } else {
+    set scan_in [[$sibling findITerm SCD] getNet]
+    [$inst findITerm SCD] connect $scan_in
+    [$sibling findITerm SCD] disconnect
+    [$sibling findITerm SCD] connect [pin_net $inst Q]
+    set after 0
+  }
+  dict for {chain members} $order {
+    set index [lsearch -index 0 -exact $members $sibling_name]
+    if {$index < 0} continue
+    set tree [lindex $members $index 2]
+    dict set order $chain [linsert $members [expr {$index + $after}] [list $name [[$inst getMaster] getName] $tree]]
+  }
+}
+set file [open $build/scan_chains.txt w]
+puts $file $header
+dict for {chain members} $order {
+  set position 0
+  foreach member $members {
+    puts $file "$chain $position [join $member { }]"
+    incr position
+  }
+}
+close $file
+
+# places: new cells at the centre of the placed cells they connect to, in rounds for cells that
+# connect only to new ones
+set unplaced [lmap item $created {lindex $item 0}]
+for {set round 0} {$round < 10 && [llength $unplaced]} {incr round} {
+  set left {}
+  foreach inst $unplaced {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[llength [$net getITerms]] > 50} continue
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst || [$peer getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
+        lassign [$peer getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    } else {
+      lappend left $inst
+    }
+  }
+  set unplaced $left
+}
+if {[llength $unplaced]} {
+  error "eco1: [llength $unplaced] new cells have no placed neighbour"
+}
+
+# Unchanged cells stay where they are, and only new ones are legalized.
+set new_insts [lmap item $created {lindex $item 0}]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "eco1: placed"
+check_placement -verbose -report_file_name $build/reports/eco1_placement.rpt
+puts "eco1: placement checked"
+
+# wires of every net whose pins changed go, and the router takes the rest as it is
+set rerouted 0
+dict for {name pins} [net_terms] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco1: $rerouted nets to route"
+global_route -end_incremental
+puts "eco1: global route done"
+foreach net [lsort -unique $empty_nets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_supplies
+write_stage 5_1_grt
+puts "eco1: $rerouted nets to route"
+detailed_route -output_drc $build/reports/eco1_route_drc.rpt -verbose 1
+global_connect
+check_supplies
+write_stage 5_2_route
+if {[repair_routed_antennas $diode_cell $antenna_margin $fill_cells $build/reports/eco1_antennas.rpt 3]} {
+  check_supplies
+  write_stage 5_2_route
+}
