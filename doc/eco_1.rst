@@ -77,33 +77,42 @@ lengths follow.
 Method
 ------
 
-A flow stage applies the change to the routed database of release 1.0
-(``build/flow/6_final.odb``) and writes the ECO database. No tool computes a
-functional patch, so the stage works from two synthesized netlists:
+``make eco-route`` applies the change to the routed database of release 1.0
+(``build/flow/6_final.odb``) in the build folder ``build/eco/flow``, and
+``make eco-repair`` runs the timing repair of release 1.0 on the result. No
+tool computes a functional patch, so the stage works from two synthesized
+netlists:
 
-#. The patched copy is synthesized with the flow's own synthesis script and
-   settings.
-#. The registers of the two netlists are matched by name, the enumerated
-   names of unnamed registers by the wire they drive, and the merged ones by
-   their input function. The registers whose inputs changed and the new ones
-   are listed.
-#. For each of them the fan-in cone is copied from the new netlist into the
-   database, up to nets that the database already has (register outputs,
-   ports and unchanged logic). New cells are named ``eco_*``; register names
-   match the netlist.
-#. The inputs are connected to the new cones, and logic left without a load
-   is removed, repeatedly, with the clock tree, tie cells and physical cells
-   left alone.
-#. Fillers are removed. New cells are placed by detailed placement with
-   every unchanged cell locked, and fillers are inserted again.
-#. Routing is incremental: the wires of every net whose pins changed are
-   removed, global routing runs with ``-start_incremental`` and
-   ``-end_incremental``, then detailed routing.
-#. Repair is limited to the new cells and nets: slew, capacitance and
-   fanout first, then hold and setup. Every unchanged instance and net is
-   ``dont_touch``.
-#. Extraction, timing per mode and corner, GDS and the hand-off views follow
-   as in release 1.0.
+#. ``make eco-sources`` patches a copy of the sources, and the flow's own
+   synthesis script and settings synthesize it.
+#. ``scripts/eco_cones.py`` matches the registers of the two netlists. Named
+   registers match by name. The numbered ones (``register_N``, the voted
+   configuration copies, whose numbers differ between the two syntheses)
+   match by the named registers, macros and ports around them. A register of
+   the new netlist whose input function equals that of a released register
+   is served by it, which finds the registers merged in release 1.0. Input
+   functions are compared by a simulation of 16,384 random vectors through
+   the cells' Liberty functions, with matched registers given equal values.
+#. It lists every register, macro and port input whose function differs,
+   and the cells of the new netlist that feed them, up to nets that the
+   routed database already has with the same function (register outputs,
+   ports, macro outputs and unchanged logic).
+#. ``flow/eco1.tcl`` removes the fillers and starts incremental global
+   routing, renames the registers that take new names, creates the copied
+   cells (named ``eco_*``) and the new registers, and connects the changed
+   inputs anew. Logic left without a load is removed, repeatedly.
+#. Each new register is the scan flip-flop of release 1.0 and takes the
+   clock, reset and scan enable nets of the released register that served
+   its loads before, so it joins that register's clock leaf. It is stitched
+   after that register in its chain, or ahead of it where it ends the chain.
+   The stage writes the new chain order file.
+#. Each new cell starts at the mean place of the placed cells it connects
+   to, and detailed placement legalizes the new cells with every released
+   cell locked. Fillers go back in.
+#. The wires of every net whose pins changed are removed, incremental global
+   routing ends, detailed routing runs and antennas are repaired.
+#. The timing repair of release 1.0 (``flow/eco.tcl``) runs on the routed
+   ECO database, shift first and func_640 last, and routes its own changes.
 
 The layout of release 1.0 has no spare cells, so this is an all-layer ECO:
 cells are added in free rows and every routing layer may change.
@@ -124,10 +133,11 @@ Verification
 ------------
 
 The bench run ``+test=ecc_banks`` puts a single error, a double error and a
-codeword that leaves a wrong tag into each of the eight banks and checks every
-counter and flag against the model, together with the accesses that meet.
-It fails on the RTL of release 1.0 and passes on the patched copy. Coverage
-and mutants are run on the patched copy.
+codeword that leaves a wrong tag into each of the eight banks, every bit into
+each odd bank, and checks every counter and flag against the model, together
+with the accesses that meet. It takes the place of ``+test=ecc_patterns``,
+whose checks move into ``+test=ecc``, since the sign-off bench allows twelve
+runs. Coverage and mutants run on the patched copy.
 
 Risks
 -----

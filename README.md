@@ -140,6 +140,20 @@ Weaknesses found and not mended:
   a `RATE` write has already taken effect. Neither case is specified or
   tested.
 
+Release 1.1 is in progress. It adds `ECC_TEST_CLUSTER`, which places the ECC
+test pattern on any cluster of a crossing so that every bank's decoder can be
+exercised, as an ECO on the routed database of release 1.0
+([doc/eco_1.rst](doc/eco_1.rst)). The function is in the interface
+description and the specification, the RTL and testbench changes are patches
+in [eco/](eco/) that `make eco-sources` applies to a copy, and the review of
+the change is in [doc/design_review.rst](doc/design_review.rst). The bench,
+coverage and mutants of the patched copy run with `signoff run
+signoff/icecap_l1b_eco1.toml --only lock,design,bench,coverage,mutants`, and
+`make eco-repair` applies the change to the routed database of release 1.0
+and runs its timing repair. The ECO's final stages, views and sign-off
+configuration are not done, so release 1.0 is still the signed-off layout and
+the even-bank weakness above still holds for it.
+
 RTL freeze: the RTL is frozen at commit 7dd45a4. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message.
