@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Patch for a functional ECO: compares the synthesized netlist of the released design with the
-one of the changed RTL and writes what the routed database must gain. Registers are matched to
-the released ones by the function of their inputs (random simulation, registers taken as
-corresponding by the fixpoint), so that registers merged in one synthesis and not in the other
-are found. The result lists the cells to copy from the new netlist, the connections of changed
-register, macro and port inputs, and the registers to rename, create or reuse."""
+"""Registers matched and logic to copy for a functional ECO, from two synthesized netlists."""
 import argparse
 import json
 import random
