@@ -107,7 +107,8 @@ still converging when this record was written (11,575 violations after the
 first pass, then 3,395, 2,983, 1,460, 975, 672, 330, 270, 164, 139, 134 and
 67, the later passes on one thread at about four minutes each). The new cells
 sit in the logic band between the bank rows around the hub, where the cells
-fill up to 75% of some 100 um squares, and that is where the router is slow.
+fill up to 75% of some 100 um squares. Where the remaining violations lie was
+not read, since the router writes its report at the end.
 The timing repair,
 extraction, final stages, views, the project's checks and the ECO's sign-off
 have not run on it.
