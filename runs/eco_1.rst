@@ -102,10 +102,12 @@ ECO stage
    eco1: 4260 nets to route
 
 The 288 inputs are those of released registers; the other 108 belong to the
-created registers and were connected as they were made. Detailed routing was
-still converging when this record was written (11,575 violations after the
-first pass, then 3,395, 2,983, 1,460, 975, 672, 330, 270, 164, 139, 134 and
-67, the later passes on one thread at about four minutes each). The new cells
+created registers and were connected as they were made. Detailed routing
+converged slowly (11,575 violations after the
+first pass, then 3,395, 2,983, 1,460, 975, 672, 330, 270, 164, 139, 134, 67
+and 18, the later passes on one thread at about four minutes each). It stayed
+at 18 for four passes and was stopped, so the stage has not written a routed
+database. The new cells
 sit in the logic band between the bank rows around the hub, where the cells
 fill up to 75% of some 100 um squares. Where the remaining violations lie was
 not read, since the router writes its report at the end.

@@ -21,4 +21,4 @@ release_1_0,signoff,0.379,0,0.035,0,0,504300,release 1.0 (952449e): make signoff
 release_1_0_bars,signoff,0.379,0,0.035,0,0,504300,release 1.0 (952449e): signoff run --release on the same build; SIGNOFF PASS with record 20 of 20
 eco1_function,function,,,,,,,ECO 1 patched sources: bench 19 of 19 with ecc_banks; coverage 100%; mutants 30/30 and 19/20 (103 survives)
 eco1_bench_on_1_0,function,,,,,,,ECO 1 testbench on the 1.0 RTL: ecc_banks fails (203 errors) as it must
-eco1_stage,route,,,,,,,ECO 1 stage on the 1.0 routed database: 2158 cells created and 1541 removed; detailed routing converging when recorded
+eco1_stage,route,,,,,,,ECO 1 stage on the 1.0 routed database: 2158 cells created and 1541 removed; detailed routing stopped at 18 violations (not converging)

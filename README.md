@@ -150,8 +150,10 @@ the change is in [doc/design_review.rst](doc/design_review.rst). The bench,
 coverage and mutants of the patched copy run with `signoff run
 signoff/icecap_l1b_eco1.toml --only lock,design,bench,coverage,mutants`, and
 `make eco-repair` applies the change to the routed database of release 1.0
-and runs its timing repair. The ECO's final stages, views and sign-off
-configuration are not done, so release 1.0 is still the signed-off layout and
+and runs its timing repair. In its first run detailed routing stopped at 18
+violations around the hub ([runs/eco_1.rst](runs/eco_1.rst)), and the
+ECO's timing repair, final stages, views and sign-off configuration are not
+done, so release 1.0 is still the signed-off layout and
 the even-bank weakness above still holds for it.
 
 RTL freeze: the RTL is frozen at commit 7dd45a4. From there on an RTL change
