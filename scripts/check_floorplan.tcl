@@ -41,13 +41,18 @@ set core [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 judge outline [near $ratio $aspect_ratio 0.06] [format "die %.1f x %.1f um, ratio %.3f" [micron [$die dx]] [micron [$die dy]] $ratio]
 
+# Fill cells (type CORE_SPACER, placed in the final stage) hold no logic: they are counted apart,
+# so that the utilization read on a final database is that of the placed cells.
 set macros {}
 set macro_area 0.0
 set cell_area 0.0
+set fill_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fill_count
+  } elseif {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
   } else {
@@ -61,8 +66,8 @@ if {$property eq "NULL"} {
 } else {
   set start [expr {([$property getValue] + $macro_area) / $core_area}]
   judge utilization [near $start $utilization 0.005] \
-    [format "start %.3f, now %.3f (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-      $start [expr {($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+    [format "start %.3f, now %.3f (cells %.0f um2, macros %.0f um2, core %.0f um2, %d fill cells left out)" \
+      $start [expr {($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area $fill_count]
 }
 
 # macros by master
