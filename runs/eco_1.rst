@@ -116,8 +116,10 @@ mutants 100% and 95% (control draw).
 
 The project's checks on the ECO database, in the same run:
 ``check-floorplan`` passed (the chains hold 471 to 499 flip-flops; its
-utilization line reads 0.960 because the final database holds the fill
-cells), ``scan-shift`` passed (8 chains, 1,066 shift cycles),
+utilization line read 0.960 because the script then counted the final
+database's fill cells; since 8c41b9a it leaves them out, and on the same
+databases of run release_1_1 it reads 0.628 for the ECO and 0.619 for
+release 1.0, run check_floorplan_fill), ``scan-shift`` passed (8 chains, 1,066 shift cycles),
 ``clock-skew`` passed (clk_core 0.489 ns of skew and 2.426 ns of insertion
 at slow, 0.224 ns at fast; readout 0.012 ns; scan_clk 0.489 ns at slow and
 0.232 ns at fast), and ``reset-sim`` passed on the patched RTL and the final
