@@ -2,17 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-# ECO=eco1 builds release 1.1, the ECO on release 1.0's routed database, in a folder of its own;
-# the stages from the routed database on are the same rules and scripts as release 1.0's.
-ECO ?=
-BASE := build/flow
-ifeq ($(ECO),)
-BUILD := $(BASE)
-else ifeq ($(ECO),eco1)
-BUILD := build/eco/flow
-else
-$(error ECO is empty or eco1)
-endif
+BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 MODES := func_640 func_320 scan_shift
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -44,19 +34,15 @@ extract_inputs := $(common_inputs) flow/extract.tcl
 gds_inputs := flow/gds.py
 views_inputs := $(common_inputs) flow/views.tcl $(SDC)
 
-.PHONY: all ci function function-eco1 synth floorplan pdn place cts route final views signoff early check-floorplan image clean FORCE
+.PHONY: all ci function synth floorplan pdn place cts route final views signoff early check-floorplan image clean FORCE
 all: views
 
-ci: function function-eco1 prove-expected-tag place early check-floorplan
-	@echo "ci: 6 passed, 0 failed"
+ci: function prove-expected-tag place early check-floorplan
+	@echo "ci: 5 passed, 0 failed"
 
-# lock, testbench, coverage and mutants need only the sources: release 1.0's, and the
-# patched copy of release 1.1 (ECO 1)
+# lock, testbench, coverage and mutants need only the sources
 function:
 	$(SIGNOFF) run signoff/icecap_l1b.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
-
-function-eco1: eco-sources
-	$(SIGNOFF) run signoff/icecap_l1b_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_eco1
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -67,12 +53,10 @@ $(STAMPS)/%.sha: FORCE
 run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(2).log; exit 1; }
 
 synth: $(BUILD)/1_synth.v
-ifeq ($(ECO),)
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(BUILD)
 	$(call run,$(YOSYS) -c flow/synth.tcl,synth)
 	@cat $(BUILD)/reports/synth_units.txt
-endif
 
 floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan.sha
@@ -127,11 +111,9 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_5_repair.odb $(STAMPS)/global_route.sha
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
 	@grep -a -A9 'GRT-0096' $(BUILD)/global_route.log | grep -a '^Total'
 
-ifeq ($(ECO),)
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route.sha
 	$(call run,$(OPENROAD) flow/route.tcl,route)
 	@grep -a 'DRT-0199' $(BUILD)/route.log | tail -1
-endif
 
 # parasitics of a routed database at the slow and fast corners
 .PRECIOUS: $(BUILD)/%_slow.spef $(BUILD)/%_fast.spef
@@ -210,16 +192,11 @@ views: final $(VIEWS) $(BUILD)/views/icecap_l1b.v $(BUILD)/views/icecap_l1b_slow
 # $(MAKE), so that 'make -n signoff' only prints it.
 PROJECT_CHECKS := check-floorplan scan-shift clock-skew reset-sim
 SIGNOFF_FLAGS ?=
-# Release 1.0 is built first, then ECO 1 on it (release 1.1), and each is signed off with its own
-# configuration and checked on its own database.
 signoff:
-	rm -rf $(BASE) build/eco build/signoff.status
+	rm -rf $(BUILD) build/signoff.status
 	$(MAKE) views
-	$(MAKE) ECO=eco1 views
 	$(SIGNOFF) run signoff/icecap_l1b.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b || echo icecap_l1b >> build/signoff.status
-	$(MAKE) -k $(PROJECT_CHECKS) DATABASE=$(BASE)/6_final.odb || echo checks >> build/signoff.status
-	$(SIGNOFF) run signoff/icecap_l1b_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b_eco1 || echo icecap_l1b_eco1 >> build/signoff.status
-	$(MAKE) -k ECO=eco1 $(PROJECT_CHECKS) DATABASE=build/eco/flow/6_final.odb || echo eco1 checks >> build/signoff.status
+	$(MAKE) -k $(PROJECT_CHECKS) DATABASE=$(BUILD)/6_final.odb || echo checks >> build/signoff.status
 	@if [ -e build/signoff.status ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
 
 early: $(BUILD)/4_1_scan.odb
@@ -235,8 +212,7 @@ clean:
 
 # project checks beyond the sign-off command
 
-# The ECO has no clock-tree database of its own: release 1.1 keeps release 1.0's trees.
-CLOCK_TREE_DB := $(if $(ECO),,$(BUILD)/4_3_legs.odb)
+CLOCK_TREE_DB := $(BUILD)/4_3_legs.odb
 ROUTED_DB := $(BUILD)/6_final.odb
 FINAL_NETLIST := $(BUILD)/6_final.v
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
@@ -261,17 +237,15 @@ scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 
 # The limits are judged on the routed database with its extracted parasitics. The clock-tree
 # database gives an estimate with placement parasitics, printed only.
-CHECKS := build/checks$(if $(ECO),/$(ECO))
+CHECKS := build/checks
 clock-skew: $(CLOCK_TREE_DB) $(ROUTED_DB) $(subst CORNER,slow,$(ROUTED_SPEF)) $(subst CORNER,fast,$(ROUTED_SPEF))
-	$(if $(CLOCK_TREE_DB),WORK=$(CHECKS)/clock_skew_tree scripts/clock_skew.sh $(CLOCK_TREE_DB))
+	WORK=$(CHECKS)/clock_skew_tree scripts/clock_skew.sh $(CLOCK_TREE_DB)
 	WORK=$(CHECKS)/clock_skew_routed SPEF=$(ROUTED_SPEF) scripts/clock_skew.sh $(ROUTED_DB)
 
-# the RTL of the release (the patched copy for the ECO) and its final netlist
-reset-sim: DESIGN = $(if $(ECO),$(ECO_SRC)/design.json,design.json)
+# the RTL and the final netlist
 reset-sim: $(FINAL_NETLIST)
-	$(if $(ECO),$(MAKE) eco-sources)
-	WORK=$(CHECKS)/reset_sim_rtl DESIGN=$(DESIGN) scripts/reset_sim.sh
-	WORK=$(CHECKS)/reset_sim_final DESIGN=$(DESIGN) scripts/reset_sim.sh $(FINAL_NETLIST)
+	WORK=$(CHECKS)/reset_sim_rtl DESIGN=design.json scripts/reset_sim.sh
+	WORK=$(CHECKS)/reset_sim_final DESIGN=design.json scripts/reset_sim.sh $(FINAL_NETLIST)
 
 # Mutant 103 of the sign-off run (bank 3's expected tag loaded in the cycles when read is low)
 # survives the bench. This proves that a slice with that change gives the same outputs as the
@@ -312,13 +286,11 @@ electrical-margin:
 
 .PHONY: update-views pin-table rate-switch-timing rate-switch-logs liberty-arcs
 
-# LEF and Liberty views kept in views/ (release 1.1, the ECO's) and views/release_1_0/, which
-# every whole sign-off compares with the ones it built
+# LEF and Liberty views kept in views/, which every whole sign-off compares with the ones it built
 COMMITTED_VIEWS := $(addprefix $(BUILD)/views/,icecap_l1b.lef $(LIBERTY_VIEWS))
-VIEWS_DIR := $(if $(ECO),views,views/release_1_0)
 update-views: $(COMMITTED_VIEWS)
-	@mkdir -p $(VIEWS_DIR)
-	cp $^ $(VIEWS_DIR)/
+	@mkdir -p views
+	cp $^ views/
 
 # pin order tables for the neighbours, doc/pin_table.rst
 pin-table: $(ROUTED_DB)
@@ -354,61 +326,3 @@ liberty-arcs: $(addprefix $(BUILD)/views/,$(LIBERTY_VIEWS))
 	  cat $$report 2>/dev/null; \
 	done; \
 	test $$failed = 0
-
-# ECO 1 (release 1.1): the RTL and testbench changes are patches in eco/, applied to a copy of
-# rtl/, tb/ and design.json in build/eco/src, so that rtl/ and tb/ stay at release 1.0
-ECO_SRC := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-.PHONY: eco-sources
-eco-sources:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
-	python3 -c 'import json, sys; d = json.load(open("$(ECO_SRC)/design.json")); \
-	  d["files"] = ["$(ECO_SRC)/" + f for f in d["files"]]; \
-	  d["bench"]["files"] = ["$(ECO_SRC)/" + f for f in d["bench"]["files"]]; \
-	  json.dump(d, open("$(ECO_SRC)/design.json", "w"), indent=2)'
-
-# ECO 1 on the routed database of release 1.0 (make ECO=eco1 ...): the patched copy is
-# synthesized, the register cones that changed are copied into release 1.0's routed database and
-# routed incrementally (flow/eco1.tcl), and release 1.0's repair, final stages and views follow.
-# The stamps of the patched synthesis hold release 1.0's RTL and the patches, which make the copy.
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ifeq ($(ECO),eco1)
-synth_inputs += $(ECO_PATCHES)
-cones_inputs := scripts/eco_cones.py
-edit_inputs := $(common_inputs) flow/eco1.tcl flow/settings/eco1.tcl flow/settings/route.tcl
-
-$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
-	$(MAKE) eco-sources
-	@mkdir -p $(BUILD)
-	$(call run,RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl,synth)
-	@cat $(BUILD)/reports/synth_units.txt
-
-# registers matched, cones to copy and inputs to connect anew, from the two synthesized netlists
-$(BUILD)/eco_patch.json: $(BASE)/1_synth.v $(BUILD)/1_synth.v $(BASE)/6_final.odb $(STAMPS)/cones.sha
-	@mkdir -p $(BUILD)/reports
-	scripts/eco_cones.py $(BASE)/1_synth.v $(BUILD)/1_synth.v --routed $(BASE)/6_final.v \
-	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib --patch $@.part \
-	  > $(BUILD)/reports/eco_cones.txt
-	mv $@.part $@
-	@head -4 $(BUILD)/reports/eco_cones.txt
-
-# the patch applied to the routed database, repaired, placed and routed incrementally
-$(BUILD)/5_2_route.odb: $(BASE)/6_final.odb $(BUILD)/eco_patch.json $(STAMPS)/edit.sha
-	$(call run,BASE=$(BASE) $(OPENROAD) flow/eco1.tcl,eco1)
-	@grep '^eco1' $(BUILD)/eco1.log
-endif
-
-# the ECO as a whole, on release 1.0's build
-.PHONY: eco-views eco-frozen
-eco-views:
-	$(MAKE) views
-	$(MAKE) ECO=eco1 views
-
-# the [frozen] table of the ECO's sign-off configuration, from release 1.0's and the ECO's final
-# databases; the output is committed
-eco-frozen:
-	START=$(BASE)/6_final.odb DATABASE=build/eco/flow/6_final.odb PATCH=build/eco/flow/eco_patch.json \
-	  OUTPUT=signoff/icecap_l1b_eco1.frozen.toml $(OPENROAD) scripts/eco_frozen.tcl

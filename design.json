@@ -88,7 +88,7 @@
       "+test=apb_reset",
       "+test=apb_order",
       "+test=ecc",
-      "+test=ecc_patterns",
+      "+test=ecc_banks",
       "+test=queue",
       "+test=orbit",
       "+test=ring_full"

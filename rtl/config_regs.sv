@@ -19,6 +19,7 @@ module config_regs
   output logic [31:0]             ecc_test_mask,
   output logic                    ecc_test_pending,
   input  logic                    ecc_test_used,
+  output logic [SLOT_BITS-1:0]    ecc_test_cluster,
   input  logic                    ev_dropped,
   input  logic                    ev_lost_trigger,
   input  logic                    ev_truncated,
@@ -38,6 +39,7 @@ module config_regs
   localparam logic [5:0] REG_ECC_TEST = 6'h04;
   localparam logic [5:0] REG_STATUS_CLEAR = 6'h05;
   localparam logic [5:0] REG_INFO = 6'h06;
+  localparam logic [5:0] REG_ECC_TEST_CLUSTER = 6'h07;
   localparam logic [5:0] REG_DROPPED = 6'h08;
   localparam logic [5:0] REG_LOST_TRIGGERS = 6'h09;
   localparam logic [5:0] REG_TRUNCATED = 6'h0A;
@@ -188,6 +190,10 @@ module config_regs
         writable = 1'b1;
       end
       REG_INFO: read_value = 32'(NBANKS);
+      REG_ECC_TEST_CLUSTER: begin
+        read_value = 32'(ecc_test_cluster);
+        writable = 1'b1;
+      end
       REG_DROPPED: read_value = 32'(dropped);
       REG_LOST_TRIGGERS: read_value = 32'(lost_triggers);
       REG_TRUNCATED: read_value = 32'(truncated);
@@ -202,7 +208,8 @@ module config_regs
 
   // refused writes
   assign value_refused = (command_addr == REG_LATENCY && (ctrl_vote[0] || command_wdata < LATENCY_MIN || command_wdata > LATENCY_MAX))
-                      || (command_addr == REG_CAP && command_wdata > 32'(NBANKS));
+                      || (command_addr == REG_CAP && command_wdata > 32'(NBANKS))
+                      || (command_addr == REG_ECC_TEST_CLUSTER && command_wdata > 32'(NBANKS - 1));
   assign access_error = !mapped || (command_write && (!writable || value_refused));
   assign write_ok = command_valid && !settling && command_write && !access_error;
   assign status_clear = write_ok && command_addr == REG_STATUS_CLEAR;
@@ -306,6 +313,15 @@ module config_regs
     end else if (ecc_test_used) begin
       ecc_test_mask <= '0;
       ecc_test_pending <= 1'b0;
+    end
+  end
+
+  // ecc test cluster, one copy like the pattern, kept after use
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_test_cluster <= '0;
+    end else if (write_ok && command_addr == REG_ECC_TEST_CLUSTER) begin
+      ecc_test_cluster <= command_wdata[SLOT_BITS-1:0];
     end
   end
 

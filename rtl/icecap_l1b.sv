@@ -62,6 +62,7 @@ module icecap_l1b
   logic [WORD_BITS-1:0]                   ecc_test_mask;
   logic                                   ecc_test_pending;
   logic                                   ecc_test_used;
+  logic [SLOT_BITS-1:0]                   ecc_test_cluster;
   logic                                   ev_dropped;
   logic                                   ev_lost_trigger;
   logic                                   ev_truncated;
@@ -285,6 +286,7 @@ module icecap_l1b
     .ring_tail        (ring_tail),
     .ecc_test_mask    (ecc_test_mask),
     .ecc_test_pending (ecc_test_pending),
+    .ecc_test_cluster (ecc_test_cluster),
     .ecc_test_used    (ecc_test_used),
     .bank_write       (bank_write),
     .bank_row         (bank_write_row),
@@ -488,6 +490,7 @@ module icecap_l1b
     .ecc_test_mask         (ecc_test_mask),
     .ecc_test_pending      (ecc_test_pending),
     .ecc_test_used         (ecc_test_used),
+    .ecc_test_cluster      (ecc_test_cluster),
     .ev_dropped            (ev_dropped),
     .ev_lost_trigger       (ev_lost_trigger),
     .ev_truncated          (ev_truncated),

@@ -14,6 +14,7 @@ module ring_writer
 
   input  logic [WORD_BITS-1:0]                  ecc_test_mask,
   input  logic                                  ecc_test_pending,
+  input  logic [SLOT_BITS-1:0]                  ecc_test_cluster,
   output logic                                  ecc_test_used,
 
   output logic [NBANKS-1:0]                     bank_write,
@@ -98,16 +99,17 @@ module ring_writer
     end
   end
 
-  // The test pattern goes into every candidate word, so the drop decision
-  // stays off the data path. It counts as used only when the word is stored.
-  assign apply_test = ecc_test_pending && count != '0;
+  // The test pattern goes into the candidate word of the chosen cluster
+  // whether or not the crossing is stored, so the drop decision stays off the
+  // data path. It counts as used only when the word is stored.
+  assign apply_test = ecc_test_pending && count > COUNT_BITS'(ecc_test_cluster);
 
   always_comb begin
     for (int slot = 0; slot < NBANKS; slot++) begin
       words[slot] = ecc_encode({ring_index, clusters[slot]});
-    end
-    if (apply_test) begin
-      words[0] = words[0] ^ ecc_test_mask;
+      if (apply_test && ecc_test_cluster == SLOT_BITS'(slot)) begin
+        words[slot] = words[slot] ^ ecc_test_mask;
+      end
     end
   end
 

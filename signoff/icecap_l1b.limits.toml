@@ -133,3 +133,20 @@ min = 6.2
 [[goal]]
 figure = "die_area_um2"
 max = 2166000
+
+# power at typical on the workload run, in func_640
+
+[power]
+workload = "+test=workload"
+mode = "func_640"
+corner = "typ_1p20V_25C"
+
+# release 2.0: 15% below the 32.1 mW of releases 1.0 and 1.1 on the same run
+[[goal]]
+figure = "power_mw"
+max = 27.3
+
+# release 2.0: no power bought with area, so standard-cell area at most release 1.1's, which has the same function
+[[goal]]
+figure = "cell_area_um2"
+max = 522778

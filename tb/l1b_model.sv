@@ -47,6 +47,7 @@ package l1b_model_pkg;
   localparam logic [7:0] ADDR_ECC_TEST = 8'h10;
   localparam logic [7:0] ADDR_STATUS_CLEAR = 8'h14;
   localparam logic [7:0] ADDR_INFO = 8'h18;
+  localparam logic [7:0] ADDR_ECC_TEST_CLUSTER = 8'h1C;
   localparam logic [7:0] ADDR_DROPPED = 8'h20;
   localparam logic [7:0] ADDR_LOST_TRIGGERS = 8'h24;
   localparam logic [7:0] ADDR_TRUNCATED = 8'h28;
@@ -277,8 +278,11 @@ package l1b_model_pkg;
     int cap = 0;
     bit rate = 0;
     logic [31:0] ecc_pattern;
+    int ecc_index = 0;
     real ecc_armed_at = 0.0;
     real ecc_used_at = 0.0;
+    int ecc_used_entry = -1;
+    int ecc_used_crossing = -1;
     int previous_latency = 0;
     real latency_changed_at = 0.0;
     real ro_en_changed_at = 0.0;
@@ -394,8 +398,11 @@ package l1b_model_pkg;
       ro_en_changed_at = now;
       cap = NBANKS;
       ecc_pattern = '0;
+      ecc_index = 0;
       ecc_armed_at = -NEVER;
       ecc_used_at = -NEVER;
+      ecc_used_entry = -1;
+      ecc_used_crossing = -1;
       crossings = 0;
       number = 0;
       reported = 0;
@@ -680,8 +687,9 @@ package l1b_model_pkg;
       item.truncated = overflow || clusters.size() > NBANKS;
       item.start = write_pointer;
       if (stored > 0) last_cluster_time = strobe_time;
-      if (stored > 0 && access_open && access_write && access_addr == ADDR_ECC_TEST)
-        fail("stimulus: clusters during an ECC_TEST write");
+      if (stored > 0 && access_open && access_write
+          && (access_addr == ADDR_ECC_TEST || access_addr == ADDR_ECC_TEST_CLUSTER))
+        fail($sformatf("stimulus: clusters during a write of 0x%02h", access_addr));
       decision = decide(stored, strobe_time);
       if (decision == UNDECIDED) begin
         int low;
@@ -701,11 +709,15 @@ package l1b_model_pkg;
           ring_tag[entry] = item.ring_index[10:0];
           ring_flip[entry] = '0;
         end
-        if (stored > 0 && ecc_pattern != 0 && ecc_armed_at < strobe_time) begin
-          ring_flip[write_pointer] = ecc_pattern;
+        // the pattern waits for a crossing stored with more clusters than the index
+        if (stored > ecc_index && ecc_pattern != 0 && ecc_armed_at < strobe_time) begin
+          ecc_used_entry = wrap(write_pointer + ecc_index, RING_ENTRIES);
+          ecc_used_crossing = index;
+          ring_flip[ecc_used_entry] = ecc_pattern;
           ecc_pattern = '0;
           ecc_used_at = strobe_time;
-          note($sformatf("ecc pattern %08h applied to crossing %0d in bank %0d", ring_flip[write_pointer], index, write_pointer % NBANKS));
+          note($sformatf("ecc pattern %08h applied to cluster %0d of crossing %0d in bank %0d",
+                         ring_flip[ecc_used_entry], ecc_index, index, ecc_used_entry % NBANKS));
         end
         write_pointer = wrap(write_pointer + pair, RING_ENTRIES);
         if (item.truncated) void'(counters[TRUNCATED].add(strobe_time, strobe_time + cycles(16), 1));
@@ -847,8 +859,9 @@ package l1b_model_pkg;
       if (write && (access_addr == ADDR_CTRL || access_addr == ADDR_CAP || access_addr == ADDR_LATENCY)
           && last_trigger_time > now - cycles(CONFIG_GUARD_CYCLES))
         fail("stimulus: configuration write too close to a trigger");
-      if (write && access_addr == ADDR_ECC_TEST && last_cluster_time > now - cycles(CONFIG_GUARD_CYCLES))
-        fail("stimulus: ECC_TEST write too close to a stored cluster");
+      if (write && (access_addr == ADDR_ECC_TEST || access_addr == ADDR_ECC_TEST_CLUSTER)
+          && last_cluster_time > now - cycles(CONFIG_GUARD_CYCLES))
+        fail($sformatf("stimulus: write of 0x%02h too close to a stored cluster", access_addr));
     endfunction
 
     function void apb_end(bit write, logic [7:0] addr, logic [31:0] data, logic [31:0] rdata, bit err,
@@ -909,6 +922,10 @@ package l1b_model_pkg;
             ecc_pattern = data;
             ecc_armed_at = to;
           end
+          ADDR_ECC_TEST_CLUSTER: begin
+            if (data > NBANKS - 1) expect_err = 1;
+            else ecc_index = data;
+          end
           ADDR_STATUS_CLEAR: begin
             for (int i = 0; i < COUNTERS; i++) counters[i].clear(from, to);
           end
@@ -925,6 +942,7 @@ package l1b_model_pkg;
             expect_data = ecc_pattern;
             if (ecc_used_at >= from - cycles(16)) check_data = 0;
           end
+          ADDR_ECC_TEST_CLUSTER: expect_data = ecc_index;
           ADDR_INFO: expect_data = NBANKS;
           ADDR_DROPPED, ADDR_LOST_TRIGGERS, ADDR_TRUNCATED, ADDR_ECC_CORRECTED, ADDR_ECC_UNCORRECTABLE,
           ADDR_TAG_MISMATCH, ADDR_FLUSH_LOSSES: begin
