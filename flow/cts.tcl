@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clustering_buffer $leaf_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers $buffer_distance -repair_clock_nets
 

@@ -1,6 +1,11 @@
 # The kit's fanout limit of 8 binds clock buffers too, so leaves are clustered by eight at most.
+# A leaf drives eight clock pins within 60 um, about 40 fF, which sg13g2_buf_8 drives with a
+# quarter of the internal power and half the input capacitance of sg13g2_buf_16, the builder's
+# own choice. sg13g2_buf_4 leaves cut the tree's power by another third but spread clk_core's
+# arrivals by 0.67 ns after the tree, against 0.49 ns with sg13g2_buf_8.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_buffer sg13g2_buf_16
+set leaf_buffer sg13g2_buf_8
 set cluster_size 8
 set cluster_diameter 60
 set buffer_distance 250
