@@ -267,13 +267,21 @@ REPORTS ?= build/checks
 report = rm -f $(REPORTS)/$(2).txt; REPORT=$(REPORTS)/$(2).txt $(1) > $(REPORTS)/$(2).log 2>&1 \
   || { tail -20 $(REPORTS)/$(2).log; exit 1; }; cat $(REPORTS)/$(2).txt
 
-.PHONY: delay-cells electrical-margin
+.PHONY: delay-cells electrical-margin power-breakdown
 
 # hold cells by class and by the repair session that added them
 delay-cells: DATABASE ?= $(BUILD)/4_5_repair.odb
 delay-cells:
 	@mkdir -p $(REPORTS)
 	$(call report,DATABASE=$(DATABASE) $(OPENROAD) scripts/delay_cells.tcl,delay_cells_$(notdir $(basename $(DATABASE))))
+
+# power by kind, by unit and by register group, from the power and activity of a sign-off run
+# and the final netlist of the same layout
+power-breakdown: SIGNOFF_RUN ?= build/signoff/icecap_l1b
+power-breakdown: NETLIST ?= $(BUILD)/6_final.v
+power-breakdown:
+	@mkdir -p $(REPORTS)
+	$(call report,scripts/power_breakdown.py $(SIGNOFF_RUN) $(NETLIST),power_breakdown)
 
 # nets and pins above 80% of their capacitance or slew limit, func_640 at slow
 electrical-margin: DATABASE ?= $(BUILD)/6_final.odb
