@@ -484,6 +484,334 @@ Budgets
      - 6.2375 ns
      - one phase of clk_rd640, 37.5 ps above the 6.2 ns limit
 
+Power
+-----
+
+Power is judged by the sign-off ``power`` check at the typical corner in
+func_640, with the activity of the workload run of the testbench. Release 1.1
+draws 32.12 mW (run ``release_1_1``), and release 2.0 must draw at most
+27.3 mW with no more standard-cell area than release 1.1 (522,778 um2) and
+with spare cells placed. The figures below come from ``make
+power-breakdown`` on the power table, activity and final netlist of run
+``release_1_1``. The baseline of release 2.0 (the same function through the
+same flow) replaces them when its sign-off has run. Release 1.0 gives the
+same picture within 0.4 mW per kind.
+
+A register's internal power is counted at its clock pin, and its output
+switching with the logic. Clock buffers are the cells that drive clock nets,
+traced from the clock ports and the clock gates' outputs through buffers,
+inverters and clock muxes.
+
+.. list-table:: Power by kind, release 1.1 (run ``release_1_1``)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+   * - clock buffers and wires
+     - 1,174
+     - 6.77
+     - 4.50
+     - 11.28
+   * - register clock pins, ungated
+     - 1,851
+     - 8.22
+     - 0
+     - 8.22
+   * - register clock pins, gated
+     - 1,973
+     - 2.13
+     - 0
+     - 2.13
+   * - clock gates
+     - 30
+     - 0.09
+     - 0.01
+     - 0.10
+   * - hold cells
+     - 1,845
+     - 0.55
+     - 0.30
+     - 0.85
+   * - macros
+     - 10
+     - 6.07
+     - 0
+     - 6.07
+   * - logic, with register outputs
+     - 21,408
+     - 0.91
+     - 2.56
+     - 3.47
+   * - total
+     - 28,357
+     - 24.74
+     - 7.37
+     - 32.12
+
+Leakage is 0.01 mW in all. Of the clock buffers, the ungated part of the
+clk_core tree draws 8.88 mW in 299 cells (211 leaves and 88 above them, all
+sg13g2_buf_16 but for eight sg13g2_buf_8 and the test mux), and the 749
+buffers behind the clock gates draw 1.51 mW. The readout, pclk and scan_clk trees draw 0.89 mW together.
+
+.. list-table:: Power by unit in mW, release 1.1 (run ``release_1_1``); a flow-inserted cell is shared out by the registers that it reaches
+   :header-rows: 1
+
+   * - Unit
+     - Clock buffers
+     - Register clock pins
+     - Hold cells
+     - Macros
+     - Logic
+     - Total
+   * - u_intake
+     - 0.73
+     - 1.49
+     - 0.33
+     - 0
+     - 1.14
+     - 3.69
+   * - u_writer
+     - 0.47
+     - 1.05
+     - 0.02
+     - 0
+     - 0.75
+     - 2.30
+   * - g_slice[0] to g_slice[7]
+     - 3.39
+     - 3.24
+     - 0.42
+     - 4.98
+     - 1.09
+     - 13.15
+   * - u_table
+     - 0.23
+     - 0.23
+     - 0.04
+     - 1.01
+     - 0.04
+     - 1.54
+   * - u_trig
+     - 1.44
+     - 1.26
+     - 0.01
+     - 0
+     - 0.22
+     - 2.96
+   * - u_gather, u_builder
+     - 0.91
+     - 0.73
+     - 0.01
+     - 0
+     - 0.06
+     - 1.71
+   * - u_fifo, u_tx, u_switch
+     - 0.92
+     - 0.55
+     - 0.01
+     - 0.09
+     - 0.05
+     - 1.62
+   * - u_cfg, u_apb, u_seq
+     - 1.67
+     - 1.76
+     - 0.01
+     - 0
+     - 0.04
+     - 3.48
+   * - top level
+     - 1.53
+     - 0.04
+     - 0.02
+     - 0
+     - 0.08
+     - 1.67
+
+The clock gates' own 0.10 mW is counted in the unit totals only. An ungated
+register on clk_core costs 5.2 uW at its clock pin even when its data never
+changes (``u_cfg.ecc_test_mask``, 32 registers, 0.166 mW), and a register
+behind a gate that rarely opens costs 0.35 uW (a trigger queue entry, 63
+registers, 0.022 mW). The main register groups are:
+
+.. list-table:: Register groups, release 1.1 (run ``release_1_1``); activity is the mean toggles of Q per core cycle
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Power (mW)
+     - Load enable in the RTL
+     - Activity
+     - Clock gate
+   * - ``u_intake.lane_data``
+     - 120
+     - 1.20
+     - none (every cycle)
+     - 0.50
+     - none
+   * - ``g_slice[*].stored_word``
+     - 256
+     - 1.06
+     - none (every cycle)
+     - 0.004
+     - none
+   * - ``u_writer.bank_word``
+     - 256
+     - 0.71
+     - write slot
+     - 0.13
+     - ``u_hub_gate``
+   * - ``g_slice[*].memory_din``
+     - 256
+     - 0.66
+     - ``write``
+     - 0.13
+     - ``u_din_gate``
+   * - ``u_intake.clusters``
+     - 120
+     - 0.56
+     - ``crossing``
+     - 0.16
+     - ``u_capture_gate``
+   * - ``g_slice[*].cluster``, flags
+     - 144
+     - 0.61
+     - ``word_valid``
+     - 0.004
+     - none
+   * - ``g_slice[*].memory_address``
+     - 72
+     - 0.45
+     - none (write row, else read row)
+     - 0.32
+     - none
+   * - ``g_slice[*].expected_tag``
+     - 88
+     - 0.36
+     - ``read``
+     - 0.004
+     - none
+   * - ``u_cfg.u_status`` counters
+     - 120
+     - 0.62
+     - counted event
+     - 0
+     - none
+   * - ``u_cfg`` command, reply, ECC test mask
+     - 102
+     - 0.53
+     - APB command, its reply, mask write
+     - 0.001
+     - none
+   * - ``u_cfg``, the rest (configuration copies, handshake)
+     - 76
+     - 0.40
+     - none (vote every cycle), or the handshake
+     - under 0.003
+     - none
+   * - ``u_trig``, 22 groups
+     - 152
+     - 0.71
+     - trigger, queue head
+     - under 0.01
+     - none
+   * - ``u_trig.g_entry[*].entry``
+     - 1,008
+     - 0.33
+     - queue write
+     - 0.0002
+     - one gate per entry
+
+Changes
+~~~~~~~
+
+The estimates are taken from the tables above in the order given, so that
+they add: each one counts the clock buffers as they would be after the ones
+before it. Clock switching power is C V\ :sup:`2` f at 1.2 V and
+120.24 MHz, so 1 pF of clock net costs 0.173 mW. The ungated clk_core tree
+switches 21.5 pF (3.73 mW), of which the inputs of its sg13g2_buf_16 cells
+(17.0 fF each) are 5.0 pF. Internal energy per edge at typical, from the
+kit's Liberty, is 0.078 pJ for sg13g2_buf_16, 0.039 pJ for sg13g2_buf_8 and
+0.019 pJ for sg13g2_buf_4. After change a, an ungated leaf costs 1.74 uW
+for each register that it clocks (0.89 mW internal and 1.89 mW switching
+over about 1,590 registers).
+
+.. list-table:: Proposed changes against release 1.1 (32.12 mW, run ``release_1_1``)
+   :header-rows: 1
+
+   * - Change
+     - Saving (mW)
+     - Derivation
+     - Cost
+   * - a. sg13g2_buf_4 for the clock leaves (659 of clk_core) and
+       sg13g2_buf_8 above them (305)
+     - 4.9
+     - leaf internal 4.35 mW falls to 24%, tree internal 1.66 mW to 50%,
+       and 11.4 pF of buffer inputs leave the tree nets (0.73 mW, most of
+       it on the ungated tree)
+     - about 27,000 um2 freed; a leaf stage slows by about 50 ps at
+       typical and 75 ps at slow, so insertion (2.43 of 3.0 ns at slow)
+       and skew (0.489 of 0.6 ns) must be measured again; leaf slew about
+       70 ps against 150 ps
+   * - b. clock gates on the slice read registers (488), the configuration
+       and status registers (298), the quiet groups of ``u_trig`` (152) and
+       of ``u_gather``, ``u_builder`` and ``u_writer`` (195)
+     - 6.5
+     - per group, its clock-pin power less 0.35 uW per register, plus
+       1.74 uW per register of leaf buffer, less about 5 uW per gate;
+       2.6, 1.9, 0.9 and 1.1 mW
+     - about 40 gates of 30.8 um2, while the load multiplexers (18.1 um2) of
+       enabled registers go; enable paths lose the gate's early clock
+       (about 0.4 ns) against 0.058 ns of setup slack in release 1.1, so
+       enables are taken from registers; the test enable is ``scan_en``
+       as on the present gates
+   * - c. hold cells of scan hops (515 in release 1.1) removed by keeping
+       each hop within one clock leaf or gated tree
+     - 0.04
+     - their own power; scan data seldom toggles in the workload
+     - about 8,400 um2 freed for spare cells; chain order changes and
+       the shift simulation must pass again
+   * - d. SRAM enables
+     - 0
+     - ``A_MEN`` is already high only in a slot with an access (duty
+       0.333 in each bank, whose write slot stores a cluster in every
+       crossing of the workload, and 0.665 in the table), and the
+       macros' Liberty gives clock energy only under ``A_MEN``
+     - none
+   * - e. lane registers loaded only when ``clu_strobe`` is high, and the
+       slice and table address and data registers only for an access
+     - 2.2
+     - lane registers: two thirds of their 0.93 mW clock and 0.27 mW
+       output power, of the 1.14 mW compaction logic behind them and of
+       their leaf buffers, 1.7 mW in all; address and data registers of
+       the slices and the table, 0.5 mW
+     - three gates; ``clu_strobe`` comes from a port with 3.3 ns of input
+       delay and reaches the gate about 0.4 ns early, which leaves about
+       4 ns; the lane registers keep the values of the strobe cycle, so
+       the intake behaves as before
+   * - total
+     - 13.6
+     - 32.12 less 13.6 gives about 18.5 mW
+     - 27.3 mW needs 4.8 mW
+
+Change a alone meets the target with no margin, so a, b for the slices and
+the configuration, and e are planned (11.6 mW, about 20.5 mW), with the rest
+of b kept in hand. The estimates rest on the typical-corner activity of one
+workload run and on the sign-off's own weighting of the macro states, so
+every figure is measured again on the baseline and after each change.
+
+The hold cells of release 1.1 fall into classes by what their output reaches
+(``make delay-cells`` on the repair database of release 1.0, which holds
+1,635 of them, and a count on the final netlist of release 1.1, 1,845):
+SRAM pins 627 (619 in release 1.1, 0.35 mW), ports 216 (267, 0.35 mW), scan
+hops of the shift session 444 and of the functional session 24 (515,
+0.04 mW), other functional paths 127 (218, 0.02 mW) and shared 197 (226,
+0.09 mW). The SRAM pins need theirs for the macros' hold time, and the cluster
+bus ports for their 0 ns minimum input delay against 2.4 ns of insertion, so
+only the scan class can go without a change to skew or port budgets.
+
 RTL freeze
 ----------
 
