@@ -87,7 +87,9 @@ and insertion on the routed database with its extracted parasitics and prints
 the clock-tree database's figures as an estimate.
 
 Reports for closure and hand-off: `make delay-cells` (hold cells by class and
-by the repair session that added them), `make electrical-margin` (pins above
+by the repair session that added them), `make power-breakdown` (power by
+kind, unit and register group from a sign-off run's power table, activity and
+final netlist), `make electrical-margin` (pins above
 80% of a slew or capacitance limit), `scripts/clock_slew.tcl` (clock-pin slew
 at typical), `make rate-switch-timing`, `make liberty-arcs`, `make pin-table`
 (writes doc/pin_table.rst), `make update-views` and `make ECO=eco1
