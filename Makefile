@@ -22,6 +22,7 @@ floorplan_inputs := $(common_inputs) flow/floorplan.tcl flow/settings/floorplan.
 pdn_inputs := $(common_inputs) flow/pdn.tcl flow/settings/pdn.tcl
 place_inputs := $(common_inputs) flow/place.tcl flow/settings/place.tcl $(SDC)
 timing_inputs := $(common_inputs) flow/timing.tcl $(SDC)
+spare_inputs := $(common_inputs) flow/spare.tcl flow/settings/spare.tcl
 scan_inputs := $(common_inputs) flow/scan.tcl flow/settings/scan.tcl $(SDC)
 cts_inputs := $(common_inputs) flow/cts.tcl flow/settings/cts.tcl $(SDC)
 legs_inputs := $(common_inputs) flow/legs.tcl flow/settings/legs.tcl $(SDC)
@@ -83,8 +84,13 @@ $(BUILD)/4_place.png: $(BUILD)/4_place.odb flow/image.py
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_image.py
 	$(call run,klayout -zz -r flow/layout_image.py,layout_image)
 
+# spare cells for changes in the metal layers
+$(BUILD)/4_0_spare.odb: $(BUILD)/4_place.odb $(STAMPS)/spare.sha
+	$(call run,$(OPENROAD) flow/spare.tcl,spare)
+	@grep '^spare: [0-9]' $(BUILD)/spare.log
+
 # scan chains stitched by placement, with their order for the shift simulation
-$(BUILD)/4_1_scan.odb: $(BUILD)/4_place.odb $(STAMPS)/scan.sha
+$(BUILD)/4_1_scan.odb: $(BUILD)/4_0_spare.odb $(STAMPS)/scan.sha
 	$(call run,$(OPENROAD) flow/scan.tcl,scan)
 	@grep '^scan:' $(BUILD)/scan.log
 

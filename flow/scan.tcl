@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/settings/scan.tcl
 
-read_db $build/4_place.odb
+read_db $build/4_0_spare.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_mode func_640
