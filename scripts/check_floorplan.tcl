@@ -2,6 +2,7 @@ source flow/settings/common.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/pdn.tcl
 source flow/settings/scan.tcl
+source flow/settings/spare.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -318,6 +319,121 @@ foreach bterm [$block getBTerms] {
 if {$chained != $scan_flops} { lappend chain_problems "$chained of $scan_flops scan flops in chains" }
 if {[llength $lengths] != $chain_count} { lappend chain_problems "[llength $lengths] chains" }
 judge chains [expr {![llength $chain_problems]}] [expr {[llength $chain_problems] ? "[llength $chain_problems]: [lrange $chain_problems 0 3]" : "$chain_count chains of [join [lsort -integer -unique $lengths] { or }] flops, every scan flop chained"}]
+
+# Spare cells by kind and region. A unit's region is a circle round the median place of its named
+# cells, and a spare belongs to the nearest such centre within reach. Every spare also lies in one
+# column of the strip.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc tied {iterm} {
+  global tie_low tie_high
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [driver_of $net]
+  return [expr {$driver ne "" && [[[$driver getInst] getMaster] getName] in [list [lindex $tie_low 0] [lindex $tie_high 0]]}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc chain_load {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* $master])
+    || ($pin eq "A" && [regexp {^sg13g2_(buf|dlygate|and2)_} $master])}]
+}
+
+set centres [dict create]
+dict for {unit count} $spare_units {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![string match "$unit.*" [$inst getName]]} continue
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    judge spare_regions 0 "no cell of $unit found"
+    continue
+  }
+  dict set centres $unit [list [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]] [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]]
+}
+
+set found [dict create]
+set spare_problems {}
+set spare_area 0.0
+set spare_count 0
+set column_width [expr {[micron [$core dx]] / $spare_columns}]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  set name [$master getName]
+  set spare_area [expr {$spare_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+  if {$name in [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+    if {![$inst isDoNotTouch]} { lappend spare_problems "[$inst getName] without dont_touch" }
+    continue
+  }
+  incr spare_count
+  set flop [expr {[$inst findITerm SCD] ne "NULL"}]
+  if {!$flop && ![$inst isDoNotTouch]} { lappend spare_problems "[$inst getName] without dont_touch" }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni {CLK SCE SCD} && ![tied $iterm]} {
+      lappend spare_problems "[$inst getName]/$pin not tied"
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm || ($flop && [chain_load $load])} continue
+        lappend spare_problems "[$inst getName]/$pin drives [[$load getInst] getName]"
+      }
+    }
+  }
+
+  lassign [centre $inst] x y
+  set column [expr {min($spare_columns - 1, int(($x - [micron [$core xMin]]) / $column_width))}]
+  dict incr found [list column_$column $name]
+  set nearest ""
+  dict for {unit place} $centres {
+    set distance [expr {hypot($x - [lindex $place 0], $y - [lindex $place 1])}]
+    if {$distance <= $spare_reach && ($nearest eq "" || $distance < $nearest_distance)} {
+      set nearest $unit
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest ne ""} { dict incr found [list $nearest $name] }
+}
+
+set regions {}
+for {set k 0} {$k < $spare_columns} {incr k} {
+  lappend regions column_$k 1
+}
+set short {}
+foreach {region groups} [concat $regions $spare_units] {
+  set counts {}
+  set missing 0
+  dict for {kind per_group} $spare_kinds {
+    set planned [expr {$groups * $per_group}]
+    set count [expr {[dict exists $found [list $region $kind]] ? [dict get $found [list $region $kind]] : 0}]
+    if {$count < $planned} { incr missing [expr {$planned - $count}] }
+    lappend counts "[string map {sg13g2_ {}} $kind] $count"
+  }
+  puts [format "     spare %-12s planned %d, found %s" $region $groups [join $counts {, }]]
+  if {$missing} { lappend short "$region $missing short" }
+}
+set planned_count [expr {($spare_columns + [tcl::mathop::+ {*}[dict values $spare_units]]) * [tcl::mathop::+ {*}[dict values $spare_kinds]]}]
+judge spare_cells [expr {$spare_count == $planned_count && ![llength $spare_problems]}] \
+  [expr {[llength $spare_problems] ? "[llength $spare_problems]: [lrange $spare_problems 0 2]" \
+    : [format "%d of %d planned, inputs tied, outputs free, %.0f um2 with their tie cells" $spare_count $planned_count $spare_area]}]
+judge spare_regions [expr {![llength $short]}] \
+  [expr {[llength $short] ? "fewer than planned in [join $short {, }]" : "[expr {[llength [concat $regions $spare_units]] / 2}] regions at least as planned"}]
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed on $database"

@@ -19,6 +19,13 @@ says = "checks failed on build/flow/4_1_scan.odb"
 needs = ["build/flow/4_1_scan.odb"]
 
 [[fault]]
+name = "check_floorplan_emptied_spare_region"
+build = "DATABASE=build/flow/4_1_scan.odb CHECK_CASE=tests/cases/emptied_spare_region.tcl openroad -no_splash -exit scripts/plant_case.tcl"
+command = "openroad -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL spare_regions"
+needs = ["build/flow/4_1_scan.odb"]
+
+[[fault]]
 name = "scan_shift_broken_chain"
 build = "DATABASE=build/flow/6_final.odb NETLIST=build/flow/6_final.v CHECK_CASE=tests/cases/broken_chain.tcl openroad -no_splash -exit scripts/plant_case.tcl"
 command = "scripts/scan_shift.py build/flow/6_final.v --order build/flow/scan_chains.txt"
