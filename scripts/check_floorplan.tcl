@@ -347,7 +347,7 @@ proc chain_load {iterm} {
   set pin [[$iterm getMTerm] getName]
   set master [[[$iterm getInst] getMaster] getName]
   return [expr {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* $master])
-    || ($pin eq "A" && [regexp {^sg13g2_(buf|dlygate|and2)_} $master])}]
+    || ($pin eq "A" && [regexp {^sg13g2_(buf_|dlygate|and2_)} $master])}]
 }
 
 set centres [dict create]
