@@ -431,6 +431,7 @@ foreach {region groups} [concat $regions $spare_units] {
 set planned_count [expr {($spare_columns + [tcl::mathop::+ {*}[dict values $spare_units]]) * [tcl::mathop::+ {*}[dict values $spare_kinds]]}]
 judge spare_cells [expr {$spare_count == $planned_count && ![llength $spare_problems]}] \
   [expr {[llength $spare_problems] ? "[llength $spare_problems]: [lrange $spare_problems 0 2]" \
+    : $spare_count != $planned_count ? "$spare_count of $planned_count planned" \
     : [format "%d of %d planned, inputs tied, outputs free, %.0f um2 with their tie cells" $spare_count $planned_count $spare_area]}]
 judge spare_regions [expr {![llength $short]}] \
   [expr {[llength $short] ? "fewer than planned in [join $short {, }]" : "[expr {[llength [concat $regions $spare_units]] / 2}] regions at least as planned"}]
