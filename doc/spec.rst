@@ -453,6 +453,156 @@ The readout tree is local to the east end (at most 2.7 ns from the switch
 inputs, 1.33 ns built), and ``ro_clk`` is taken from it next to the ``ro_*``
 pins. The pclk tree is local to the west end.
 
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that the next functional change can be
+made in the metal layers alone. They are placed in groups of 14 cells, each
+with its own tie cells, by the stage ``flow/spare.tcl`` after placement and
+before the scan stage. Its settings are in ``flow/settings/spare.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - In 18 groups
+     - Area (um2)
+   * - ``sg13g2_inv_1``
+     - 2
+     - 36
+     - 196.0
+   * - ``sg13g2_buf_2``
+     - 1
+     - 18
+     - 163.3
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 36
+     - 261.3
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 36
+     - 261.3
+   * - ``sg13g2_and2_1``
+     - 1
+     - 18
+     - 163.3
+   * - ``sg13g2_or2_1``
+     - 1
+     - 18
+     - 163.3
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 18
+     - 261.3
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 18
+     - 163.3
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 18
+     - 163.3
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18
+     - 326.6
+   * - ``sg13g2_sdfrbpq_1`` (scan flip-flop)
+     - 1
+     - 18
+     - 1,143.1
+   * - ``sg13g2_tielo``
+     - 4
+     - 72
+     - 522.5
+   * - ``sg13g2_tiehi``
+     - 1
+     - 18
+     - 130.6
+   * - total
+     - 19
+     - 342
+     - 3,919.1
+
+The 234 gates and 18 flip-flops cover a change of about a hundred cells,
+with room for the spares that lie too far from the logic they would join.
+The spares count in the standard-cell area, which the release 2.0 goal holds
+at release 1.1's 522,778 um2, so the set is kept under 1% of the cell area. They must pass every check of the sign-off and of the project like any
+other cell.
+
+Eight groups are spread along the strip, one in the middle of each eighth of
+the core width, halfway between the macros south and north of that point.
+Ten more sit at the units that a later change is most likely to touch. The
+register map (configuration and APB slave) took release 1.1's change, and
+trigger matching and the packet builder hold the trigger and packet format
+logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Place
+   * - strip columns 0 to 7
+     - 1 each
+     - middle of the column, middle of the logic band
+   * - ``u_cfg``
+     - 2
+     - median place of the unit's named cells
+   * - ``u_apb``
+     - 2
+     - as above
+   * - ``u_trig``
+     - 3
+     - as above
+   * - ``u_builder``
+     - 3
+     - as above
+
+The groups of one unit stand 30 um apart along the strip. A unit's region is
+the circle of 80 um round its centre, and a spare belongs to the nearest such
+centre. The legalizer spreads each group into the free sites next to its
+place.
+
+Every input of a gate is tied low, at most eight inputs to one
+``sg13g2_tielo``, since the kit's fanout limit of eight binds tie cells too.
+Outputs are left unconnected. The gates and their tie cells are marked
+``dont_touch``, so that timing repair neither removes them as unloaded logic
+nor resizes them. A change takes a spare by moving its input pins from the
+tie net to the wanted nets and connecting its output, in the metal layers
+only.
+
+A spare flip-flop has its data input tied low and its reset (``RESET_B``)
+tied high by an ``sg13g2_tiehi`` of its own, so it is never reset until a
+change connects that pin to a reset net. Its clock pin is connected to the
+root of a tree before clock tree synthesis: the core tree for the column
+groups and the groups of ``u_cfg``, ``u_trig`` and ``u_builder``, and the
+pclk tree for those of ``u_apb``, which is the tree of most of the unit's own
+flip-flops. The tree builder then gives it a leaf like any register. A flop
+with its clock tied would be an unclocked register to the flow's
+``check_setup`` and to the sign-off's ``constrained`` check, and a change
+that used it would have to hang a new clock wire on a built leaf, unbalanced
+and without a tree behind it. On the tree the spare stays timed, its leaf is
+balanced already, and a change reconnects only data, output and reset. The
+price is its share of clock power, estimated at about 5 uW a flop, or about
+90 uW for the 18 (not measured).
+
+The spare flip-flops are in the scan chains. The scan stage stitches them
+with the other scan flops by position, so every flip-flop stays a scan flop
+in a chain, the shift simulation shifts through them, and a flop that a
+change takes into use has been tested with the rest. No chain ends on a
+spare, since the scan stage puts a flop reset from a port last. The flops
+are not ``dont_touch``: the tree builder and the scan stage must connect
+their clock and scan pins, and a ``dont_touch`` flop stops the tree builder
+(ODB-0370). With their data constant and only the chain on their output,
+repair has no reason to resize them.
+
+``make check-floorplan`` counts the spares by kind in every strip column
+and unit region against these settings, and fails when a region holds fewer
+than planned, an input is not tied, a gate drives a load or a gate lacks
+``dont_touch``.
+
 Budgets
 -------
 
