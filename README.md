@@ -70,7 +70,10 @@ on a clean clone (12 minutes on 15 cores with an empty HOME).
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
 `final` (GDS) and `views` (hand-off netlist, SPEF, SDC, LEF and Liberty) run
 the flow stage by stage, each from the checkpoint of the one before; a stage
-runs again when the content of one of its inputs changes. With `ECO=eco1`
+runs again when the content of one of its inputs changes. From release 2.0
+the stage `flow/spare.tcl` places spare cells for changes in the metal layers
+between placement and scan stitching (the specification's Spare cells section,
+[runs/spare_cells.rst](runs/spare_cells.rst)). With `ECO=eco1`
 the same targets build release 1.1 in `build/eco/flow` on the routed
 database of release 1.0 (`make views` first, then `make ECO=eco1 views`):
 the patched copy's synthesis, the ECO stage (`flow/eco1.tcl`), then release
