@@ -89,6 +89,9 @@ check already allowed, and the database passes.
    * - ``5_1_grt.odb``
      - all passed
      - as ``4_5_repair.odb``, none moved
+   * - ``5_2_route.odb``
+     - all passed
+     - as ``4_5_repair.odb``, none moved
 
 The moves are the legalizer's, making room for clock and repair buffers, and
 no spare left its region. Every stage's ``check_placement`` passed. The
@@ -119,6 +122,9 @@ that is not part of the repository.
    * - global route overflow
      - 0
      - 0
+   * - detailed route violations, antenna diodes added after it
+     - not run
+     - 0, 6 (one round, then 0 violations)
 
 ``signoff run signoff/icecap_l1b.toml --early build/flow/4_1_scan.odb``
 passed ``lock``, ``constrained`` (26 of 26), ``exceptions`` (3 of 3) and
@@ -131,10 +137,21 @@ spare flops in the chain order:
    scan flops 3838, on chains 3838, plain flip-flops 0
    scan_shift: PASS, 8 chains of 479 to 480 flops, 1028 shift cycles
 
-The hold miss of -0.41 ns is the same in both runs and is not the spares'.
+The flow's own timing session (``flow/timing.tcl``) on ``4_5_repair.odb``
+found ``check_setup`` clean in func_640 and scan_shift. The hold miss is the
+output ``ro_data[0]`` under placement parasitics, the same in both runs, and
+not the spares':
+
+.. code-block:: text
+
+   timing 4_5_repair_func_640: setup slow WNS 0.579 TNS 0.000, hold fast WNS -0.408 TNS -3.363
+   timing 4_5_repair_scan_shift: setup slow WNS 9.485 TNS 0.000, hold fast WNS 0.068 TNS 0.000
+
 The setup slack after repair and at global route came out 0.08 and 0.11 ns
 lower than in ``r2_base``. The worst paths of the two runs were not compared.
 
-Not run: the whole sign-off (power, cell area, equivalence, electrical rules,
-gate-level simulation and the faults among them), the clock-skew and
-reset-simulation checks, and the stages after detailed routing.
+Not run: the routed repair stages (``5_3_eco.odb``, ``5_4_eco.odb``), the
+final stage and views, the whole sign-off (power, cell area, equivalence,
+electrical rules, gate-level simulation and the faults among them), and the
+clock-skew and reset-simulation checks. ``r2_base`` was not followed past
+global routing here.
