@@ -266,6 +266,7 @@ module icecap_l1b
     .scan_en   (scan_en),
     .clu_data  (clu_data),
     .clu_valid (clu_valid),
+    .clu_strobe (clu_strobe),
     .clu_ovf   (clu_ovf),
     .crossing  (crossing),
     .clusters  (clusters),

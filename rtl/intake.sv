@@ -7,6 +7,7 @@ module intake
 
   input  logic [LANES*CLUSTER_BITS-1:0]            clu_data,
   input  logic [LANES-1:0]                         clu_valid,
+  input  logic                                     clu_strobe,
   input  logic                                     clu_ovf,
   input  logic                                     crossing,
 
@@ -24,10 +25,22 @@ module intake
   logic                               lane_overflow;
   logic [COUNT_BITS-1:0]              stored_total;
   logic                               capture_clock;
+  logic [LANES-1:0]                   lane_clock;
 
   // port registers
-  always_ff @(posedge clk) begin
-    lane_data <= clu_data;
+  // A lane's data is taken only with its valid at a strobe, since compaction
+  // reads no other, so the random bus between strobes clocks nothing.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (clu_strobe && clu_valid[lane]),
+      .test_enable (scan_en),
+      .gclk        (lane_clock[lane])
+    );
+
+    always_ff @(posedge lane_clock[lane]) begin
+      lane_data[lane] <= clu_data[lane*CLUSTER_BITS +: CLUSTER_BITS];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
