@@ -25,7 +25,10 @@ module bank_slice
   logic [WORD_BITS-1:0]    memory_din;
   logic [WORD_BITS-1:0]    memory_dout;
   logic [INDEX_BITS-1:0]   expected_tag;
+  logic                    address_clock;
   logic                    din_clock;
+  logic                    dout_clock;
+  logic                    check_clock;
   logic                    dout_valid;
   logic                    word_valid;
   logic [WORD_BITS-1:0]    stored_word;
@@ -45,12 +48,22 @@ module bank_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (write || read),
+    .test_enable (scan_en),
+    .gclk        (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
     if (write) begin
       memory_address <= write_row;
     end else begin
       memory_address <= read_row;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (read) begin
       expected_tag <= read_tag;
     end
@@ -78,7 +91,14 @@ module bank_slice
   );
 
   // macro output register
-  always_ff @(posedge clk) begin
+  clock_gate u_dout_gate (
+    .clk         (clk),
+    .enable      (dout_valid),
+    .test_enable (scan_en),
+    .gclk        (dout_clock)
+  );
+
+  always_ff @(posedge dout_clock) begin
     stored_word <= memory_dout;
   end
 
@@ -97,13 +117,18 @@ module bank_slice
   assign fixed_data = ecc_correct(stored_word[DATA_BITS-1:0], syndrome);
   assign double_error = syndrome != '0 && !(^syndrome);
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      cluster <= fixed_data[RING_CLUSTER_LSB +: CLUSTER_BITS];
-      corrected <= ^syndrome;
-      uncorrectable <= double_error;
-      tag_mismatch <= !double_error && fixed_data[RING_TAG_LSB +: INDEX_BITS] != expected_tag;
-    end
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gclk        (check_clock)
+  );
+
+  always_ff @(posedge check_clock) begin
+    cluster <= fixed_data[RING_CLUSTER_LSB +: CLUSTER_BITS];
+    corrected <= ^syndrome;
+    uncorrectable <= double_error;
+    tag_mismatch <= !double_error && fixed_data[RING_TAG_LSB +: INDEX_BITS] != expected_tag;
   end
 
 endmodule

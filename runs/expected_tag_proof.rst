@@ -15,8 +15,9 @@ first cycle.
 
 The only assumption on the inputs is the fetch rule that ``read_gather``
 asserts (no fetch while a crossing is pending or in flight), turned into an
-assumption by ``chformal -assert2assume``. The clock gate is modelled as an
-AND gate, since the gated registers feed nothing that is compared.
+assumption by ``chformal -assert2assume``. In release 1.0 and 1.1 the clock
+gate was modelled as an AND gate, since the gated registers fed nothing that
+is compared. The section on release 2.0 below gives the model since then.
 
 Run on commit 672561a, 21 s on one core:
 
@@ -39,3 +40,29 @@ In a copy of ``read_gather`` with ``RETURN_DELAY`` set to 2 the proof still
 passed (12 s), since a fetch waits a cycle before it is issued. The mutant is
 therefore equivalent at the slice outputs wherever the fetch rule holds, and
 no bench run can kill it from the ports.
+
+Release 2.0
+-----------
+
+Release 2.0 gates the macro output register and the check registers of each
+slice, and the command and issue registers of ``read_gather``, so gated
+registers now feed the compared outputs. Yosys takes a derived clock only
+through ``clk2fflogic``, so the .sby file sets ``multiclock on`` and
+tests/formal/cells.sv models the clock gate with its latch, which is
+transparent while the clock is low. The mutant is still made by the same edit
+of ``if (read)``, since the expected tag keeps its plain enable.
+
+Run on the release 2.0 RTL (r2_rtl), 99 s of clock time on a shared machine:
+
+.. code-block:: text
+
+   SBY  6:39:19 [build/formal/expected_tag] summary: engine_0 (abc pdr) returned PASS
+   SBY  6:39:19 [build/formal/expected_tag] DONE (PASS, rc=0)
+
+With ``chformal -remove`` in a copy of the .sby file it still fails on the
+compare of the two slices:
+
+.. code-block:: text
+
+   summary:   failed assertion expected_tag_harness._witness_.check_11 at expected_tag_harness.sv:125.7-125.53 step 13
+   DONE (FAIL, rc=2)

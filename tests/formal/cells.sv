@@ -1,5 +1,4 @@
-// The gated registers (memory_din, the return registers of read_gather)
-// feed nothing that is compared, so the latch of the clock gate is left out.
+// gated registers feed the compared outputs, so the gate keeps its latch
 module sg13g2_slgcp_1 (
   input  logic GATE,
   input  logic SCE,
@@ -7,7 +6,15 @@ module sg13g2_slgcp_1 (
   output logic GCLK
 );
 
-  assign GCLK = CLK & (GATE | SCE);
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
 
 endmodule
 
