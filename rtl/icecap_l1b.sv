@@ -279,6 +279,7 @@ module icecap_l1b
     .clk              (core_clock),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
+    .crossing         (crossing),
     .crossing_valid   (slot_r1),
     .clusters         (clusters),
     .count            (cluster_count),

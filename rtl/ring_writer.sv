@@ -5,6 +5,7 @@ module ring_writer
   input  logic                                  rst_n,
   input  logic                                  scan_en,
 
+  input  logic                                  crossing,
   input  logic                                  crossing_valid,
   input  logic [NBANKS-1:0][CLUSTER_BITS-1:0]   clusters,
   input  logic [COUNT_BITS-1:0]                 count,
@@ -43,6 +44,8 @@ module ring_writer
   logic [NBANKS-1:0]                   lane_write;
   logic [NBANKS-1:0][ROW_BITS-1:0]     lane_row;
   logic [NBANKS-1:0][WORD_BITS-1:0]    lane_word;
+  logic                                ahead_clock;
+  logic                                pointer_clock;
   logic                                hub_clock;
 
   // pointer moved by whole pairs
@@ -61,7 +64,16 @@ module ring_writer
   endfunction
 
   // pointer one to PAIRS pairs ahead
-  always_ff @(posedge clk) begin
+  // The steps are taken in the accepted strobe's cycle, one cycle before the
+  // write slot, which is the only cycle that reads them.
+  clock_gate u_ahead_gate (
+    .clk         (clk),
+    .enable      (crossing),
+    .test_enable (scan_en),
+    .gclk        (ahead_clock)
+  );
+
+  always_ff @(posedge ahead_clock) begin
     for (int step = 1; step <= PAIRS; step++) begin
       pointer_ahead[step] <= advance(pointer_row, pointer_pair, step);
     end
@@ -90,11 +102,20 @@ module ring_writer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is open during reset, because a simulation that starts with the
+  // reset already low applies it only at a clock edge.
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (crossing_valid && stored)),
+    .test_enable (scan_en),
+    .gclk        (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge rst_n) begin
     if (!rst_n) begin
       pointer_row <= '0;
       pointer_pair <= '0;
-    end else if (crossing_valid && stored) begin
+    end else begin
       {pointer_row, pointer_pair} <= pointer_next;
     end
   end
