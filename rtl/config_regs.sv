@@ -4,6 +4,7 @@ module config_regs
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    rate_rst_n,
+  input  logic                    scan_en,
   input  logic                    req_toggle,
   input  logic [7:0]              req_addr,
   input  logic                    req_write,
@@ -70,6 +71,14 @@ module config_regs
   logic                    access_error;
   logic                    write_ok;
   logic                    status_clear;
+  logic                    command_take;
+  logic                    command_clock;
+  logic                    answer_clock;
+  logic                    config_write;
+  logic                    copies_differ;
+  logic                    config_clock;
+  logic                    ecc_test_write;
+  logic                    ecc_test_clock;
 
   logic [1:0]              ctrl_a;
   logic [1:0]              ctrl_b;
@@ -133,30 +142,62 @@ module config_regs
   assign settling = core_settle | apb_settle;
 
   // request fields, held by the slave while the request is open
+  assign command_take = !settling && !command_valid && req_seen != ack_toggle;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
-      command_addr <= '0;
-      command_write <= 1'b0;
-      command_wdata <= '0;
       ack_toggle <= 1'b0;
-      ack_rdata <= '0;
       ack_err <= 1'b1;
     end else if (settling) begin
       command_valid <= 1'b0;
       ack_toggle <= req_seen;
-      ack_rdata <= '0;
       ack_err <= 1'b1;
     end else if (command_valid) begin
       command_valid <= 1'b0;
       ack_toggle <= ~ack_toggle;
-      ack_rdata <= (command_write || access_error) ? '0 : read_value;
       ack_err <= access_error;
     end else if (req_seen != ack_toggle) begin
       command_valid <= 1'b1;
+    end
+  end
+
+  // The gate is open during reset, because a simulation that starts with the
+  // reset already low applies it only at a clock edge.
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (!rst_n || command_take),
+    .test_enable (scan_en),
+    .gclk        (command_clock)
+  );
+
+  always_ff @(posedge command_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      command_addr <= '0;
+      command_write <= 1'b0;
+      command_wdata <= '0;
+    end else begin
       command_addr <= req_addr[7:2];
       command_write <= req_write;
       command_wdata <= req_wdata;
+    end
+  end
+
+  // answer
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (!rst_n || settling || command_valid),
+    .test_enable (scan_en),
+    .gclk        (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_rdata <= '0;
+    end else if (settling || command_write || access_error) begin
+      ack_rdata <= '0;
+    end else begin
+      ack_rdata <= read_value;
     end
   end
 
@@ -225,9 +266,25 @@ module config_regs
   assign cap_next = (write_ok && command_addr == REG_CAP) ? command_wdata[COUNT_BITS-1:0] : cap_vote;
   assign rate_next = (write_ok && command_addr == REG_RATE) ? command_wdata[0] : rate_vote;
 
+  // The copies are clocked on a write or while any of them disagrees. With
+  // all three equal, each would only reload its own value, so the vote still
+  // corrects an upset copy on the next edge.
+  assign config_write = write_ok && (command_addr == REG_CTRL || command_addr == REG_LATENCY || command_addr == REG_CAP || command_addr == REG_RATE);
+  assign copies_differ = ctrl_a != ctrl_b || ctrl_b != ctrl_c
+                      || latency_a != latency_b || latency_b != latency_c
+                      || cap_a != cap_b || cap_b != cap_c
+                      || rate_a != rate_b || rate_b != rate_c;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (!rst_n || !rate_rst_n || config_write || copies_differ),
+    .test_enable (scan_en),
+    .gclk        (config_clock)
+  );
+
   // keep stops synthesis from merging the equal copies
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clock or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_a <= CTRL_RESET;
       latency_a <= LATENCY_RESET;
@@ -240,7 +297,7 @@ module config_regs
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clock or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_b <= CTRL_RESET;
       latency_b <= LATENCY_RESET;
@@ -253,7 +310,7 @@ module config_regs
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clock or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_c <= CTRL_RESET;
       latency_c <= LATENCY_RESET;
@@ -267,7 +324,7 @@ module config_regs
 
   // the rate keeps its value through a core reset
   (* keep *)
-  always_ff @(posedge clk or negedge rate_rst_n) begin
+  always_ff @(posedge config_clock or negedge rate_rst_n) begin
     if (!rate_rst_n) begin
       rate_a <= 1'b0;
       rate_b <= 1'b0;
@@ -303,14 +360,23 @@ module config_regs
   end
 
   // ecc test pattern, a write in the cycle of its use replaces it
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign ecc_test_write = write_ok && command_addr == REG_ECC_TEST;
+
+  clock_gate u_ecc_test_gate (
+    .clk         (clk),
+    .enable      (!rst_n || ecc_test_write || ecc_test_used),
+    .test_enable (scan_en),
+    .gclk        (ecc_test_clock)
+  );
+
+  always_ff @(posedge ecc_test_clock or negedge rst_n) begin
     if (!rst_n) begin
       ecc_test_mask <= '0;
       ecc_test_pending <= 1'b0;
-    end else if (write_ok && command_addr == REG_ECC_TEST) begin
+    end else if (ecc_test_write) begin
       ecc_test_mask <= command_wdata;
       ecc_test_pending <= command_wdata != '0;
-    end else if (ecc_test_used) begin
+    end else begin
       ecc_test_mask <= '0;
       ecc_test_pending <= 1'b0;
     end
@@ -329,6 +395,7 @@ module config_regs
   status_counters u_status (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(status_clear),
     .ev_dropped(ev_dropped),
     .ev_lost_trigger(ev_lost_trigger),

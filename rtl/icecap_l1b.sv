@@ -477,6 +477,7 @@ module icecap_l1b
     .clk                   (core_clock),
     .rst_n                 (core_reset_n),
     .rate_rst_n            (rate_reset_n),
+    .scan_en               (scan_en),
     .req_toggle            (req_toggle),
     .req_addr              (req_addr),
     .req_write             (req_write),

@@ -1,6 +1,7 @@
 module status_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        ev_dropped,
   input  logic        ev_lost_trigger,
@@ -27,8 +28,24 @@ module status_counters (
     return sum[15:0] | {16{sum[16]}};
   endfunction
 
+  logic counting;
+  logic count_clock;
+  logic latency_clock;
+
   // event counters, the clear wins over a count in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign counting = clear || ev_dropped || ev_lost_trigger || ev_truncated || ev_flush_loss
+                 || ev_ecc_corrected != '0 || ev_ecc_uncorrectable != '0 || ev_tag_mismatch != '0;
+
+  // The gate is open during reset, because a simulation that starts with the
+  // reset already low applies it only at a clock edge.
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || counting),
+    .test_enable (scan_en),
+    .gclk        (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= '0;
       lost_triggers <= '0;
@@ -57,10 +74,17 @@ module status_counters (
   end
 
   // latency of the last trigger
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_latency_gate (
+    .clk         (clk),
+    .enable      (!rst_n || trigger_latency_valid),
+    .test_enable (scan_en),
+    .gclk        (latency_clock)
+  );
+
+  always_ff @(posedge latency_clock or negedge rst_n) begin
     if (!rst_n) begin
       last_trigger_latency <= '0;
-    end else if (trigger_latency_valid) begin
+    end else begin
       last_trigger_latency <= trigger_latency;
     end
   end
