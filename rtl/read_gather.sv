@@ -41,6 +41,8 @@ module read_gather
   logic [INDEX_BITS-1:0]                tag;
   logic [NBANKS-1:0]                    lane_read;
   logic [NBANKS-1:0][ROW_BITS-1:0]      lane_row;
+  logic                                 command_clock;
+  logic                                 issue_clock;
   logic [RETURN_DELAY:1]                in_flight;
   logic                                 return_clock;
   logic [NBANKS-1:0][CLUSTER_BITS-1:0]  return_cluster;
@@ -74,12 +76,17 @@ module read_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      {start_row, start_pair} <= fetch_start;
-      words <= fetch_words;
-      tag <= fetch_tag;
-    end
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (scan_en),
+    .gclk        (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    {start_row, start_pair} <= fetch_start;
+    words <= fetch_words;
+    tag <= fetch_tag;
   end
 
   // The bank write of a crossing reaches the macros three cycles after its
@@ -108,11 +115,16 @@ module read_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issued) begin
-      bank_row <= lane_row;
-      bank_tag <= tag;
-    end
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issued),
+    .test_enable (scan_en),
+    .gclk        (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    bank_row <= lane_row;
+    bank_tag <= tag;
   end
 
   // return timing
