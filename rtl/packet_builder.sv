@@ -60,6 +60,9 @@ module packet_builder
   logic [COUNT_BITS-1:0]               remaining;
   logic [SLOT_BITS-1:0]                position;
   logic                                header_written;
+  logic                                write_next;
+  logic                                write_clock;
+  logic                                latency_clock;
   logic                                staging_clock;
   logic [NBANKS-1:0][STAGED_BITS-1:0]  staged;
   logic [STAGED_BITS-1:0]              next_word;
@@ -190,21 +193,44 @@ module packet_builder
   end
 
   // FIFO write register
+  // The FIFO takes the data only with wr_en, so it is loaded only then.
+  assign write_next = start || (state == SEND && !discard);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en <= 1'b0;
       header_written <= 1'b0;
-      trigger_latency <= '0;
     end else begin
-      wr_en <= start || (state == SEND && !discard);
+      wr_en <= write_next;
       header_written <= start;
-      if (start) begin
-        trigger_latency <= head_latency;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate is open during reset, because a simulation that starts with the
+  // reset already low applies it only at a clock edge.
+  clock_gate u_latency_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start),
+    .test_enable (scan_en),
+    .gclk        (latency_clock)
+  );
+
+  always_ff @(posedge latency_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_latency <= '0;
+    end else begin
+      trigger_latency <= head_latency;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_next),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (start) begin
       wr_data <= header;
     end else begin
