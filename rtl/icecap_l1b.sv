@@ -321,6 +321,7 @@ module icecap_l1b
   pointer_table u_table (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .write         (table_write),
     .write_address (table_write_address),
     .write_word    (table_write_word),

@@ -3,6 +3,7 @@ module pointer_table
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   write,
   input  logic [ROW_BITS-1:0]    write_address,
@@ -18,6 +19,7 @@ module pointer_table
   logic [ROW_BITS-1:0]    memory_address;
   logic [TABLE_BITS-1:0]  memory_din;
   logic [TABLE_BITS-1:0]  memory_dout;
+  logic                   din_clock;
 
   // slot arbiter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -31,8 +33,18 @@ module pointer_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_din_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gclk        (din_clock)
+  );
+
+  always_ff @(posedge din_clock) begin
     memory_din <= write_word;
+  end
+
+  always_ff @(posedge clk) begin
     if (write) begin
       memory_address <= write_address;
     end else begin
