@@ -83,11 +83,28 @@ module trigger_match
   logic                        head_aged;
   logic [STAMP_BITS-1:0]       head_wait;
   logic [STAMP_BITS:0]         head_edges;
+  logic                        select_clock;
+  logic                        crossing_clock;
+  logic                        bcr_clock;
+  logic                        index_clock;
+  logic                        event_clock;
+  logic                        head_load;
+  logic                        head_clock;
 
   // indices one latency back
-  always_ff @(posedge clk) begin
+  // A crossing never follows a crossing or slot R1 directly, so these are
+  // loaded in every cycle that can precede one and hold in the other two.
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (!crossing && !slot_r1),
+    .test_enable (scan_en),
+    .gclk        (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
     next_select <= ring_index + 1'b1 - INDEX_BITS'(cfg_latency);
     ahead_select <= ring_index[ROW_BITS-1:0] + ROW_BITS'(2) - cfg_latency;
+    bcr_distance <= ring_index + 1'b1 - bcr_index;
   end
 
   // The table word of the crossing that the next crossing selects is read
@@ -96,13 +113,22 @@ module trigger_match
   assign table_read_address = ahead_select;
 
   // per-crossing state at the accepted strobe
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is open during reset, because a simulation that starts with the
+  // reset already low applies it only at a clock edge.
+  clock_gate u_crossing_gate (
+    .clk         (clk),
+    .enable      (!rst_n || crossing),
+    .test_enable (scan_en),
+    .gclk        (crossing_clock)
+  );
+
+  always_ff @(posedge crossing_clock or negedge rst_n) begin
     if (!rst_n) begin
       select_index <= '0;
       trail_valid <= 1'b0;
       history <= '0;
       bcr_seen <= 1'b0;
-    end else if (crossing) begin
+    end else begin
       select_index <= next_select;
       trail_valid <= history >= cfg_latency;
       if (history != '1) begin
@@ -118,32 +144,44 @@ module trigger_match
   // window adds its own share, so the crossings between the two count on as
   // if the first had not come. The window is a distance test, not an
   // equality, so that it also closes across a latency change.
-  always_ff @(posedge clk) begin
-    bcr_distance <= ring_index + 1'b1 - bcr_index;
-  end
-
   assign bcr_window = armed && bcr_distance < INDEX_BITS'(cfg_latency);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      bcr_offset <= '0;
     end else if (crossing_bcr) begin
       armed <= 1'b1;
-      if (bcr_window) begin
-        bcr_offset <= bcr_offset + crossing_number + 1'b1;
-      end else begin
-        bcr_offset <= crossing_number + 1'b1;
-      end
     end else if (crossing && !bcr_window) begin
       armed <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_r1 && bcr_seen) begin
-      bcr_index <= ring_index;
+  clock_gate u_bcr_gate (
+    .clk         (clk),
+    .enable      (!rst_n || crossing_bcr),
+    .test_enable (scan_en),
+    .gclk        (bcr_clock)
+  );
+
+  always_ff @(posedge bcr_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bcr_offset <= '0;
+    end else if (bcr_window) begin
+      bcr_offset <= bcr_offset + crossing_number + 1'b1;
+    end else begin
+      bcr_offset <= crossing_number + 1'b1;
     end
+  end
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (slot_r1 && bcr_seen),
+    .test_enable (scan_en),
+    .gclk        (index_clock)
+  );
+
+  always_ff @(posedge index_clock) begin
+    bcr_index <= ring_index;
   end
 
   always_comb begin
@@ -157,21 +195,32 @@ module trigger_match
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
-      event_number <= '0;
-      next_event <= '0;
     end else begin
       request <= crossing_l1a && cfg_trig_en;
-      if (crossing_l1a && cfg_trig_en) begin
-        if (crossing_ecr) begin
-          event_number <= '0;
-          next_event <= EVENT_BITS'(1);
-        end else begin
-          event_number <= next_event;
-          next_event <= next_event + 1'b1;
-        end
-      end else if (crossing_ecr) begin
-        next_event <= '0;
+    end
+  end
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (crossing_l1a && cfg_trig_en) || crossing_ecr),
+    .test_enable (scan_en),
+    .gclk        (event_clock)
+  );
+
+  always_ff @(posedge event_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      event_number <= '0;
+      next_event <= '0;
+    end else if (crossing_l1a && cfg_trig_en) begin
+      if (crossing_ecr) begin
+        event_number <= '0;
+        next_event <= EVENT_BITS'(1);
+      end else begin
+        event_number <= next_event;
+        next_event <= next_event + 1'b1;
       end
+    end else begin
+      next_event <= '0;
     end
   end
 
@@ -258,7 +307,25 @@ module trigger_match
   // reaches it one cycle after the push, which is never a write slot.
   assign next_read_pointer = read_pointer + POINTER_BITS'(release_head);
 
-  always_ff @(posedge clk) begin
+  // The storage word under the head changes only after a push or a release,
+  // and the pointer also with the release of this cycle, so the head is
+  // loaded in those cycles and holds its word in the rest.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_load <= 1'b1;
+    end else begin
+      head_load <= push || release_head;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load || release_head),
+    .test_enable (scan_en),
+    .gclk        (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
     head <= storage[next_read_pointer];
   end
 
