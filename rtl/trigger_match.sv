@@ -80,6 +80,8 @@ module trigger_match
   logic [STAMP_BITS-1:0]       stamps [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]      entry_clock;
   logic [QUEUE_DEPTH-1:0]      aged;
+  logic [QUEUE_DEPTH-1:0]      stamp_due;
+  logic                        aged_clock;
   logic                        head_aged;
   logic [STAMP_BITS-1:0]       head_wait;
   logic [STAMP_BITS:0]         head_edges;
@@ -288,14 +290,27 @@ module trigger_match
 
   // The stamp comes round again 256 cycles after the push, which marks an
   // entry whose wait no longer fits the 8-bit latency figure.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      stamp_due[index] = cycle == stamps[index];
+    end
+  end
+
+  clock_gate u_aged_gate (
+    .clk         (clk),
+    .enable      (!rst_n || push || stamp_due != '0),
+    .test_enable (scan_en),
+    .gclk        (aged_clock)
+  );
+
+  always_ff @(posedge aged_clock or negedge rst_n) begin
     if (!rst_n) begin
       aged <= '0;
     end else begin
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         if (push && write_pointer == POINTER_BITS'(index)) begin
           aged[index] <= 1'b0;
-        end else if (cycle == stamps[index]) begin
+        end else if (stamp_due[index]) begin
           aged[index] <= 1'b1;
         end
       end
