@@ -52,6 +52,7 @@ module read_gather
   logic [NBANKS-1:0]                    word_used;
   logic [NBANKS-1:0]                    word_uncorrectable;
   logic [NBANKS-1:0]                    word_mismatch;
+  logic                                 event_clock;
 
   function automatic logic [3:0] ones(input logic [NBANKS-1:0] bits);
     logic [3:0] total;
@@ -179,7 +180,16 @@ module read_gather
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is open during reset, because a simulation that starts with the
+  // reset already low applies it only at a clock edge.
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (!rst_n || words_valid || ev_ecc_corrected != '0 || ev_ecc_uncorrectable != '0 || ev_tag_mismatch != '0),
+    .test_enable (scan_en),
+    .gclk        (event_clock)
+  );
+
+  always_ff @(posedge event_clock or negedge rst_n) begin
     if (!rst_n) begin
       ev_ecc_corrected <= '0;
       ev_ecc_uncorrectable <= '0;
