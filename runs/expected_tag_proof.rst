@@ -50,7 +50,9 @@ registers now feed the compared outputs. Yosys takes a derived clock only
 through ``clk2fflogic``, so the .sby file sets ``multiclock on`` and
 tests/formal/cells.sv models the clock gate with its latch, which is
 transparent while the clock is low. The mutant is still made by the same edit
-of ``if (read)``, since the expected tag keeps its plain enable.
+of ``if (read)``, since the expected tag keeps its plain enable. In the
+mutant check of this RTL the same mutant is drawn as number 104, and it is
+still the only survivor (30 of 30, 19 of 20 control).
 
 Run on the release 2.0 RTL (r2_rtl), 99 s of clock time on a shared machine:
 
