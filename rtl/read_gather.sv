@@ -41,6 +41,8 @@ module read_gather
   logic [INDEX_BITS-1:0]                tag;
   logic [NBANKS-1:0]                    lane_read;
   logic [NBANKS-1:0][ROW_BITS-1:0]      lane_row;
+  logic                                 command_clock;
+  logic                                 issue_clock;
   logic [RETURN_DELAY:1]                in_flight;
   logic                                 return_clock;
   logic [NBANKS-1:0][CLUSTER_BITS-1:0]  return_cluster;
@@ -50,6 +52,7 @@ module read_gather
   logic [NBANKS-1:0]                    word_used;
   logic [NBANKS-1:0]                    word_uncorrectable;
   logic [NBANKS-1:0]                    word_mismatch;
+  logic                                 event_clock;
 
   function automatic logic [3:0] ones(input logic [NBANKS-1:0] bits);
     logic [3:0] total;
@@ -74,12 +77,17 @@ module read_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      {start_row, start_pair} <= fetch_start;
-      words <= fetch_words;
-      tag <= fetch_tag;
-    end
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (scan_en),
+    .gclk        (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    {start_row, start_pair} <= fetch_start;
+    words <= fetch_words;
+    tag <= fetch_tag;
   end
 
   // The bank write of a crossing reaches the macros three cycles after its
@@ -108,11 +116,16 @@ module read_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issued) begin
-      bank_row <= lane_row;
-      bank_tag <= tag;
-    end
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issued),
+    .test_enable (scan_en),
+    .gclk        (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    bank_row <= lane_row;
+    bank_tag <= tag;
   end
 
   // return timing
@@ -167,7 +180,16 @@ module read_gather
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is open during reset, because a simulation that starts with the
+  // reset already low applies it only at a clock edge.
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (!rst_n || words_valid || ev_ecc_corrected != '0 || ev_ecc_uncorrectable != '0 || ev_tag_mismatch != '0),
+    .test_enable (scan_en),
+    .gclk        (event_clock)
+  );
+
+  always_ff @(posedge event_clock or negedge rst_n) begin
     if (!rst_n) begin
       ev_ecc_corrected <= '0;
       ev_ecc_uncorrectable <= '0;
