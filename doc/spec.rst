@@ -969,7 +969,10 @@ The RTL is frozen at commit 7dd45a4, after the first whole sign-off run. From
 then on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
 
-Release 1.1 adds ``ECC_TEST_CLUSTER`` as an ECO on the routed database of
-release 1.0. Its RTL change is kept as a patch (``eco/rtl.patch``) that the
-build applies to a copy of the sources, so the RTL itself stays at release
-1.0.
+Release 1.1 added ``ECC_TEST_CLUSTER`` as an ECO on the routed database of
+release 1.0, with its RTL change kept as a patch applied to a copy of the
+sources. Release 2.0 folds that patch into the RTL and is built from the
+sources through the whole flow. Its RTL changes are the clock gates of the
+Power section, each with its reason from the power table of the baseline or
+of release 1.1.
+

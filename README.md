@@ -60,45 +60,36 @@ The test command is
     make ci
 
 It runs the sign-off checks of the RTL and testbench (`signoff run
-signoff/icecap_l1b.toml --only lock,design,bench,coverage,mutants`), the same
-checks on the patched copy of release 1.1 (`make function-eco1`, with
-`signoff/icecap_l1b_eco1.toml`), the proof of mutant 103 (`make
-prove-expected-tag`), the flow through placement, `signoff run
---early` on the placed database and the floorplan check. `.ci/run` calls it
-on a clean clone (12 minutes on 15 cores with an empty HOME).
+signoff/icecap_l1b.toml --only lock,design,bench,coverage,mutants`), the proof
+of the one surviving mutant (`make prove-expected-tag`), the flow through
+placement and scan stitching, `signoff run --early` on the scan database and
+the floorplan check. `.ci/run` calls it on a clean clone with an empty HOME.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
 `final` (GDS) and `views` (hand-off netlist, SPEF, SDC, LEF and Liberty) run
 the flow stage by stage, each from the checkpoint of the one before; a stage
-runs again when the content of one of its inputs changes. From release 2.0
-the stage `flow/spare.tcl` places spare cells for changes in the metal layers
-between placement and scan stitching (the specification's Spare cells section,
-[runs/spare_cells.rst](runs/spare_cells.rst)). With `ECO=eco1`
-the same targets build release 1.1 in `build/eco/flow` on the routed
-database of release 1.0 (`make views` first, then `make ECO=eco1 views`):
-the patched copy's synthesis, the ECO stage (`flow/eco1.tcl`), then release
-1.0's own repair, final and view stages. `make signoff` rebuilds both
-releases and runs the whole sign-off of each (`signoff/icecap_l1b.toml`,
-`signoff/icecap_l1b_eco1.toml`) and the project's own checks
-(`scan-shift`, `clock-skew`, `reset-sim`, `check-floorplan`) on each
-database. The sign-off's
-`faults` check plants a bad input from tests/cases for each of these checks
-in a copy of the build and sees it fail (`scripts/plant_case.tcl` puts a case
-into a built database). Results go to
-`build/`, which may be a link to a cache folder. `make clock-skew` judges skew
-and insertion on the routed database with its extracted parasitics and prints
-the clock-tree database's figures as an estimate.
+runs again when the content of one of its inputs changes. The stage
+`flow/spare.tcl` places spare cells for changes in the metal layers between
+placement and scan stitching (the specification's Spare cells section,
+[runs/spare_cells.rst](runs/spare_cells.rst)). `make signoff` rebuilds the
+design from the sources, runs the whole sign-off (`signoff/icecap_l1b.toml`)
+and then the project's own checks (`check-floorplan`, `scan-shift`,
+`clock-skew`, `reset-sim`) on the final database. The sign-off's `faults`
+check plants a bad input from tests/cases for each of these checks in a copy
+of the build and sees it fail (`scripts/plant_case.tcl` puts a case into a
+built database). Results go to `build/`, which may be a link to a cache
+folder. `make clock-skew` judges skew and insertion on the routed database
+with its extracted parasitics and prints the clock-tree database's figures as
+an estimate.
 
 Reports for closure and hand-off: `make delay-cells` (hold cells by class and
 by the repair session that added them), `make power-breakdown` (power by
 kind, unit and register group from a sign-off run's power table, activity and
-final netlist), `make electrical-margin` (pins above
-80% of a slew or capacitance limit), `scripts/clock_slew.tcl` (clock-pin slew
-at typical), `make rate-switch-timing`, `make liberty-arcs`, `make pin-table`
-(writes doc/pin_table.rst), `make update-views` and `make ECO=eco1
-update-views` (copy the LEF and Liberty views into views/release_1_0/ and
-views/), and `make eco-frozen` (writes the ECO's frozen table,
-signoff/icecap_l1b_eco1.frozen.toml, from the two final databases).
+final netlist), `make electrical-margin` (pins above 80% of a slew or
+capacitance limit), `scripts/clock_slew.tcl` (clock-pin slew at typical),
+`make rate-switch-timing`, `make liberty-arcs`, `make pin-table` (writes
+doc/pin_table.rst) and `make update-views` (copies the LEF and Liberty views
+into views/).
 
 Required tools: `signoff` (the sign-off command; only its SIGNOFF PASS signs
 the design off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
