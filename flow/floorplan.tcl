@@ -23,7 +23,7 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-# core sized from the synthesized cells
+# cell and macro area of the synthesized netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,25 +35,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# die height H from (aspect * H - 2 mx) (H - 2 my) = core area
-set a $aspect_ratio
-set b [expr {-2.0 * ($a * $core_margin_y + $core_margin_x)}]
-set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [snap [expr {$die_height - 2.0 * $core_margin_y}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $core_margin_x}]
 set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set core_left $core_margin_x
 set core_bottom $core_margin_y
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, utilization %.3f" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $start_utilization]
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y

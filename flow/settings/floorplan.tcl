@@ -1,6 +1,12 @@
 # outline and core
 set utilization 0.52
 set aspect_ratio 6.0
+
+# The outline was frozen at RTL freeze, when 52% of the first synthesis gave a core of 7,465 sites
+# by 153 rows (3,583.2 x 578.34 um). Later syntheses keep it, since the die is the chip's, so the
+# starting utilization follows the cell area instead.
+set core_sites 7465
+set core_rows 153
 set core_margin_x 10.08
 set core_margin_y 11.34
 set row_height 3.78
