@@ -585,8 +585,10 @@ with its clock tied would be an unclocked register to the flow's
 that used it would have to hang a new clock wire on a built leaf, unbalanced
 and without a tree behind it. On the tree the spare stays timed, its leaf is
 balanced already, and a change reconnects only data, output and reset. The
-price is its share of clock power, estimated at about 5 uW a flop, or about
-90 uW for the 18 (not measured).
+price is its share of clock power, estimated at about 7.5 uW for each of the
+16 on clk_core (5.2 uW at its clock pin and 2.34 uW of leaf buffer) and
+0.9 uW for each of the two on pclk, or about 0.12 mW for the 18 (not
+measured).
 
 The spare flip-flops are in the scan chains. The scan stage stitches them
 with the other scan flops by position, so every flip-flop stays a scan flop
@@ -638,21 +640,25 @@ Power
 -----
 
 Power is judged by the sign-off ``power`` check at the typical corner in
-func_640, with the activity of the workload run of the testbench. Release 1.1
-draws 32.12 mW (run ``release_1_1``), and release 2.0 must draw at most
-27.3 mW with no more standard-cell area than release 1.1 (522,778 um2) and
-with spare cells placed. The figures below come from ``make
-power-breakdown`` on the power table, activity and final netlist of run
-``release_1_1``. The baseline of release 2.0 (the same function through the
-same flow) replaces them when its sign-off has run. Release 1.0 gives the
-same picture within 0.4 mW per kind.
+func_640, with the activity of the workload run of the testbench. Releases
+1.0 and 1.1 draw 32.1 mW (runs ``release_1_0`` and ``release_1_1``). Release 2.0 must draw at most 27.3 mW, with no more
+standard-cell area than release 1.1 (522,778 um2) and with spare cells placed.
+
+This section is the plan made before the changes. Its figures are those of
+the baseline of release 2.0 (run ``r2_baseline``), which is commit 679c029,
+the RTL of release 1.1 folded into the sources and built through the flow of
+release 1.0, with the sign-off's placement, power, slack and clocks checks
+run on it. The baseline
+draws 32.64 mW with 514,767 um2 of standard cells, and has +0.556 ns of setup
+slack at slow and +0.066 ns of hold slack at fast. The tables come from
+``make power-breakdown`` on its power table, activity and final netlist.
 
 A register's internal power is counted at its clock pin, and its output
 switching with the logic. Clock buffers are the cells that drive clock nets,
 traced from the clock ports and the clock gates' outputs through buffers,
 inverters and clock muxes.
 
-.. list-table:: Power by kind, release 1.1 (run ``release_1_1``)
+.. list-table:: Power by kind (run ``r2_baseline``)
    :header-rows: 1
 
    * - Kind
@@ -661,52 +667,54 @@ inverters and clock muxes.
      - Switching (mW)
      - Total (mW)
    * - clock buffers and wires
-     - 1,174
-     - 6.77
-     - 4.50
-     - 11.28
+     - 1,299
+     - 7.267
+     - 4.593
+     - 11.861
    * - register clock pins, ungated
-     - 1,851
-     - 8.22
+     - 1,852
+     - 8.218
      - 0
-     - 8.22
+     - 8.218
    * - register clock pins, gated
-     - 1,973
-     - 2.13
+     - 1,972
+     - 2.135
      - 0
-     - 2.13
+     - 2.135
    * - clock gates
      - 30
-     - 0.09
-     - 0.01
-     - 0.10
+     - 0.087
+     - 0.011
+     - 0.098
    * - hold cells
-     - 1,845
-     - 0.55
-     - 0.30
-     - 0.85
+     - 1,525
+     - 0.511
+     - 0.193
+     - 0.705
    * - macros
      - 10
-     - 6.07
-     - 0
-     - 6.07
+     - 6.068
+     - 0.003
+     - 6.073
    * - logic, with register outputs
-     - 21,408
-     - 0.91
-     - 2.56
-     - 3.47
+     - 21,230
+     - 0.912
+     - 2.630
+     - 3.548
    * - total
-     - 28,357
-     - 24.74
-     - 7.37
-     - 32.12
+     - 27,918
+     - 25.198
+     - 7.430
+     - 32.637
 
-Leakage is 0.01 mW in all. Of the clock buffers, the ungated part of the
-clk_core tree draws 8.88 mW in 299 cells (211 leaves and 88 above them, all
-sg13g2_buf_16 but for eight sg13g2_buf_8 and the test mux), and the 749
-buffers behind the clock gates draw 1.51 mW. The readout, pclk and scan_clk trees draw 0.89 mW together.
+Leakage, 0.010 mW in all, is in the totals. Fill and antenna cells draw
+nothing and are left out. Of the clock buffers, the clk_core tree ahead of
+the gates draws 9.47 mW in 341 cells and the 801 cells behind the gates draw
+1.50 mW. The readout, pclk and scan_clk trees draw 0.89 mW together. The
+tree builder chose ``sg13g2_buf_16`` for 1,072 of the clock cells, which draw
+11.60 mW.
 
-.. list-table:: Power by unit in mW, release 1.1 (run ``release_1_1``); a flow-inserted cell is shared out by the registers that it reaches
+.. list-table:: Power by unit in mW (run ``r2_baseline``); a flow-inserted cell is shared out by the registers that it reaches
    :header-rows: 1
 
    * - Unit
@@ -717,76 +725,76 @@ buffers behind the clock gates draw 1.51 mW. The readout, pclk and scan_clk tree
      - Logic
      - Total
    * - u_intake
-     - 0.73
+     - 0.76
      - 1.49
-     - 0.33
+     - 0.24
      - 0
-     - 1.14
-     - 3.69
+     - 1.23
+     - 3.73
    * - u_writer
-     - 0.47
+     - 0.43
      - 1.05
      - 0.02
      - 0
-     - 0.75
-     - 2.30
+     - 0.60
+     - 2.10
    * - g_slice[0] to g_slice[7]
-     - 3.39
-     - 3.24
-     - 0.42
+     - 3.44
+     - 3.23
+     - 0.37
      - 4.98
-     - 1.09
-     - 13.15
+     - 1.21
+     - 13.28
    * - u_table
+     - 0.24
      - 0.23
-     - 0.23
-     - 0.04
+     - 0.02
      - 1.01
-     - 0.04
-     - 1.54
+     - 0.06
+     - 1.56
    * - u_trig
-     - 1.44
+     - 1.43
      - 1.26
-     - 0.01
+     - 0.02
      - 0
      - 0.22
-     - 2.96
+     - 2.95
    * - u_gather, u_builder
-     - 0.91
+     - 0.87
      - 0.73
      - 0.01
      - 0
-     - 0.06
-     - 1.71
+     - 0.08
+     - 1.69
    * - u_fifo, u_tx, u_switch
-     - 0.92
+     - 0.95
      - 0.55
      - 0.01
      - 0.09
      - 0.05
-     - 1.62
+     - 1.65
    * - u_cfg, u_apb, u_seq
-     - 1.67
+     - 1.74
      - 1.76
-     - 0.01
      - 0
-     - 0.04
-     - 3.48
+     - 0
+     - 0.02
+     - 3.52
    * - top level
-     - 1.53
-     - 0.04
+     - 2.02
+     - 0.05
      - 0.02
      - 0
-     - 0.08
-     - 1.67
+     - 0.07
+     - 2.16
 
 The clock gates' own 0.10 mW is counted in the unit totals only. An ungated
 register on clk_core costs 5.2 uW at its clock pin even when its data never
-changes (``u_cfg.ecc_test_mask``, 32 registers, 0.166 mW), and a register
+changes (``u_cfg.ecc_test_mask``, 32 registers, 0.167 mW), and a register
 behind a gate that rarely opens costs 0.35 uW (a trigger queue entry, 63
-registers, 0.022 mW). The main register groups are:
+registers, 0.02 mW). The main register groups are:
 
-.. list-table:: Register groups, release 1.1 (run ``release_1_1``); activity is the mean toggles of Q per core cycle
+.. list-table:: Register groups (run ``r2_baseline``); activity is the mean toggles of Q per core cycle
    :header-rows: 1
 
    * - Group
@@ -801,15 +809,21 @@ registers, 0.022 mW). The main register groups are:
      - none (every cycle)
      - 0.50
      - none
+   * - ``u_intake.lane_valid``, ``overflow``
+     - 9
+     - 0.09
+     - none (every cycle)
+     - 0.50
+     - none
    * - ``g_slice[*].stored_word``
      - 256
-     - 1.06
+     - 1.05
      - none (every cycle)
      - 0.004
      - none
    * - ``u_writer.bank_word``
      - 256
-     - 0.71
+     - 0.67
      - write slot
      - 0.13
      - ``u_hub_gate``
@@ -821,7 +835,7 @@ registers, 0.022 mW). The main register groups are:
      - ``u_din_gate``
    * - ``u_intake.clusters``
      - 120
-     - 0.56
+     - 0.55
      - ``crossing``
      - 0.16
      - ``u_capture_gate``
@@ -829,7 +843,7 @@ registers, 0.022 mW). The main register groups are:
      - 144
      - 0.61
      - ``word_valid``
-     - 0.004
+     - 0.003
      - none
    * - ``g_slice[*].memory_address``
      - 72
@@ -837,9 +851,15 @@ registers, 0.022 mW). The main register groups are:
      - none (write row, else read row)
      - 0.32
      - none
+   * - ``u_table.memory_address``
+     - 9
+     - 0.06
+     - none (write row, else read row)
+     - 0.36
+     - none
    * - ``g_slice[*].expected_tag``
      - 88
-     - 0.36
+     - 0.35
      - ``read``
      - 0.004
      - none
@@ -853,114 +873,171 @@ registers, 0.022 mW). The main register groups are:
      - 102
      - 0.53
      - APB command, its reply, mask write
-     - 0.001
+     - under 0.001
      - none
-   * - ``u_cfg``, the rest (configuration copies, handshake)
+   * - ``u_cfg``, the rest (configuration copies, voted outputs, handshake)
      - 76
      - 0.40
      - none (vote every cycle), or the handshake
-     - under 0.003
+     - under 0.001
      - none
-   * - ``u_trig``, 22 groups
-     - 152
-     - 0.71
+   * - ``u_trig``, 27 groups outside the queue
+     - 202
+     - 0.95
      - trigger, queue head
-     - under 0.01
+     - 0.026
      - none
    * - ``u_trig.g_entry[*].entry``
      - 1,008
      - 0.33
      - queue write
-     - 0.0002
+     - 0.0001
      - one gate per entry
 
 Changes
 ~~~~~~~
 
-The estimates are taken from the tables above in the order given, so that
-they add: each one counts the clock buffers as they would be after the ones
-before it. Clock switching power is C V\ :sup:`2` f at 1.2 V and
-120.24 MHz, so 1 pF of clock net costs 0.173 mW. The ungated clk_core tree
-switches 21.5 pF (3.73 mW), of which the inputs of its sg13g2_buf_16 cells
-(17.0 fF each) are 5.0 pF. Internal energy per edge at typical, from the
-kit's Liberty, is 0.078 pJ for sg13g2_buf_16, 0.039 pJ for sg13g2_buf_8 and
-0.019 pJ for sg13g2_buf_4. After change a, an ungated leaf costs 1.74 uW
-for each register that it clocks (0.89 mW internal and 1.89 mW switching
-over about 1,590 registers).
+The estimates were made on the power table of release 1.1 (32.12 mW, run
+``release_1_1``) before the baseline had run. The baseline repeats that table
+within 0.6 mW in every kind, so the estimates are counted against it. They
+are taken in the order given, so that they add, and each one counts the
+clock buffers as they would be after the ones before it. Clock switching
+power is C V\ :sup:`2` f at 1.2 V and 120.24 MHz, so 1 pF of clock net costs
+0.173 mW. Internal energy per edge at typical, from the kit's Liberty, is
+0.078 pJ for ``sg13g2_buf_16``, 0.039 pJ for ``sg13g2_buf_8`` and 0.019 pJ
+for ``sg13g2_buf_4``. After change a, an ungated leaf costs about 2.34 uW for
+each register that it clocks.
 
-.. list-table:: Proposed changes against release 1.1 (32.12 mW, run ``release_1_1``)
+.. list-table:: Proposed changes against the baseline (32.64 mW, run ``r2_baseline``)
    :header-rows: 1
+   :widths: 16 7 31 14 18 14
 
    * - Change
      - Saving (mW)
      - Derivation
-     - Cost
-   * - a. sg13g2_buf_4 for the clock leaves (659 of clk_core) and
-       sg13g2_buf_8 above them (305)
-     - 4.9
-     - leaf internal 4.35 mW falls to 24%, tree internal 1.66 mW to 50%,
-       and 11.4 pF of buffer inputs leave the tree nets (0.73 mW, most of
-       it on the ungated tree)
-     - about 27,000 um2 freed; a leaf stage slows by about 50 ps at
-       typical and 75 ps at slow, so insertion (2.43 of 3.0 ns at slow)
-       and skew (0.489 of 0.6 ns) must be measured again; leaf slew about
-       70 ps against 150 ps
+     - Area
+     - Timing
+     - Test
+   * - a. ``sg13g2_buf_8`` in place of the builder's ``sg13g2_buf_16`` for
+       the clock leaves and the stages above them
+     - 3.5
+     - in release 1.1's tree, leaf internal power (4.35 mW) and upper-stage
+       internal power (1.66 mW) fall by half, 2.18 and 0.83 mW, and 8.2 pF
+       of buffer inputs leave the tree nets, 0.52 mW, most of it on the
+       ungated tree
+     - about 22 um2 freed for each buffer (45.4 against 23.6 um2)
+     - at slow the leaf delay varies by 36 ps over leaf loads of 10 to
+       70 fF, against 18 ps with ``sg13g2_buf_16``, so skew and insertion
+       are measured after the tree and on the routed database before power
+       is judged; ``sg13g2_buf_4`` (77 ps) only on leaves where a routed run
+       keeps skew within 0.6 ns at slow and fast
+     - scan_clk drives the same leaves, so skew in scan_shift is measured
+       with the rest
    * - b. clock gates on the slice read registers (488), the configuration
-       and status registers (298), the quiet groups of ``u_trig`` (152) and
+       and status registers (270), the quiet groups of ``u_trig`` (152) and
        of ``u_gather``, ``u_builder`` and ``u_writer`` (195)
-     - 6.5
+     - 7.0
      - per group, its clock-pin power less 0.35 uW per register, plus
-       1.74 uW per register of leaf buffer, less about 5 uW per gate;
-       2.6, 1.9, 0.9 and 1.1 mW
+       2.34 uW per register of leaf buffer, less about 5 uW per gate; 2.9,
+       1.9, 1.0 and 1.2 mW. ``expected_tag`` is gated on ``read``, its load
+       condition. The 16 voted outputs, the ``req_toggle`` and reset
+       synchronizers, the settle flags, ``command_valid``, ``ack_toggle``,
+       ``ack_err`` and the three ``ECC_TEST_CLUSTER`` bits (28 of the 298)
+       stay on the free clock, because a gate opened by a write or by copies
+       that differ would keep an upset voted output until the next write,
+       and a gated synchronizer would miss ``req_toggle``
      - about 40 gates of 30.8 um2, while the load multiplexers (18.1 um2) of
-       enabled registers go; enable paths lose the gate's early clock
-       (about 0.4 ns) against 0.058 ns of setup slack in release 1.1, so
-       enables are taken from registers; the test enable is ``scan_en``
-       as on the present gates
-   * - c. hold cells of scan hops (515 in release 1.1) removed by keeping
-       each hop within one clock leaf or gated tree
-     - 0.04
-     - their own power; scan data seldom toggles in the workload
-     - about 8,400 um2 freed for spare cells; chain order changes and
-       the shift simulation must pass again
+       enabled registers go
+     - an enable path loses the gate's early clock (about 0.4 ns) against
+       +0.556 ns of setup slack at slow, so enables are taken from registers
+     - the test enable is ``scan_en``, as on the present gates, and the
+       gated registers stay in the chains
+   * - c. hold cells of scan hops (442 of the shift session and 23 of the
+       functional session) removed by keeping each hop within one leaf
+     - not counted
+     - the scan stage orders the chains before the tree is built, so no hop
+       is kept within a leaf. With at most eight registers a leaf, the 3,838
+       scan flip-flops with spares (run ``spare_cells``) need at least 480
+       leaves, and the eight chains cross between leaves at least 472 times
+       in any order. A reorder after the tree, with each hop between leaves
+       running from a later leaf to an earlier one, can remove some, and its
+       count is taken from a run
+     - 16.3 um2 for each cell removed
+     - none
+     - the chain order changes, so the shift simulation must pass again
    * - d. SRAM enables
      - 0
-     - ``A_MEN`` is already high only in a slot with an access (duty
-       0.333 in each bank, whose write slot stores a cluster in every
-       crossing of the workload, and 0.665 in the table), and the
-       macros' Liberty gives clock energy only under ``A_MEN``
+     - ``A_MEN`` is already high only in a slot with an access (duty 0.333
+       in each bank, whose write slot stores a cluster in every crossing of
+       the workload, and 0.665 in the table), and the macros' Liberty gives
+       clock energy only under ``A_MEN``
      - none
-   * - e. lane registers loaded only when ``clu_strobe`` is high, and the
-       slice and table address and data registers only for an access
+     - none
+     - none
+   * - e. lane registers, with ``lane_valid`` and ``overflow``, loaded only
+       with ``clu_strobe``, and the slice and table address and data
+       registers only for an access
      - 2.2
-     - lane registers: two thirds of their 0.93 mW clock and 0.27 mW
-       output power, of the 1.14 mW compaction logic behind them and of
-       their leaf buffers, 1.7 mW in all; address and data registers of
-       the slices and the table, 0.5 mW
-     - three gates; ``clu_strobe`` comes from a port with 3.3 ns of input
-       delay and reaches the gate about 0.4 ns early, which leaves about
-       4 ns; the lane registers keep the values of the strobe cycle, so
-       the intake behaves as before
+     - lane registers: two thirds of their 0.93 mW clock and 0.27 mW output
+       power, of the 1.14 mW compaction logic behind them and of their leaf
+       buffers, 1.7 mW in all, which needs ``lane_valid`` and ``overflow``
+       quiet between strobes too; address and data registers of the slices
+       and the table (the table address gated on write or read), 0.5 mW
+     - a few gates
+     - ``clu_strobe`` comes from a port with 3.3 ns of input delay and
+       reaches the gate about 0.4 ns early, which leaves about 4.4 ns less
+       the gate's setup
+     - the lane registers keep the values of the strobe cycle, and
+       ``lane_valid`` and ``overflow`` keep their asynchronous reset, so the
+       intake behaves as before
    * - total
-     - 13.6
-     - 32.12 less 13.6 gives about 18.5 mW
-     - 27.3 mW needs 4.8 mW
+     - 12.7
+     - 32.64 less 12.7 gives about 19.9 mW; 27.3 mW needs 5.3 mW
+     -
+     -
+     -
 
-Change a alone meets the target with no margin, so a, b for the slices and
-the configuration, and e are planned (11.6 mW, about 20.5 mW), with the rest
-of b kept in hand. The estimates rest on the typical-corner activity of one
-workload run and on the sign-off's own weighting of the macro states, so
-every figure is measured again on the baseline and after each change.
+Changes a, b for the slices and the configuration, and e are planned
+(10.5 mW, about 22.1 mW), with the rest of b (2.2 mW) kept in hand. The
+estimates rest on the typical-corner activity of one workload run and on the
+sign-off's own weighting of the macro states, so every figure is measured
+again after each change.
 
-The hold cells of release 1.1 fall into classes by what their output reaches
-(``make delay-cells`` on the repair database of release 1.0, which holds
-1,635 of them, and a count on the final netlist of release 1.1, 1,845):
-SRAM pins 627 (619 in release 1.1, 0.35 mW), ports 216 (267, 0.35 mW), scan
-hops of the shift session 444 and of the functional session 24 (515,
-0.04 mW), other functional paths 127 (218, 0.02 mW) and shared 197 (226,
-0.09 mW). The SRAM pins need theirs for the macros' hold time, and the cluster
-bus ports for their 0 ns minimum input delay against 2.4 ns of insertion, so
-only the scan class can go without a change to skew or port budgets.
+.. list-table:: Hold cells by what their output reaches (``make delay-cells`` on the final database of run ``r2_baseline``)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+   * - SRAM pins
+     - 502
+     - 8,197.5
+   * - ports
+     - 259
+     - 4,229.4
+   * - scan hops, shift session
+     - 442
+     - 7,217.7
+   * - scan hops, functional session
+     - 23
+     - 375.6
+   * - other functional paths
+     - 159
+     - 2,596.4
+   * - shared by two or more classes
+     - 140
+     - 2,286.2
+   * - total (``sg13g2_dlygate4sd3_1``, 0.705 mW)
+     - 1,525
+     - 24,902.6
+
+The SRAM pins need their hold cells for the macros' hold time. Port budgets
+count from the mean clock arrival at the registers, so insertion cancels,
+and a port path needs hold cells where its register is clocked later than
+the mean, by up to half of the domain's spread (0.230 ns at fast in run
+``signoff_release``), to which the register's hold time and 0.05 ns of
+uncertainty add. Both classes move only with skew or port budgets, and most
+of the scan class stays (change c).
 
 RTL freeze
 ----------
