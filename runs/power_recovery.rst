@@ -1,0 +1,230 @@
+Power recovery
+==============
+
+Release 2.0 must draw at most 27.3 mW in the sign-off ``power`` check
+(typical corner, func_640, activity of the workload run), against 32.1 mW in
+releases 1.0 and 1.1, with no more than 522,778 um2 of standard cells. The
+changes are planned in the specification (Power). This record gives the
+figures of the design before them and after.
+
+Baseline
+--------
+
+Run ``r2_baseline`` is commit 679c029, the RTL of release 1.1 folded into the
+sources and built through the unchanged flow of release 1.0. The sign-off ran
+four of its checks on the build::
+
+    signoff run signoff/icecap_l1b.toml --only placement,power,slack,clocks
+
+All four passed, and the verdict was SIGNOFF PARTIAL, since the other checks
+were left out. The goals were not judged. The power is 5.3 mW over its goal,
+and the die, derived from the folded RTL's larger synthesis, came out at
+3,616.8 x 604.8 um (2,187,441 um2), over the 2,166,000 um2 goal of the
+outline. The outline is now fixed in the floorplan settings at the
+3,603.36 x 601.02 um die of release 1.0. The project's own checks
+(check-floorplan, scan-shift, clock-skew, reset-sim) were not part of this
+run.
+
+.. list-table:: Main figures (run ``r2_baseline``, commit 679c029)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power, typical, func_640
+     - 32.637 mW
+   * - standard-cell area
+     - 514,767 um2
+   * - die area
+     - 2,187,441 um2
+   * - worst setup slack, slow
+     - +0.556 ns
+   * - worst hold slack, fast
+     - +0.066 ns
+
+``make power-breakdown`` on the run's power table, activity and final
+netlist, and ``make delay-cells`` on its final database, gave::
+
+    total 32.637 mW: internal 25.198, switching 7.430, leakage 0.010
+    clock cells: sg13g2_buf_16 1072 (11.603 mW), sg13g2_buf_8 83 (0.167 mW), ...
+    power_breakdown: 32.637 mW in 103462 instances, 3824 registers in 362 groups
+    delay_cells: 1525 hold cells, 1054 clock cells, 0 other delay cells
+
+.. list-table:: Power by kind (run ``r2_baseline``, ``make power-breakdown``)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Power (mW)
+     - Share
+   * - clock buffers and wires
+     - 1,299
+     - 11.861
+     - 36.3%
+   * - register clock pins, ungated
+     - 1,852
+     - 8.218
+     - 25.2%
+   * - register clock pins, gated
+     - 1,972
+     - 2.135
+     - 6.5%
+   * - clock gates
+     - 30
+     - 0.098
+     - 0.3%
+   * - hold cells
+     - 1,525
+     - 0.705
+     - 2.2%
+   * - macros
+     - 10
+     - 6.073
+     - 18.6%
+   * - logic, with register outputs
+     - 21,230
+     - 3.548
+     - 10.9%
+   * - total, fill and antenna cells left out
+     - 27,918
+     - 32.637
+     - 100%
+
+.. list-table:: Power by unit in mW (run ``r2_baseline``, ``make power-breakdown``); clock is the unit's share of clock buffers, its register clock pins and its gates
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Total
+   * - u_intake
+     - 2.26
+     - 3.73
+   * - u_writer
+     - 1.48
+     - 2.10
+   * - g_slice[0] to g_slice[7]
+     - 6.72
+     - 13.28
+   * - u_table
+     - 0.46
+     - 1.56
+   * - u_trig
+     - 2.72
+     - 2.95
+   * - u_gather
+     - 0.99
+     - 1.00
+   * - u_builder
+     - 0.62
+     - 0.68
+   * - u_fifo
+     - 0.71
+     - 0.82
+   * - u_tx
+     - 0.52
+     - 0.56
+   * - u_switch
+     - 0.27
+     - 0.27
+   * - u_cfg
+     - 3.05
+     - 3.05
+   * - u_apb
+     - 0.15
+     - 0.15
+   * - u_seq
+     - 0.29
+     - 0.32
+   * - top level
+     - 2.07
+     - 2.16
+   * - total
+     - 22.31
+     - 32.64
+
+Every hold cell is an ``sg13g2_dlygate4sd3_1``. Of the 1,525, 1,441 were added
+by the scan_shift sessions of timing repair and 84 by the func_640 sessions.
+Of the functional class, 75 cells lie on no hold check of func_640, and 6
+of the port class.
+
+.. list-table:: Hold cells by what their output reaches (run ``r2_baseline``, ``make delay-cells`` on the final database)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Added in scan_shift
+   * - SRAM pins
+     - 502
+     - 8,197.5
+     - 499
+   * - ports
+     - 259
+     - 4,229.4
+     - 205
+   * - scan hops, shift session
+     - 442
+     - 7,217.7
+     - 442
+   * - scan hops, functional session
+     - 23
+     - 375.6
+     - 0
+   * - other functional paths
+     - 159
+     - 2,596.4
+     - 155
+   * - shared by two or more classes
+     - 140
+     - 2,286.2
+     - 140
+   * - total
+     - 1,525
+     - 24,902.6
+     - 1,441
+
+.. list-table:: Worst slack in ns by mode and corner (run ``r2_baseline``, ``scripts/slack_table.py`` on its report)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Setup, typical
+     - Setup, fast
+     - Hold, slow
+     - Hold, typical
+     - Hold, fast
+   * - func_640
+     - +0.556
+     - +2.371
+     - +2.774
+     - +0.228
+     - +0.129
+     - +0.066
+   * - func_320
+     - +0.556
+     - +2.371
+     - +2.774
+     - +0.228
+     - +0.129
+     - +0.066
+   * - scan_shift
+     - +9.519
+     - +9.599
+     - +9.659
+     - +0.228
+     - +0.129
+     - +0.066
+
+Setup in scan_shift is that of the outputs under the 10 ns scan budgets.
+Between registers it is +18.236 ns at slow.
+
+Release 2.0
+-----------
+
+The figures of release 2.0 follow from the release 2.0 sign-off run, with
+the same reports, once it has been made.
+
+Clock-tree leaves alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The saving of the ``sg13g2_buf_8`` leaves (commit fb36a31) without the clock
+gates is measured by a run of its own, which has not been made yet.
