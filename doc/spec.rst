@@ -641,17 +641,18 @@ Power
 
 Power is judged by the sign-off ``power`` check at the typical corner in
 func_640, with the activity of the workload run of the testbench. Releases
-1.0 and 1.1 draw 32.1 mW (runs ``release_1_0`` and ``release_1_1``). Release 2.0 must draw at most 27.3 mW, with no more
-standard-cell area than release 1.1 (522,778 um2) and with spare cells placed.
+1.0 and 1.1 draw 32.1 mW (runs ``release_1_0`` and ``release_1_1``). Release
+2.0 must draw at most 27.3 mW, with no more standard-cell area than release
+1.1 (522,778 um2) and with spare cells placed.
 
 This section is the plan made before the changes. Its figures are those of
 the baseline of release 2.0 (run ``r2_baseline``), which is commit 679c029,
 the RTL of release 1.1 folded into the sources and built through the flow of
 release 1.0, with the sign-off's placement, power, slack and clocks checks
-run on it. The baseline
-draws 32.64 mW with 514,767 um2 of standard cells, and has +0.556 ns of setup
-slack at slow and +0.066 ns of hold slack at fast. The tables come from
-``make power-breakdown`` on its power table, activity and final netlist.
+run on it. The baseline draws 32.64 mW with 514,767 um2 of standard cells,
+and has +0.556 ns of setup slack at slow and +0.066 ns of hold slack at fast.
+The tables come from ``make power-breakdown`` on its power table, activity
+and final netlist.
 
 A register's internal power is counted at its clock pin, and its output
 switching with the logic. Clock buffers are the cells that drive clock nets,
