@@ -29,3 +29,5 @@ release_1_1,signoff,0.058,0,0.040,0,0,522778,clean clone of 9f314e6 with make si
 release_1_1_bars,signoff,0.058,0,0.040,0,0,522778,signoff run --release on the build of release_1_1 with its record committed: ECO 1 SIGNOFF PASS (33 passed) and release 1.0 SIGNOFF PASS (32 passed); record 20 of 20 in both
 check_floorplan_fill,floorplan,,,,,,,check-floorplan of 8c41b9a (fill cells left out) on the final databases of release_1_1: all checks pass; utilization now 0.628 (ECO 1) and 0.619 (release 1.0) with the macros; 0.572 on the scan database
 spare_cells,route,0.12,0,-0.41,0,0,515799,commit 359068a from the placement of r2_base: 18 spare groups (252 cells and 90 tie cells; 3919 um2) kept through tree; repair and routing; check-floorplan passes on 4_1_scan; 4_2_cts; 4_5_repair; 5_1_grt and 5_2_route; setup and hold from the global route log; area from check-floorplan on 5_2_route
+r2_baseline,signoff,0.556,0,0.066,0,0,514767,commit 679c029 (release 1.1 folded into the RTL; release 1.0 flow unchanged): placement; power; slack and clocks of the sign-off only; 32.637 mW; 1525 hold cells; die 2187441 um2 over the 2166000 goal (outline derived from the larger synthesis)
+r2_leaves,signoff,0.565,0,0.078,0,0,508150,commit fb36a31 (baseline with sg13g2_buf_8 clock leaves): placement; power; slack and clocks of the sign-off only; 30.056 mW (clock buffers 11.861 to 9.338 mW); 1491 hold cells
