@@ -26,6 +26,7 @@ module intake
   logic [COUNT_BITS-1:0]              stored_total;
   logic                               capture_clock;
   logic [LANES-1:0]                   lane_clock;
+  logic                               valid_clock;
 
   // port registers
   // A lane's data is taken only with its valid at a strobe, since compaction
@@ -43,7 +44,18 @@ module intake
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A crossing always follows a strobe cycle, so the valids and overflow are
+  // loaded only at a strobe and the compaction holds still between strobes.
+  // The gate is open during reset, because a simulation that starts with the
+  // reset already low applies it only at a clock edge.
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clu_strobe),
+    .test_enable (scan_en),
+    .gclk        (valid_clock)
+  );
+
+  always_ff @(posedge valid_clock or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= '0;
       overflow <= 1'b0;
