@@ -253,15 +253,16 @@ reset-sim: $(FINAL_NETLIST)
 	WORK=$(CHECKS)/reset_sim_rtl DESIGN=design.json scripts/reset_sim.sh
 	WORK=$(CHECKS)/reset_sim_final DESIGN=design.json scripts/reset_sim.sh $(FINAL_NETLIST)
 
-# Mutant 103 of the sign-off run (bank 3's expected tag loaded in the cycles when read is low)
-# survives the bench. This proves that a slice with that change gives the same outputs as the
-# original behind read_gather. The copy is made from rtl/bank_slice.sv and must differ from it
-# in exactly the module name and that condition.
+# Mutant 103 of release 1.1's sign-off run (bank 3's expected tag loaded in the cycles when read
+# is low) survives the bench. This proves that a slice with that change gives the same outputs as
+# the original behind read_gather. The load condition is now the enable of the expected tag's
+# clock gate, so the copy is made from rtl/bank_slice.sv and must differ from it in exactly the
+# module name and that enable.
 .PHONY: prove-expected-tag
 prove-expected-tag:
 	@mkdir -p build/formal
 	sed -e 's/^module bank_slice$$/module bank_slice_mutant/' \
-	  -e '/^ *if (read) begin$$/{N;s/if (read) begin\(\n *expected_tag <= read_tag;\)/if (!read) begin\1/}' \
+	  -e '/^ *clock_gate u_tag_gate ($$/,/^ *);$$/s/^\( *\.enable *\)(read),$$/\1(!read),/' \
 	  rtl/bank_slice.sv > build/formal/bank_slice_mutant.sv
 	test "$$(diff rtl/bank_slice.sv build/formal/bank_slice_mutant.sv | grep -c '^>')" = 2
 	sby -f -d build/formal/expected_tag tests/formal/expected_tag.sby > build/formal/expected_tag.log \

@@ -26,6 +26,7 @@ module bank_slice
   logic [WORD_BITS-1:0]    memory_dout;
   logic [INDEX_BITS-1:0]   expected_tag;
   logic                    address_clock;
+  logic                    tag_clock;
   logic                    din_clock;
   logic                    dout_clock;
   logic                    check_clock;
@@ -63,10 +64,15 @@ module bank_slice
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read) begin
-      expected_tag <= read_tag;
-    end
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gclk        (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock) begin
+    expected_tag <= read_tag;
   end
 
   clock_gate u_din_gate (

@@ -68,3 +68,35 @@ compare of the two slices:
 
    summary:   failed assertion expected_tag_harness._witness_.check_11 at expected_tag_harness.sv:125.7-125.53 step 13
    DONE (FAIL, rc=2)
+
+Expected tag behind a clock gate
+--------------------------------
+
+The expected tag of each slice is now loaded through its own clock gate
+(``u_tag_gate``, enabled by ``read``), so the load condition is no longer an
+``if`` in the RTL. The mutant is made in the same way as the sign-off would
+make it at that place, by inverting the gate's enable (``.enable (!read)``),
+and the copy still differs from rtl/bank_slice.sv in exactly two lines. The
+harness, the gate model and the .sby file are unchanged.
+
+The mutant check of this RTL (``--only lock,design,bench,coverage,mutants``)
+no longer draws the mutant, since the ``if (read)`` that it changed is gone.
+It caught 30 of 30 and 20 of 20 control, with no survivor, 8 mutants proved
+equivalent and 2 set aside. The proof is kept because the gate's enable is
+still a place where the mutant can be drawn, and no bench run can kill it
+there.
+
+Run on the gated RTL, 47 s of clock time on a shared machine:
+
+.. code-block:: text
+
+   SBY  7:13:35 [build/formal/expected_tag] summary: engine_0 (abc pdr) returned PASS
+   SBY  7:13:35 [build/formal/expected_tag] DONE (PASS, rc=0)
+
+With ``chformal -remove`` in a copy of the .sby file it fails on the compare
+of the two slices, as before:
+
+.. code-block:: text
+
+   summary:   failed assertion expected_tag_harness._witness_.check_11 at expected_tag_harness.sv:125.7-125.53 step 13
+   DONE (FAIL, rc=2)
