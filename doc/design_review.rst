@@ -232,7 +232,7 @@ rows that name it are not covered until it has run.
    * - 3
      - The slice group of change b (488 registers) counts ``g_slice[*].expected_tag`` (88 registers, 0.36 mW), which is loaded on the free clock whenever ``read`` is high, and change e counts the table's address register, which also stays on the free clock. About 0.48 mW of b and a part of e are not realized.
      - minor
-     - ``expected_tag`` is gated on ``read``, its own load condition, since the value is compared three cycles later at ``word_valid``. The table address is gated on a write or a read.
+     - ``expected_tag`` is gated on ``read``, its own load condition, since the value is compared three cycles later at ``word_valid``. The table address is not gated: it loads on the table write in W and the table read in R1, so it holds in only one cycle of three, and a gate would save about 0.015 mW while adding a 30.8 um2 cell and removing no load multiplexer. The estimate of change e no longer counts it.
      - the sign-off ``bench`` and ``mutants`` checks in ``make function``, on the unchanged testbench, and ``make prove-expected-tag``; the ``power`` check of the release 2.0 sign-off run
    * - 4
      - Change e counts two thirds of the compaction logic's power (0.76 mW) as saved, but only ``lane_data`` waits for the strobe. ``lane_valid`` and ``overflow`` still load in every cycle, and the testbench drives random ``clu_valid`` in the two cycles between strobes, so ``position``, ``valid_total`` and ``packed_clusters`` switch in two cycles of three as before.

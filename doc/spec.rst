@@ -976,14 +976,15 @@ each register that it clocks.
      - none
      - none
    * - e. lane registers, with ``lane_valid`` and ``overflow``, loaded only
-       with ``clu_strobe``, and the slice and table address and data
-       registers only for an access
+       with ``clu_strobe``, and the slice address and data registers and
+       the table's data register only for an access
      - 2.2
      - lane registers: two thirds of their 0.93 mW clock and 0.27 mW output
        power, of the 1.14 mW compaction logic behind them and of their leaf
        buffers, 1.7 mW in all, which needs ``lane_valid`` and ``overflow``
        quiet between strobes too; address and data registers of the slices
-       and the table (the table address gated on write or read), 0.5 mW
+       and the table's data register, 0.5 mW (the table address loads in
+       two cycles of three and keeps the free clock)
      - a few gates
      - ``clu_strobe`` comes from a port with 3.3 ns of input delay and
        reaches the gate about 0.4 ns early, which leaves about 4.4 ns less
