@@ -81,7 +81,7 @@ image: $(BUILD)/4_place.png $(BUILD)/6_final.png
 $(BUILD)/4_place.png: $(BUILD)/4_place.odb flow/image.py
 	$(call run,klayout -zz -r flow/image.py,image)
 
-$(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_image.py
+$(BUILD)/6_final.png: $(BUILD)/6_final.gds $(BUILD)/6_final.odb flow/layout_image.py
 	$(call run,klayout -zz -r flow/layout_image.py,layout_image)
 
 # spare cells for changes in the metal layers

@@ -1,4 +1,5 @@
 import os
+import re
 import pya
 
 build = os.environ["BUILD"]
@@ -19,6 +20,27 @@ for (layer, datatype), colour in shown.items():
     properties.frame_color = colour
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
+# spare cells marked by squares larger than the cells, so that they show at this scale
+with open(os.path.join(build, "6_final.def")) as handle:
+    text = handle.read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+spares = re.findall(r"- (spare_\S+) (\S+)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components)
+spares = [entry for entry in spares if not entry[1].startswith("sg13g2_tie")]
+if not spares:
+    raise SystemExit("layout_image: no spare cells in 6_final.def")
+marker = layout.layer(255, 0)
+top = view.cellview(0).cell
+for name, master, x, y in spares:
+    top.shapes(marker).insert(pya.DBox(int(x) / units - 6, int(y) / units - 6, int(x) / units + 6, int(y) / units + 6))
+properties = pya.LayerPropertiesNode()
+properties.source = "255/0@1"
+properties.fill_color = 0xff00ff
+properties.frame_color = 0xff00ff
+properties.dither_pattern = 0
+view.insert_layer(view.end_layers(), properties)
+print("layout_image: %d spare cells marked" % len(spares))
+
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.path.join(build, "6_final.png"), 1400, 240)

@@ -73,6 +73,76 @@ proc delay_leg {pin trees target} {
   }
 }
 
+# The tree builder balances the branches behind clock gates against the free registers only
+# coarsely, and with many gates the free registers come last. Each gated branch of the core tree
+# is delayed at its gate until the middle of its range meets that of the free registers.
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_slgcp_* { return [$inst getName] }
+      sg13g2_buf_* - sg13g2_inv_* { set net [[$inst findITerm A] getNet] }
+      default { return "" }
+    }
+  }
+  return ""
+}
+
+proc gate_ranges {} {
+  set ranges [dict create]
+  dict for {clock pins} [::clock_arrival::latencies {sg13g2_slgcp_1}] {
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[tree_of $iterm] ne "core"} continue
+      set gate [gate_of $iterm]
+      set value [sta::time_sta_ui [dict get $corners slow]]
+      if {[dict exists $ranges $gate]} {
+        lassign [dict get $ranges $gate] low high
+        dict set ranges $gate [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+      } else {
+        dict set ranges $gate [list $value $value]
+      }
+    }
+  }
+  return $ranges
+}
+
+proc gate_spread {ranges} {
+  set lows [lmap {gate range} $ranges {lindex $range 0}]
+  set highs [lmap {gate range} $ranges {lindex $range 1}]
+  return [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
+}
+
+set gate_count 0
+foreach round {1 2} {
+  set ranges [gate_ranges]
+  if {![dict exists $ranges ""]} {
+    error "no free register in the core tree"
+  }
+  lassign [dict get $ranges ""] low high
+  set target [expr {($low + $high) / 2.0}]
+  puts [format "legs gates %d: free registers %.3f to %.3f ns, all %.3f ns wide" $round $low $high [gate_spread $ranges]]
+  dict for {gate range} $ranges {
+    if {$gate eq ""} continue
+    set need [expr {$target - ([lindex $range 0] + [lindex $range 1]) / 2.0}]
+    if {$need <= $gate_tolerance} continue
+    set pin [get_pins $gate/CLK]
+    for {set cells [expr {max(1, round($need / $gate_delay_step))}]} {$cells > 0} {incr cells -1} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      insert_buffer -buffer_cell $gate_delay_cell -net $net -load_pins [list $pin] \
+        -buffer_name gate_delay_$gate_count -net_name gate_delayed_$gate_count
+      incr gate_count
+    }
+  }
+  estimate_parasitics -placement
+}
+set ranges [gate_ranges]
+lassign [dict get $ranges ""] low high
+puts [format "legs gates: free registers %.3f to %.3f ns, all %.3f ns wide, %d buffers at the gates" $low $high [gate_spread $ranges] $gate_count]
+
 set ranges [tree_ranges]
 show_ranges before $ranges
 

@@ -71,7 +71,7 @@ proc ns {value} {
 }
 
 # cells by name
-set clock_prefixes {scan_leg_delay_ switch_delay_ delaybuf_ clkbuf_ ro_clk_duty_}
+set clock_prefixes {scan_leg_delay_ gate_delay_ switch_delay_ delaybuf_ clkbuf_ ro_clk_duty_}
 set hold_cells {}
 set clock_cells [dict create]
 set other_delays {}

@@ -1,3 +1,10 @@
+# Buffers ahead of a clock gate's clock pin bring its branch of the core tree to the middle of the
+# free registers' range at the slow corner. One sg13g2_buf_2 that drives a gate adds about 0.12 ns
+# there.
+set gate_delay_cell sg13g2_buf_2
+set gate_delay_step 0.12
+set gate_tolerance 0.06
+
 # delay cells for the scan_clk legs, longest first
 set leg_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set leg_tolerance 0.04
