@@ -173,93 +173,25 @@ RTL freeze: the RTL is frozen at commit 7dd45a4. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message.
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 is commit 952449e. A clean clone of it, beside the locked
-limits, gave two verdicts on one build
-([runs/release_1_0.rst](runs/release_1_0.rst)):
+Releases 1.0 and 1.1 were signed off against the limits of their time, which
+had no power or cell-area goal. Their records stay in runs/: release 1.0 in
+[runs/release_1_0.rst](runs/release_1_0.rst) (run `release_1_0`, SIGNOFF
+PASS, 31 checks, and `--release` with record 20 of 20), release 1.1 in
+[runs/eco_1.rst](runs/eco_1.rst) (run `release_1_1`, SIGNOFF PASS for both
+configurations, and `--release` with record 20 of 20). Each is rebuilt from
+its release commit in a clean clone, with its own make targets and views:
 
-- `make signoff SIGNOFF_FLAGS=--record` (run `release_1_0`, 51 minutes, with
-  the kit's extra DRC rules): SIGNOFF PASS, 31 checks passed, frozen, levels
-  and record not applicable; `faults` 5 of 5; the project's checks passed.
-  [runs/signoff.csv](runs/signoff.csv) was the file it wrote. It is now the
-  file of run `release_1_1`, whose release 1.0 rows came out equal.
-- `signoff run signoff/icecap_l1b.toml --release` (run `release_1_0_bars`,
-  with that record committed): SIGNOFF PASS, 32 checks passed, frozen and
-  levels not applicable; `record` 20 of 20.
+    git checkout 952449e     # release 1.0
+    make views               # flow to GDS and the hand-off views in build/flow/views/
 
-The RTL, flow and constraints are those of commit 8763120 (run
-`signoff_release`, [runs/signoff_release.rst](runs/signoff_release.rst)), and
-the netlist and layout came out the same. The hand-off views of release 1.0,
-now in [views/release_1_0/](views/release_1_0/), are those of this build,
-which `rebuilt` compared (5 of 5). To rebuild them from a clean checkout:
+    git checkout 9f314e6     # release 1.1, ECO 1 on release 1.0's routed database
+    make views               # release 1.0 first, which the ECO starts from
+    make ECO=eco1 views      # the ECO and its views in build/eco/flow/views/
 
-    make views          # flow to GDS, then SDC, Liberty and LEF in build/flow/views/
-    make update-views   # copies the LEF and the four Liberty views into views/release_1_0/
-
-## Release 1.1
-
-Release 1.1 adds `ECC_TEST_CLUSTER` (0x1C, bits 2:0, reset 0), which aims the
-ECC test pattern at any cluster of the next stored crossing, so that the
-SEC-DED decoders and tag checks of every bank can be exercised from the
-ports; its reset value keeps the behaviour of release 1.0. The function is in
-the interface description and the specification (ECC test), the plan and
-method in [doc/eco_1.rst](doc/eco_1.rst), the review of the change in
-[doc/design_review.rst](doc/design_review.rst), and the record of the
-ECO with what was tried and dropped in [runs/eco_1.rst](runs/eco_1.rst).
-
-It is made as an ECO on the routed database of release 1.0, whose RTL, flow
-and database stay as they were and still build: the RTL and testbench changes
-are patches in [eco/](eco/), the patched copy is synthesized, the cones of the
-changed registers are copied into the routed database with every released
-cell in place, and the new cells are placed, repaired and routed by the stage
-`flow/eco1.tcl`, followed by release 1.0's own repair, final and view stages.
-The layout had no spare cells, so it is an all-layer ECO.
-
-![release 1.1 routed layout](runs/eco_1_routed.png)
-
-A clean clone of commit 9f314e6, beside the locked limits, ran `make
-signoff SIGNOFF_FLAGS=--record` (run `release_1_1`, 99 minutes on 15 cores).
-It rebuilt release 1.0, then the ECO on it, and ran both configurations and
-the project's checks on both databases
-([runs/eco_1.rst](runs/eco_1.rst)):
-
-- `signoff/icecap_l1b.toml` (release 1.0): SIGNOFF PASS, 31 checks passed,
-  frozen, levels and record not applicable, `faults` 5 of 5. Its figures
-  came out as those of run `release_1_0`.
-- `signoff/icecap_l1b_eco1.toml` (release 1.1): SIGNOFF PASS, 32 checks
-  passed, levels and record not applicable, `frozen` 7 of 7, `goals` 10 of
-  10, `faults` 5 of 5.
-- `check-floorplan`, `scan-shift`, `clock-skew` and `reset-sim` passed on
-  both databases.
-
-[runs/signoff.csv](runs/signoff.csv) is the file that run wrote, with rows
-for both configurations. With that record committed, `signoff run --release`
-on the same build gave SIGNOFF PASS for both: release 1.1 (run
-`release_1_1_bars`) 33 checks passed, levels not applicable, and release
-1.0 32 passed, frozen and levels not applicable, each with `record` 20 of 20.
-The release bars leave out the kit's extra DRC rules on a design of this
-size, which the whole run above kept. The commits after 9f314e6 add the proof
-of mutant 103, the CI steps and these records, and change no input of
-either build.
-
-| Figure | Release 1.0 | Release 1.1 | Run, commit |
-|---|---|---|---|
-| Setup at slow, func_640 and func_320 | +0.379 ns | +0.058 ns | `release_1_0`, 952449e; `release_1_1`, 9f314e6 |
-| Setup at slow, scan_shift (outputs under the scan budgets) | +9.430 ns | +9.457 ns | same |
-| Hold at fast, func / scan_shift | +0.080 / +0.035 ns | +0.083 / +0.040 ns | same |
-| clk_core skew and insertion at slow | 0.468 / 2.403 ns | 0.489 / 2.426 ns | `release_1_0`; `release_1_1` (`make clock-skew`) |
-| Placed cells | 26,744 | 28,347 | `release_1_0`, `release_1_1` (`placement`) |
-| Cells added, removed, resized, moved | - | 3,432, 1,837, 33, 49 | `release_1_1` (`frozen`) |
-| Nets rerouted | - | 6,318 | `release_1_1` (`frozen`) |
-| Power, static drop | 32.1 mW, 0.07% | 32.1 mW, 0.07% | `release_1_0`, `release_1_1` |
-| DRC, LVS | clean | clean | same |
-| Bench, coverage, mutants | 12 runs, 100% / 100%, 29/30 and 19/20 | 12 runs with `ecc_banks`, 100% / 100%, 30/30 and 19/20 | `release_1_0`; `release_1_1` |
-
-The hand-off views of release 1.1 are in [views/](views/) and those of
-release 1.0 in [views/release_1_0/](views/release_1_0/). To rebuild release
-1.1's from a clean checkout:
-
-    make views                  # release 1.0, which the ECO starts from
-    make ECO=eco1 views         # the ECO, then its SDC, Liberty and LEF in build/eco/flow/views/
-    make ECO=eco1 update-views  # copies the LEF and the four Liberty views into views/
+`make signoff SIGNOFF_FLAGS=--record` at either commit rebuilds it and runs
+its whole sign-off, which passed beside the limits of that time. Today's
+limits add the power and cell-area goals of release 2.0, which neither
+earlier release meets (32.1 mW), so beside them their `lock` and `goals`
+checks fail.
