@@ -431,7 +431,15 @@ nothing of the block. Signals route on Metal2 to Metal5.
 
 clk_core enters at the middle of the north edge. Its tree is the flow's clock
 tree builder's H-tree over the whole band, with the registers clustered by
-eight within 60 um and the clock gates balanced against the free branches.
+eight within 60 um under ``sg13g2_buf_8`` leaves (the builder would take
+``sg13g2_buf_16``, at twice the input capacitance and four times the internal
+power). From release 2.0 the core tree has 83 clock gates, and the builder
+balanced their branches against the free registers so coarsely that the
+free registers came last and the arrivals spread by 0.640 ns at slow after
+the tree. The legs stage therefore delays each gated branch at its gate, by
+``sg13g2_buf_2`` cells ahead of the gate's clock pin, until the middle of its
+range meets that of the free registers (within 0.06 ns), which brings the
+spread to 0.314 ns at slow.
 The SRAM clock pins are joined to the leaf next to their slice registers once
 the tree is built, so that each macro's clock arrives with the registers that
 feed and read it. The builder clusters no tree of fewer than about 200 sinks,
