@@ -74,7 +74,7 @@ proc next_size {inst_name} {
 set near_limit [drivers_near_limit $electrical_fraction]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco $mode: $electrical slew and capacitance misses, [llength $near_limit] drivers above [expr {round($electrical_fraction * 100)}]% of a limit"
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical || [llength $near_limit]} {
+if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst_slack_cmd min] < 0 || $electrical || [llength $near_limit]} {
   set before [net_terms]
   set masters [dict create]
   foreach inst [$block getInsts] {

@@ -1,4 +1,6 @@
-set setup_margin 0.02
+# Release 1.0 closed with +0.379 ns of setup slack at slow, and later releases keep at least that.
+# The repair runs whenever the routed slack is under this margin.
+set setup_margin 0.45
 
 # Sign-off's own extraction read one scan_in hold path 0.043 ns worse than the flow's parasitics,
 # so the ECO keeps more than that in hand.
