@@ -18,6 +18,7 @@ KINDS = [
     ("hold", "hold cells"),
     ("macro", "macros"),
     ("logic", "logic"),
+    ("spare", "spare cells"),
     ("physical", "fill and antenna cells"),
 ]
 
@@ -36,6 +37,8 @@ CLOCK_MUX = re.compile(r"^sg13g2_mux2_")
 CLOCK_JOIN = re.compile(r"^sg13g2_or2_")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna|tap)")
 MACRO_CELL = re.compile(r"^RM_")
+# spare cells of the spare stage, whose outputs are left free
+SPARE = re.compile(r"^spare_")
 
 
 class Failure(Exception):
@@ -202,6 +205,7 @@ class Netlist:
                     self.loads[net].append((name, pin))
             # the clock tree builder leaves buffers with no output as dummy loads
             if not outputs and not PHYSICAL.match(cell) and not BUFFER.match(cell) and not INVERTER.match(cell) and \
+                    not SPARE.match(name) and \
                     not any(pin in OUTPUT_PINS or MACRO_OUTPUT.match(pin) for pin in pins):
                 raise Failure(f"{self.path}: cannot tell the output of {name} ({cell})")
 
@@ -496,12 +500,15 @@ def breakdown(arguments):
     frequency_of = {}
     for name, cell in netlist.cells.items():
         output = netlist.output_net(name)
+        if name in registers:
+            gate_of[name], frequency_of[name] = clock_source(netlist, name, activity)
         if MACRO_CELL.match(cell):
             kind_of[name] = "macro"
+        elif SPARE.match(name):
+            kind_of[name] = "spare"
         elif CLOCK_GATE.match(cell):
             kind_of[name] = "gate"
         elif name in registers:
-            gate_of[name], frequency_of[name] = clock_source(netlist, name, activity)
             kind_of[name] = "gated" if gate_of[name] else "ungated"
         elif output in clock_nets or name in dummies:
             kind_of[name] = "clock"
