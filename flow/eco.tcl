@@ -72,6 +72,7 @@ proc next_size {inst_name} {
 }
 
 set near_limit [drivers_near_limit $electrical_fraction]
+set over_limit [drivers_near_limit 1.0]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco $mode: $electrical slew and capacitance misses, [llength $near_limit] drivers above [expr {round($electrical_fraction * 100)}]% of a limit"
 if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst_slack_cmd min] < 0 || $electrical || [llength $near_limit]} {
@@ -95,7 +96,21 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst
     replace_cell $name $cell
     incr resized
   }
-  puts "eco $mode: $resized drivers near a limit sized up"
+
+  # A delay cell of the hold repair has no larger size. Where one drives a wire beyond a limit,
+  # a buffer beside it takes over the wire.
+  set buffered 0
+  foreach name $over_limit {
+    if {[next_size $name] ne ""} continue
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    insert_buffer -buffer_cell $drive_buffer -net [get_full_name [get_nets -of_objects $output]] -load_pins $loads \
+      -buffer_name eco_${mode}_drive_$buffered -net_name eco_${mode}_driven_$buffered
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
+    [sta::sta_to_db_inst $buffer] setLocation {*}[[sta::sta_to_db_inst [get_cells $name]] getLocation]
+    incr buffered
+  }
+  puts "eco $mode: $resized drivers near a limit sized up, $buffered delay cells over a limit buffered"
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
 

@@ -9,5 +9,7 @@ set hold_margin 0.08
 # Sign-off counts the antenna diodes of a net into its load, and the repair does not.
 set cap_margin 10
 
-# Drivers of nets above this share of a slew or capacitance limit at slow are sized up.
+# Drivers of nets above this share of a slew or capacitance limit at slow are sized up, and a
+# delay cell over a limit gets this buffer beside it.
 set electrical_fraction 0.9
+set drive_buffer sg13g2_buf_4
