@@ -31,3 +31,5 @@ check_floorplan_fill,floorplan,,,,,,,check-floorplan of 8c41b9a (fill cells left
 spare_cells,route,0.12,0,-0.41,0,0,515799,commit 359068a from the placement of r2_base: 18 spare groups (252 cells and 90 tie cells; 3919 um2) kept through tree; repair and routing; check-floorplan passes on 4_1_scan; 4_2_cts; 4_5_repair; 5_1_grt and 5_2_route; setup and hold from the global route log; area from check-floorplan on 5_2_route
 r2_baseline,signoff,0.556,0,0.066,0,0,514767,commit 679c029 (release 1.1 folded into the RTL; release 1.0 flow unchanged): placement; power; slack and clocks of the sign-off only; 32.637 mW; 1525 hold cells; die 2187441 um2 over the 2166000 goal (outline derived from the larger synthesis)
 r2_leaves,signoff,0.565,0,0.078,0,0,508150,commit fb36a31 (baseline with sg13g2_buf_8 clock leaves): placement; power; slack and clocks of the sign-off only; 30.056 mW (clock buffers 11.861 to 9.338 mW); 1491 hold cells
+r2b,signoff,0.370,0,0.080,0,0,526214,commit fc6482c (buf_8 leaves; 53 clock gates; spare cells; outline frozen): whole sign-off of the working build; 23.458 mW; failed goals (cell area over 522778); rebuilt (views not yet renewed); record (release 1.0 rows) and faults (clock-skew's clean run failed: clk_core skew over 0.6 ns without the gate balancing)
+r2_delay_buffers,cts,,,,,,,trial on 462a86f: the tree builder's 78 delay buffers resized from sg13g2_buf_16 to buf_4 and buf_8; clk_core spread 1.029 ns after the tree (0.640 before); 319 gate buffers needed instead of 167 and the free registers came 0.31 ns later; dropped
