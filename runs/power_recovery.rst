@@ -220,11 +220,80 @@ Between registers it is +18.236 ns at slow.
 Release 2.0
 -----------
 
-The figures of release 2.0 follow from the release 2.0 sign-off run, with
-the same reports, once it has been made.
+@AFTER@
 
-Clock-tree leaves alone
-~~~~~~~~~~~~~~~~~~~~~~~
+Changes and their measured effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The saving of the ``sg13g2_buf_8`` leaves (commit fb36a31) without the clock
-gates is measured by a run of its own, which has not been made yet.
+Each step was a build of the whole flow and a sign-off run of its
+``placement``, ``power`` and ``slack`` checks at least. Power is the sign-off
+power on the workload run, area the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, commit
+     - Change
+     - Power (mW)
+     - Cell area (um2)
+     - Setup at slow (ns)
+   * - ``r2_baseline``, 679c029
+     - release 1.1 folded into the RTL, release 1.0 flow
+     - 32.637
+     - 514,767
+     - +0.556
+   * - ``r2_leaves``, fb36a31
+     - clock-tree leaves of ``sg13g2_buf_8`` (clock buffers 11.861 to
+       9.338 mW)
+     - 30.056
+     - 508,150
+     - +0.565
+   * - ``r2b``, fc6482c
+     - with 53 clock gates on register groups (commits 235b30a to
+       1f5d2ca), spare cells and the outline of release 1.0
+     - 23.458
+     - 526,214
+     - +0.370
+   * - ``release_2_0``, @C@
+     - with gates on the lane valids and the expected tags (7e3bb3a,
+       24c301e), the gated branches delayed at their gates, the routed
+       ECO's setup margin of 0.45 ns and buffers for delay cells over a
+       slew limit
+     - @P@
+     - @A@
+     - @S1@
+
+The gates cut the register clock pins' power and, behind them, the tree's.
+The run ``r2b`` showed two faults that the release build mends. With 83
+gates on the core tree the free registers came last, and clk_core's arrivals
+spread by 0.640 ns after the tree and failed the project's skew check once
+routed; the legs stage now delays each gated branch at its gate to the middle
+of the free registers' range (167 ``sg13g2_buf_2``, 0.314 ns after the
+tree). Its cell area was 3,436 um2 over the goal. The release build is
+3,458 um2 smaller by the cell counts of the two final netlists: 77 fewer
+``sg13g2_mux2_1`` (the expected-tag gates replace their load multiplexers),
+43 fewer ``sg13g2_buf_16`` in the tree and 31 fewer hold cells, against 158
+more ``sg13g2_buf_2``, mostly the buffers at the gates.
+
+Tried and dropped
+~~~~~~~~~~~~~~~~~
+
+- ``sg13g2_buf_4`` leaves: 7.5 mW of clock power at the tree stage against
+  8.5 mW with ``sg13g2_buf_8`` (typical, placement parasitics), but
+  clk_core's arrivals spread by 0.665 ns after the tree, over the 0.6 ns
+  limit (trial on fb36a31).
+- ``sg13g2_buf_8`` for every level of the tree as well as the leaves: the
+  spread was 0.819 ns after the tree (same trial).
+- ``-balance_levels`` of the tree builder, to balance the gated branches: the
+  installed OpenROAD reports it obsolete (CTS-0132) and the tree came out
+  unchanged.
+- The tree builder's 78 delay buffers resized from ``sg13g2_buf_16`` to
+  ``sg13g2_buf_4`` and ``sg13g2_buf_8`` (run ``r2_delay_buffers``): the
+  spread after the tree rose from 0.640 to 1.029 ns, the free registers came
+  0.31 ns later, and the gates needed 319 delay buffers instead of 167, which
+  took back the area saved.
+- A clock gate on the pointer table's address register (review finding 3):
+  it loads in two cycles of three, so a gate would save about 0.015 mW and
+  add area.
+- Scan chains reordered after the tree so that hops between leaves run from
+  a later leaf to an earlier one, to save scan-hop hold cells: not made.

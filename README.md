@@ -9,7 +9,7 @@ one packet through a 256x32 two-port FIFO to the serializer, at 640 or
 320 Mb/s. Configuration is on APB3. The block is one flat design with ten SRAM
 macros, three modes (func_640, func_320, scan_shift) and one routed database.
 
-![routed layout](runs/routed.png)
+![routed layout of release 2.0, spare cells in magenta](runs/routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 packet format in [doc/interface.rst](doc/interface.rst), and the review
@@ -20,38 +20,36 @@ The integration notes, with the pin order offered to the neighbours, are in
 
 ## Targets and results
 
-Figures of release 1.0 (commit 952449e), from its whole sign-off (run
-`release_1_0`, `make signoff SIGNOFF_FLAGS=--record` on a clean clone,
-[runs/release_1_0.rst](runs/release_1_0.rst)) and the project's checks that it
-ran on the same database. The routed `ro_clk` phases come from the hand-off
-records of commit 8763120, whose netlist and layout release 1.0 rebuilt
-unchanged. Each run is recorded in [runs/](runs/), the closure runs in
-[runs/closure.rst](runs/closure.rst).
+Figures of release 2.0 (commit @C@), from its whole sign-off (run
+`release_2_0`, `make signoff SIGNOFF_FLAGS=--record` on a clean clone,
+[runs/release_2_0.rst](runs/release_2_0.rst)) and the project's checks on the
+same database. The power recovery is recorded in
+[runs/power_recovery.rst](runs/power_recovery.rst), and every run in
+[runs/runs.csv](runs/runs.csv).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.379 ns func_640 and func_320 (register paths); scan_shift +18.125 ns between registers, +9.430 ns at the outputs under the 10 ns scan budgets | `release_1_0` (`slack`), 952449e |
-| Hold, every mode, slow and fast | slack >= 0 | +0.035 ns in all (removal, scan_shift, fast); registers +0.080 ns func at fast, +0.041 ns scan_shift at fast, +0.195 ns at slow | `release_1_0` (`slack`), 952449e |
-| Skew per domain, each mode, routed | <= 0.6 ns | clk_core 0.468, readout 0.015, pclk 0.010, scan_clk 0.513 at slow; 0.230, 0.010, 0.011, 0.298 at fast | `release_1_0` (`make clock-skew`), 952449e |
-| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | 2.40 / 1.33 ns at slow | `release_1_0` (`make clock-skew`), 952449e |
-| Clock-pin slew at typical | <= 150 ps | 55.2 ps at registers in sign-off; 75 ps at an SRAM clock pin (`scripts/clock_slew.tcl`) | `release_1_0` (`clocks`), 952449e; `signoff_release` (`scripts/clock_slew.tcl`), 8763120 |
-| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; 6.210 ns slow, 6.232 ns fast at the routed pin | `release_1_0` (bench `+test=rate_switch`), 952449e; `signoff_release` (`make rate-switch-timing`), 8763120 |
-| Rate switches under readout | >= 20 each way | 27 to 320, 27 to 640 | `release_1_0` (bench `+test=rate_switch`), 952449e |
-| Trigger rate, 8-cluster packets at 320 Mb/s | >= 1,000 kHz | 1,083.2 kHz | `release_1_0` (bench `+test=workload`), 952449e |
-| Trigger to first FIFO word | <= 12 cycles | 5 cycles | `release_1_0` (bench `+test=latency`), 952449e |
-| Outline | die <= 2,166,000 um2 | 3,603.4 x 601.0 um (2,165,691 um2) | `release_1_0` (`goals`), 952449e |
-| Starting utilization | 52% | 52.0% at the floorplan, 57.2% after scan, 61.9% routed, with the macros | `release_1_0` (`check-floorplan` on the scan database in `faults`, `placement` figures), 952449e |
-| Static IR drop per rail | <= 3% | 0.07% VDD (0.87 mV), 0.06% VSS (0.69 mV) at 32.1 mW | `release_1_0` (`ir`, with the chip's feed points), 952449e |
-| Size | about 31,000 instances planned | 26,744 cells and 10 SRAM macros placed and routed (15,808 synthesized cells, buffers and ties aside) at NBANKS = 8; the plan's size is corrected in the specification | `release_1_0` (`size`, `placement`), 952449e |
-| DRC, LVS | clean | 0 DRC violations (862 rules); LVS matched | `release_1_0` (`drc`, `lvs`), 952449e |
-| Coverage | 90% lines and branches | 100% lines (805 of 805), 100% branches (278 of 278) | `release_1_0` (`coverage`), 952449e |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `release_1_0` (`mutants`), 952449e |
+| Power, workload run, func_640, typical | <= 27.3 mW | @P@ mW (32.6 mW before the recovery) | `release_2_0` (`power`, `goals`) |
+| Standard-cell area | <= 522,778 um2 | @A@ um2 | `release_2_0` (`placement`, `goals`) |
+| Setup, every mode, slow corner, 5% OCV | slack >= 0 | @S@ | `release_2_0` (`slack`) |
+| Hold, every mode, slow and fast | slack >= 0 | @H@ | `release_2_0` (`slack`) |
+| Skew per domain, each mode, routed | <= 0.6 ns | @K@ | `release_2_0` (`make clock-skew`) |
+| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | @I@ | `release_2_0` (`make clock-skew`) |
+| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; @R@ at the routed pin | `release_2_0` (bench `+test=rate_switch`; `make rate-switch-timing`) |
+| Rate switches under readout | >= 20 each way | 27 to 320, 27 to 640 | `release_2_0` (bench `+test=rate_switch`) |
+| Trigger rate, 8-cluster packets at 320 Mb/s | >= 1,000 kHz | 1,083.2 kHz | `release_2_0` (bench `+test=workload`) |
+| Trigger to first FIFO word | <= 12 cycles | 5 cycles | `release_2_0` (bench `+test=latency`) |
+| Outline | die <= 2,166,000 um2 | 3,603.4 x 601.0 um (2,165,691 um2) | `release_2_0` (`goals`) |
+| Starting utilization | 52% | @U@ | `release_2_0` (`check-floorplan`) |
+| Static IR drop per rail | <= 3% | @IR@ | `release_2_0` (`ir`, with the chip's feed points) |
+| Size | about 31,000 instances planned | @Z@ | `release_2_0` (`size`, `placement`) |
+| DRC, LVS | clean | @D@ | `release_2_0` (`drc`, `lvs`) |
+| Coverage | 90% lines and branches | @V@ | `release_2_0` (`coverage`) |
+| Mutants | 26 of 30, 14 of 20 control | @M@ | `release_2_0` (`mutants`) |
 
-Skew here is the spread of the register and macro clock arrivals of one
-domain (`make clock-skew`): the readout domain is the registers behind the
-rate switch, 0.015 ns. [runs/routed.rst](runs/routed.rst) gave the spread of
-the whole `clk_rd640` clock of the first pass, the switch's own registers
-included (0.170 ns at slow in func_640), which is a wider set of registers.
+Skew is the spread of the register and macro clock arrivals of one domain
+(`make clock-skew`); the readout domain is the registers behind the rate
+switch.
 
 ## Build and test
 
@@ -98,81 +96,76 @@ Icarus Verilog, KLayout, GNU make and Python 3, and the IHP SG13G2 kit in
 
 ## Status
 
-Release 1.0 (commit 952449e) is **signed off**, and release 1.1, ECO 1 on its
-routed database, is **signed off** too (run `release_1_1` of commit 9f314e6;
-sections Release 1.0 and Release 1.1 below).
-[signoff/pending](signoff/pending) is empty.
+Release 2.0 (commit @C@) is @VERDICT@.
+[signoff/pending](signoff/pending) @PENDING@.
 
 Closed:
 
 - RTL of every unit, reference model and self-checking testbench (twelve
   runs), with coverage and mutants in CI. The model decodes each ring word by
-  its syndrome, so it predicts any `ECC_TEST` pattern.
+  its syndrome, so it predicts any `ECC_TEST` pattern, and `ECC_TEST_CLUSTER`
+  aims the pattern at any cluster, so the decoders and tag checks of every
+  bank are exercised from the ports (bench run `ecc_banks`).
 - Flow from synthesis to GDS and hand-off views: setup and hold met in all
-  three modes at slow, typical and fast with no ECO needed for setup, every
-  slew, capacitance and clock-pin slew within its limit, no routing or
-  antenna violation, DRC and LVS clean, static drop far under its limit.
-- Scan: eight chains of 471 to 472 flip-flops (471 to 499 in release 1.1)
-  with four lockup latches, each
+  three modes at slow, typical and fast, every slew, capacitance and
+  clock-pin slew within its limit, no routing or antenna violation, DRC and
+  LVS clean, static drop far under its limit.
+- Power: 62 clock gates added on register groups that hold most cycles (90
+  in all beside the rate switch's two), clock-tree leaves of `sg13g2_buf_8`,
+  and the gated branches of the core tree balanced
+  at their gates (specification, Power and Clocking sections).
+- Spare cells for metal-only changes: 18 groups of 14 cells along the strip
+  and at the configuration, APB, trigger match and packet builder, inputs
+  tied, outputs free, the 18 spare flip-flops on their unit's clock tree and
+  in the scan chains; `make check-floorplan` counts them by region.
+- Scan: eight chains of 479 to 480 flip-flops with four lockup latches, each
   ending on a flip-flop reset from a port, with `scan_out` held low by
   `scan_mode` in functional use; the shift simulation passes on the final
   netlist (`make scan-shift`), and the four-state reset simulation finds every
   output known after each reset (`make reset-sim`).
 - The project's checks fail on a planted bad input in every whole sign-off
-  (`faults`, five entries).
-- The clk_core tree as built is the recorded decision in the specification;
-  the spine of the plan was not built (0.132 ns of the skew budget in hand).
-- Hand-off views for both link rates: release 1.1's in [views/](views/),
-  release 1.0's in [views/release_1_0/](views/release_1_0/), each compared
-  with the rebuilt ones by the whole sign-off of its release; integration
-  notes and pin order in [doc/integration.rst](doc/integration.rst).
-- From release 1.1, `ECC_TEST_CLUSTER` aims the ECC test pattern at any
-  cluster of a crossing, so the decoders and tag checks of every bank are
-  exercised from the ports (bench run `ecc_banks`, single and double errors
-  and the zero-syndrome tag codeword in each of the eight banks). Mutant 33
-  (a syndrome bit of bank 5), which survived release 1.0 for want of that,
-  is caught. Release 1.0 keeps the limit: its pattern reaches only cluster 0,
-  an even bank.
+  (`faults`, six entries).
+- Hand-off views for both link rates in [views/](views/), compared with the
+  rebuilt ones by the whole sign-off; integration notes and pin order in
+  [doc/integration.rst](doc/integration.rst).
 
 Not agreed yet: the pin order with the four neighbours (see the integration
-notes). Thin margins: the narrowest `ro_clk` phase at the routed pin is
-6.210 ns at slow against 6.2 ns, and scan_clk spreads 0.513 ns against 0.6 ns.
+notes). Thin margins: @THIN@
 
 Weaknesses found and not mended:
 
-- In release 1.0 (not in 1.1) the ECC test register inverts bits only in
-  cluster 0 of the next stored crossing, which always lies in an even bank,
-  so the odd banks' decoders and tag checks cannot be exercised from its
-  ports. In the even banks every decoding outcome is reached (bench run
-  `ecc`): a tag bit inverted with the check bits of its column gives a clean
-  word with a wrong tag, counted in `TAG_MISMATCH` and flagged, and a cluster
-  bit with its check bits gives a clean word with a wrong cluster and no
-  flag. Release 1.1 closes this (above).
-- Mutant 103 (the load condition of bank 3's expected tag inverted)
-  survives in both releases, and no bench run can kill it. `make
-  prove-expected-tag`, run in CI, proves with SymbiYosys that the mutated
-  slice gives the same outputs as the original behind `read_gather`,
-  assuming only the fetch rule that `read_gather` asserts, and fails without
-  it ([runs/expected_tag_proof.rst](runs/expected_tag_proof.rst)).
+- No bench run upsets a configuration copy or a voted output, so the
+  correction of the triplicated configuration behind its clock gate (opened
+  by a write or by copies that differ) rests on the RTL as written (review
+  finding 2 of release 2.0).
+- The scan hops between clock leaves keep their hold cells (473 in the shift
+  class); reordering the chains after the tree was planned and not made.
 - An APB master that drops `psel` before `pready` (outside APB3) leaves its
   access open, and the slave answers it in the access phase of the next
   access, whose own request is not sent. A core reset while an answered
   access waits for a late `penable` ends that access with `pslverr`, although
   a `RATE` write has already taken effect. Neither case is specified or
   tested.
+- An `ECC_TEST` write taken in the cycle in which the waiting pattern is used
+  (review finding 6 of ECO 1) is covered by no bench run, since the interface
+  description does not give the core cycle in which an APB write is taken.
 
-ECO 1 has weaknesses of its own. It adds far more cells than the change
-needs (3,432 against about 600), because the whole cones of the changed
-registers are copied from a delay-mapped resynthesis. Setup at slow keeps
-+0.058 ns, against +0.379 ns in release 1.0. The review's finding 6 (a
-pattern written in the cycle of use) is covered by no bench run, since the
-interface description does not give the core cycle in which an APB write is
-taken.
-
-RTL freeze: the RTL is frozen at commit 7dd45a4. From there on an RTL change
+RTL freeze: the RTL was frozen at commit 7dd45a4. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
-message.
+message; each clock gate of release 2.0 names the power table that gave it.
 
+## Release 2.0
+
+Release 2.0 takes release 1.1's function into the RTL, recovers power and
+carries spare cells, so that the next functional change can be made in the
+metal layers only. It is built from the sources through the whole flow, with
+the outline of release 1.0. The plan with its estimates is in the
+specification (Power, Spare cells), its review in
+[doc/design_review.rst](doc/design_review.rst) (release 2.0 review), and the
+record with each change's measured effect and what was tried and dropped in
+[runs/power_recovery.rst](runs/power_recovery.rst).
+
+@R20@
 ## Earlier releases
 
 Releases 1.0 and 1.1 were signed off against the limits of their time, which
