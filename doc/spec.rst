@@ -450,13 +450,13 @@ further buffer on the same input for each other group, and the depth is kept.
 The plan proposed a buffered spine with one tap for each bank slice, each tap
 driven through a delay matched to the outermost one, and 0.6 ns of skew split
 into 0.2 ns at the taps and 0.3 ns in the leaves with 0.1 ns in hand. The
-spine was not built. The tree as built spreads the register and macro clock
-arrivals of clk_core by 0.468 ns at slow and 0.230 ns at fast on the routed
-database with extracted parasitics, with 2.40 ns of insertion at slow (run
-``signoff_release``), so 0.132 ns of the 0.6 ns budget is in hand. Its earliest and
-latest sinks are registers of two gated trees near the hub (ring_writer and
-the trigger queue), not the ends of the strip, and a spine would not bring
-them together. Insertion is at most 3.0 ns.
+spine was not built. In release 2.0 the tree as built spreads the register
+and macro clock arrivals of clk_core by 0.429 ns at slow and 0.238 ns at fast
+on the routed database with extracted parasitics, with 2.934 ns of insertion
+at slow (run ``release_2_0``), so 0.171 ns of the skew budget is in hand and
+0.066 ns of the insertion limit. The latest sinks are free registers behind
+the builder's delay chain at the root, which the gated branches are brought
+to. Insertion is at most 3.0 ns.
 The readout tree is local to the east end (at most 2.7 ns from the switch
 inputs, 1.33 ns built), and ``ro_clk`` is taken from it next to the ``ro_*``
 pins. The pclk tree is local to the west end.
