@@ -220,7 +220,232 @@ Between registers it is +18.236 ns at slow.
 Release 2.0
 -----------
 
-@AFTER@
+Run ``release_2_0`` is the whole sign-off of commit c341a16 on a clean clone
+(runs/release_2_0.rst). It draws 22.521 mW, 10.116 mW (31%) less than the
+baseline and 4.779 mW under the goal, in 522,763 um2 of standard cells
+(522,778 um2 allowed). The register clock pins and the clock tree account
+for 9.2 mW of the saving. The macros' 6.06 mW is unchanged: their Liberty
+charges clock energy only while ``A_MEN`` is high, which it already was only
+in slots with an access.
+
+.. list-table:: Power by kind (``make power-breakdown`` on each run)
+   :header-rows: 1
+
+   * - Kind
+     - Cells, ``r2_baseline``
+     - mW, ``r2_baseline``
+     - Cells, ``release_2_0``
+     - mW, ``release_2_0``
+   * - clock buffers and wires
+     - 1,299
+     - 11.861
+     - 1,703
+     - 7.757
+   * - register clock pins, gated
+     - 1,972
+     - 2.135
+     - 3,306
+     - 3.071
+   * - register clock pins, ungated
+     - 1,852
+     - 8.218
+     - 519
+     - 1.668
+   * - clock gates
+     - 30
+     - 0.098
+     - 92
+     - 0.305
+   * - hold cells
+     - 1,525
+     - 0.705
+     - 1,677
+     - 0.617
+   * - macros
+     - 10
+     - 6.073
+     - 10
+     - 6.056
+   * - logic
+     - 21,230
+     - 3.548
+     - 20,487
+     - 2.963
+   * - total
+     - 103,462
+     - 32.637
+     - 101,732
+     - 22.521
+   * - spare cells
+     - 0
+     - 0
+     - 342
+     - 0.084
+
+.. list-table:: Power by unit in mW (``make power-breakdown`` on each run); a cell without a unit in its name is shared out by what it reaches
+   :header-rows: 1
+
+   * - Unit
+     - mW, ``r2_baseline``
+     - mW, ``release_2_0``
+   * - u_intake
+     - 3.730
+     - 2.196
+   * - u_writer
+     - 2.103
+     - 1.820
+   * - g_slice[0]
+     - 1.591
+     - 1.079
+   * - g_slice[1]
+     - 1.590
+     - 1.051
+   * - g_slice[2]
+     - 1.591
+     - 1.049
+   * - g_slice[3]
+     - 1.525
+     - 1.065
+   * - g_slice[4]
+     - 1.626
+     - 1.119
+   * - g_slice[5]
+     - 1.720
+     - 1.182
+   * - g_slice[6]
+     - 1.787
+     - 1.280
+   * - g_slice[7]
+     - 1.849
+     - 1.245
+   * - u_table
+     - 1.557
+     - 1.508
+   * - u_trig
+     - 2.949
+     - 1.680
+   * - u_gather
+     - 1.005
+     - 0.377
+   * - u_builder
+     - 0.682
+     - 0.353
+   * - u_fifo
+     - 0.822
+     - 0.830
+   * - u_tx
+     - 0.555
+     - 0.554
+   * - u_switch
+     - 0.272
+     - 0.270
+   * - u_apb
+     - 0.152
+     - 0.151
+   * - u_cfg
+     - 3.053
+     - 0.551
+   * - u_seq
+     - 0.319
+     - 0.356
+   * - top-level
+     - 2.159
+     - 2.803
+
+The hold cells rose by 152, 90 of them at SRAM pins alone or shared with
+scan hops; this was not traced further. Their power fell from 0.705 to
+0.617 mW, since the registers behind the gates toggle less.
+
+.. list-table:: Hold cells by what their output reaches (``make delay-cells`` on each final database)
+   :header-rows: 1
+
+   * - Class
+     - ``r2_baseline``
+     - ``release_2_0``
+   * - functional
+     - 159
+     - 162
+   * - scan, functional session
+     - 23
+     - 35
+   * - scan, shift session
+     - 442
+     - 473
+   * - SRAM pins
+     - 502
+     - 545
+   * - ports
+     - 259
+     - 279
+   * - shared (functional, scan)
+     - 36
+     - 31
+   * - shared (functional, scan, sram)
+     - 2
+     - 2
+   * - shared (functional, sram)
+     - 14
+     - 15
+   * - shared (scan, sram)
+     - 88
+     - 135
+   * - all
+     - 1,525
+     - 1,677
+
+.. list-table:: Worst slack in ns, ``r2_baseline`` before and ``release_2_0`` after (``scripts/slack_table.py --before``)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func_640_slow_1p08V_125C
+     - +0.55564
+     - +0.55888
+     - +0.22771
+     - +0.21758
+   * - func_640_typ_1p20V_25C
+     - +2.3715
+     - +2.4699
+     - +0.12934
+     - +0.13187
+   * - func_640_fast_1p32V_m40C
+     - +2.7741
+     - +2.8543
+     - +0.066276
+     - +0.079061
+   * - func_320_slow_1p08V_125C
+     - +0.55564
+     - +0.55888
+     - +0.22771
+     - +0.21758
+   * - func_320_typ_1p20V_25C
+     - +2.3715
+     - +2.4699
+     - +0.12934
+     - +0.13187
+   * - func_320_fast_1p32V_m40C
+     - +2.7741
+     - +2.8543
+     - +0.066276
+     - +0.079061
+   * - scan_shift_slow_1p08V_125C
+     - +9.5189
+     - +9.4523
+     - +0.22764
+     - +0.21765
+   * - scan_shift_typ_1p20V_25C
+     - +9.5992
+     - +9.5521
+     - +0.12931
+     - +0.13186
+   * - scan_shift_fast_1p32V_m40C
+     - +9.6591
+     - +9.6221
+     - +0.066255
+     - +0.079061
 
 Changes and their measured effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,14 +479,14 @@ power on the workload run, area the standard-cell area.
      - 23.458
      - 526,214
      - +0.370
-   * - ``release_2_0``, @C@
+   * - ``release_2_0``, c341a16
      - with gates on the lane valids and the expected tags (7e3bb3a,
        24c301e), the gated branches delayed at their gates, the routed
        ECO's setup margin of 0.45 ns and buffers for delay cells over a
        slew limit
-     - @P@
-     - @A@
-     - @S1@
+     - 22.521
+     - 522,763
+     - +0.559
 
 The gates cut the register clock pins' power and, behind them, the tree's.
 The run ``r2b`` showed two faults that the release build mends. With 83

@@ -20,7 +20,7 @@ The integration notes, with the pin order offered to the neighbours, are in
 
 ## Targets and results
 
-Figures of release 2.0 (commit @C@), from its whole sign-off (run
+Figures of release 2.0 (commit c341a16), from its whole sign-off (run
 `release_2_0`, `make signoff SIGNOFF_FLAGS=--record` on a clean clone,
 [runs/release_2_0.rst](runs/release_2_0.rst)) and the project's checks on the
 same database. The power recovery is recorded in
@@ -29,23 +29,23 @@ same database. The power recovery is recorded in
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| Power, workload run, func_640, typical | <= 27.3 mW | @P@ mW (32.6 mW before the recovery) | `release_2_0` (`power`, `goals`) |
-| Standard-cell area | <= 522,778 um2 | @A@ um2 | `release_2_0` (`placement`, `goals`) |
-| Setup, every mode, slow corner, 5% OCV | slack >= 0 | @S@ | `release_2_0` (`slack`) |
-| Hold, every mode, slow and fast | slack >= 0 | @H@ | `release_2_0` (`slack`) |
-| Skew per domain, each mode, routed | <= 0.6 ns | @K@ | `release_2_0` (`make clock-skew`) |
-| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | @I@ | `release_2_0` (`make clock-skew`) |
-| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; @R@ at the routed pin | `release_2_0` (bench `+test=rate_switch`; `make rate-switch-timing`) |
+| Power, workload run, func_640, typical | <= 27.3 mW | 22.52 mW (32.6 mW before the recovery) | `release_2_0` (`power`, `goals`) |
+| Standard-cell area | <= 522,778 um2 | 522,763 um2 | `release_2_0` (`placement`, `goals`) |
+| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.559 ns func_640 and func_320; scan_shift +9.452 ns | `release_2_0` (`slack`) |
+| Hold, every mode, slow and fast | slack >= 0 | +0.079 ns at fast in every mode; +0.218 ns at slow | `release_2_0` (`slack`) |
+| Skew per domain, each mode, routed | <= 0.6 ns | clk_core 0.429, readout 0.011, pclk 0.027, scan_clk 0.465 at slow; 0.238, 0.008, 0.015, 0.248 at fast | `release_2_0` (`make clock-skew`) |
+| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | 2.934 / 1.136 ns at slow | `release_2_0` (`make clock-skew`) |
+| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; 6.234 ns slow, 6.226 ns fast at the routed pin | `release_2_0` (bench `+test=rate_switch`; `make rate-switch-timing`) |
 | Rate switches under readout | >= 20 each way | 27 to 320, 27 to 640 | `release_2_0` (bench `+test=rate_switch`) |
 | Trigger rate, 8-cluster packets at 320 Mb/s | >= 1,000 kHz | 1,083.2 kHz | `release_2_0` (bench `+test=workload`) |
 | Trigger to first FIFO word | <= 12 cycles | 5 cycles | `release_2_0` (bench `+test=latency`) |
 | Outline | die <= 2,166,000 um2 | 3,603.4 x 601.0 um (2,165,691 um2) | `release_2_0` (`goals`) |
-| Starting utilization | 52% | @U@ | `release_2_0` (`check-floorplan`) |
-| Static IR drop per rail | <= 3% | @IR@ | `release_2_0` (`ir`, with the chip's feed points) |
-| Size | about 31,000 instances planned | @Z@ | `release_2_0` (`size`, `placement`) |
-| DRC, LVS | clean | @D@ | `release_2_0` (`drc`, `lvs`) |
-| Coverage | 90% lines and branches | @V@ | `release_2_0` (`coverage`) |
-| Mutants | 26 of 30, 14 of 20 control | @M@ | `release_2_0` (`mutants`) |
+| Starting utilization | 52% | 52.3% at the floorplan with the outline of release 1.0, 57.9% after scan, 62.8% routed, with the macros | `release_2_0` (`check-floorplan`) |
+| Static IR drop per rail | <= 3% | 0.063% VDD (0.755 mV), 0.063% VSS (0.76 mV) at 22.5 mW | `release_2_0` (`ir`, with the chip's feed points) |
+| Size | about 31,000 instances planned | 28,159 cells and 10 SRAM macros placed and routed (16,372 synthesized cells, buffers and ties aside) at NBANKS = 8, with 342 spare and tie cells | `release_2_0` (`size`, `placement`) |
+| DRC, LVS | clean | 0 DRC violations (862 rules); LVS matched | `release_2_0` (`drc`, `lvs`) |
+| Coverage | 90% lines and branches | 100% lines (831 of 831), 100% branches (274 of 274) | `release_2_0` (`coverage`) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `release_2_0` (`mutants`) |
 
 Skew is the spread of the register and macro clock arrivals of one domain
 (`make clock-skew`); the readout domain is the registers behind the rate
@@ -96,7 +96,7 @@ Icarus Verilog, KLayout, GNU make and Python 3, and the IHP SG13G2 kit in
 
 ## Status
 
-Release 2.0 (commit @C@) is @VERDICT@.
+Release 2.0 (commit c341a16) is @VERDICT@.
 [signoff/pending](signoff/pending) @PENDING@.
 
 Closed:
@@ -130,7 +130,10 @@ Closed:
   [doc/integration.rst](doc/integration.rst).
 
 Not agreed yet: the pin order with the four neighbours (see the integration
-notes). Thin margins: @THIN@
+notes). Thin margins: the standard-cell area is 522,763 um2 against its
+goal of 522,778 um2 (15 um2 in hand), clk_core's insertion at slow is 2.934 ns
+against 3.0 ns, and the narrowest `ro_clk` phase at the routed pin is 6.226 ns
+at fast against 6.2 ns.
 
 Weaknesses found and not mended:
 
@@ -165,7 +168,42 @@ specification (Power, Spare cells), its review in
 record with each change's measured effect and what was tried and dropped in
 [runs/power_recovery.rst](runs/power_recovery.rst).
 
-@R20@
+A clean clone of commit c341a16, beside the locked limits, ran `make signoff
+SIGNOFF_FLAGS=--record` (run `release_2_0`,
+[runs/release_2_0.rst](runs/release_2_0.rst)): @V1@. With the record it wrote
+committed, `signoff run signoff/icecap_l1b.toml --release` on the same build
+gave @V2@ (run `release_2_0_bars`). The commits after c341a16 add these
+records and change no input of the build.
+
+Release 1.1 against release 2.0. Power by kind comes from `make
+power-breakdown` on each run's power table; every figure of release 1.1 is
+from run `release_1_1` (commit 9f314e6), every figure of release 2.0 from run
+`release_2_0` (commit c341a16).
+
+| Figure | Release 1.1 | Release 2.0 |
+|---|---|---|
+| Power, workload run, func_640, typical | 32.12 mW | 22.52 mW |
+| clock buffers and wires | 11.28 mW (1,174 cells) | 7.76 mW (1,703 cells) |
+| register clock pins, ungated / gated | 8.22 / 2.13 mW (1,851 / 1,973 flops) | 1.67 / 3.07 mW (519 / 3,306 flops) |
+| clock gates | 0.10 mW (30) | 0.31 mW (92) |
+| hold cells | 0.85 mW | 0.62 mW |
+| macros | 6.07 mW | 6.06 mW |
+| logic, with register outputs | 3.47 mW | 2.96 mW |
+| spare cells | - | 0.08 mW |
+| Standard-cell area | 522,778 um2 | 522,763 um2 |
+| Placed cells | 28,347 | 28,159 |
+| Hold cells (`sg13g2_dlygate4sd3_1`) | 1,845 | 1,677 |
+| Spare cells | none | 252, with 90 tie cells (3,919 um2) |
+| Setup at slow, func_640 and func_320 | +0.058 ns | +0.559 ns |
+| Hold at fast, func / scan_shift | +0.083 / +0.040 ns | +0.079 / +0.079 ns |
+| clk_core skew and insertion at slow | 0.489 / 2.426 ns | 0.429 / 2.934 ns |
+| scan_clk skew at slow | 0.489 ns | 0.465 ns |
+| Narrowest routed `ro_clk` phase | 6.210 ns (release 1.0's tree, kept by 1.1) | 6.226 ns (fast), 6.234 ns (slow) |
+| Static drop | 0.07% | 0.063% |
+
+The hold cells of release 2.0 by class, against the baseline of the same RTL
+before the changes (run `r2_baseline`, 1,525), are in the power recovery
+record.
 ## Earlier releases
 
 Releases 1.0 and 1.1 were signed off against the limits of their time, which
