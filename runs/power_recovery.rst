@@ -224,7 +224,7 @@ Run ``release_2_0`` is the whole sign-off of commit c341a16 on a clean clone
 (runs/release_2_0.rst). It draws 22.521 mW, 10.116 mW (31%) less than the
 baseline and 4.779 mW under the goal, in 522,763 um2 of standard cells
 (522,778 um2 allowed). The register clock pins and the clock tree account
-for 9.2 mW of the saving. The macros' 6.06 mW is unchanged: their Liberty
+for 9.7 mW of the saving (22.214 to 12.496 mW). The macros' 6.06 mW is unchanged: their Liberty
 charges clock energy only while ``A_MEN`` is high, which it already was only
 in slots with an access.
 
@@ -446,6 +446,16 @@ scan hops; this was not traced further. Their power fell from 0.705 to
      - +9.6221
      - +0.066255
      - +0.079061
+
+Clock-tree leaves alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``r2_leaves`` is commit fb36a31, the baseline with ``sg13g2_buf_8``
+clock-tree leaves and nothing else, through the same sign-off checks as the
+baseline. It draws 30.056 mW, 2.581 mW less; the clock buffers fall from
+11.861 to 9.338 mW and the clk_core buffers ahead of the gates from 9.472 to
+7.092 mW (``make power-breakdown``). The cell area fell by 6,617 um2, setup
+at slow is +0.565 ns and hold at fast +0.078 ns.
 
 Changes and their measured effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
