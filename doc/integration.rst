@@ -353,15 +353,13 @@ it.
 Views
 -----
 
-``make views`` builds the views of release 1.0 from its routed database into
-``build/flow/views/``, and ``make ECO=eco1 views`` those of release 1.1 (ECO
-1) into ``build/eco/flow/views/``. The LEF and the Liberty files are also
-kept, release 1.1's in ``views/`` (``make ECO=eco1 update-views``) and
-release 1.0's in ``views/release_1_0/`` (``make update-views``), and every
-whole sign-off run of each release compares the kept ones with those just
-built. GDS, netlist and SPEF are build results only. The chip takes release
-1.1's views; the ECO kept the ports, pins, pin order and outline of release
-1.0, so the LEF of both releases is the same file.
+``make views`` builds the views of release 2.0 from its routed database into
+``build/flow/views/``. The LEF and the Liberty files are also kept in
+``views/`` (``make update-views``), and every whole sign-off run compares the
+kept ones with those just built. GDS, netlist and SPEF are build results
+only. Release 2.0 keeps the ports, pins, pin order and outline of releases
+1.0 and 1.1, so its LEF is the same file as theirs, and the Liberty views
+change only in their timing figures.
 
 .. list-table::
    :header-rows: 1
