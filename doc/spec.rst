@@ -1049,6 +1049,12 @@ the mean, by up to half of the domain's spread (0.230 ns at fast in run
 uncertainty add. Both classes move only with skew or port budgets, and most
 of the scan class stays (change c).
 
+As built, release 2.0 draws 22.52 mW in 522,763 um2 of standard cells (run
+``release_2_0``). It took changes a, b and e with the review's corrections,
+and two changes that the runs called for: the gated branches of the core
+tree are delayed at their gates (Clocking), and the routed ECO repairs setup
+below 0.45 ns and buffers delay cells whose wires break a slew limit.
+
 RTL freeze
 ----------
 
