@@ -406,8 +406,10 @@ the parameter that moves it most. The first synthesis gives 15,770 cells at
 the ten macros; run ``placement`` in runs/). Since the bank count cannot go
 higher, the planned size is corrected to about 22,000 placed instances before
 the clock trees and repair, which add about 15 to 20%. The routed database
-of the release holds 26,744 cells and the ten macros (run
-``signoff_release``), with 799 buffers on long wires and 1,827 hold cells. The
+of release 1.0 held 26,744 cells and the ten macros (run
+``signoff_release``), with 799 buffers on long wires and 1,827 hold cells, and
+that of release 2.0 holds 28,159 cells with 1,677 hold cells and 342 spare
+and tie cells (run ``release_2_0``). The
 design is neither padded nor cut to meet the old estimate. The locked sign-off size, twice
 31,000 cells, still bounds the synthesized netlist.
 
@@ -1052,7 +1054,8 @@ of the scan class stays (change c).
 As built, release 2.0 draws 22.52 mW in 522,763 um2 of standard cells (run
 ``release_2_0``). It took changes a, b and e with the review's corrections,
 and two changes that the runs called for: the gated branches of the core
-tree are delayed at their gates (Clocking), and the routed ECO repairs setup
+tree are delayed at their gates (see the clk_core tree under Size), and the
+routed ECO repairs setup
 below 0.45 ns and buffers delay cells whose wires break a slew limit.
 
 RTL freeze

@@ -113,7 +113,7 @@ Closed:
 - Power: 62 clock gates added on register groups that hold most cycles (90
   in all beside the rate switch's two), clock-tree leaves of `sg13g2_buf_8`,
   and the gated branches of the core tree balanced
-  at their gates (specification, Power and Clocking sections).
+  at their gates (specification, Power and Size sections).
 - Spare cells for metal-only changes: 18 groups of 14 cells along the strip
   and at the configuration, APB, trigger match and packet builder, inputs
   tied, outputs free, the 18 spare flip-flops on their unit's clock tree and
