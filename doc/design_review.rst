@@ -207,8 +207,7 @@ no part in it. The reviewer worked cases through the plan, recomputed its
 figures from its own tables and the kit's typical, slow and fast Liberty,
 and traced the clock gates' enables in the RTL and the flow settings that
 the plan relies on. Each row came with a worked failing case. The plan was
-then corrected. The release 2.0 sign-off run has not been made yet, so the
-rows that name it are not covered until it has run.
+then corrected. The release 2.0 sign-off run is run ``release_2_0``.
 
 .. list-table::
    :header-rows: 1
@@ -223,39 +222,39 @@ rows that name it are not covered until it has run.
      - Change a planned ``sg13g2_buf_4`` clock leaves. At slow, with 80 ps of input slew and leaf loads of 10 to 70 fF, their delay varies by 77 ps, against 36 ps for ``sg13g2_buf_8`` and 18 ps for ``sg13g2_buf_16``, and the plan has no step to balance it. A trial at the tree stage (commit fb36a31) spread the clk_core arrivals by 0.665 ns with them, over the 0.6 ns limit, and the flow builds ``sg13g2_buf_8`` leaves. Recomputed for ``sg13g2_buf_8`` by the plan's own method, change a saves about 3.5 mW, not 4.9, so a alone leaves 32.12 - 3.5 = 28.6 mW against 27.3 mW, and the plan's statement that a alone meets the target is wrong.
      - serious
      - Change a is planned with ``sg13g2_buf_8`` leaves at about 3.5 mW, and the statement is removed. ``sg13g2_buf_4`` is used only on leaves where a routed run keeps skew within 0.6 ns at slow and fast, and skew is checked before power. A leaf costs 2.34 uW per register, not 1.74, which raises the gains of change b a little.
-     - ``make clock-skew`` on the routed database, every mode at slow and fast; the ``power`` check and the ``power_mw`` goal of the release 2.0 sign-off run
+     - ``make clock-skew`` on the routed database, every mode at slow and fast; the ``power`` check and the ``power_mw`` goal of run ``release_2_0``
    * - 2
      - The configuration group of change b (298 registers) holds 28 flops that must not be gated: 16 voted outputs, the ``req_toggle`` and reset synchronizers, two settle flags, ``command_valid``, ``ack_toggle``, ``ack_err`` and the three ``ECC_TEST_CLUSTER`` bits. With a voted output behind ``u_config_gate`` (opened by a write or by copies that differ), an upset of ``cfg_latency[0]`` leaves the copies equal, so the gate stays shut and the wrong latency is kept until the next write. A gated synchronizer would never see ``req_toggle``. The RTL keeps all 28 on the free clock, so 0.19 mW of the estimate is not saved.
      - minor
      - The plan states that these 28 flops stay on the free clock, and the configuration estimate counts the other 270 registers.
-     - the ``power`` check of the release 2.0 sign-off run; no bench run upsets a copy or a voted output, so the free clock of the voted outputs rests on the RTL as written
+     - the ``power`` check of run ``release_2_0``; no bench run upsets a copy or a voted output, so the free clock of the voted outputs rests on the RTL as written
    * - 3
      - The slice group of change b (488 registers) counts ``g_slice[*].expected_tag`` (88 registers, 0.36 mW), which is loaded on the free clock whenever ``read`` is high, and change e counts the table's address register, which also stays on the free clock. About 0.48 mW of b and a part of e are not realized.
      - minor
      - ``expected_tag`` is gated on ``read``, its own load condition, since the value is compared three cycles later at ``word_valid``. The table address is not gated: it loads on the table write in W and the table read in R1, so it holds in only one cycle of three, and a gate would save about 0.015 mW while adding a 30.8 um2 cell and removing no load multiplexer. The estimate of change e no longer counts it.
-     - the sign-off ``bench`` and ``mutants`` checks in ``make function``, on the unchanged testbench, and ``make prove-expected-tag``; the ``power`` check of the release 2.0 sign-off run
+     - the sign-off ``bench`` and ``mutants`` checks in ``make function``, on the unchanged testbench, and ``make prove-expected-tag``; the ``power`` check of run ``release_2_0``
    * - 4
      - Change e counts two thirds of the compaction logic's power (0.76 mW) as saved, but only ``lane_data`` waits for the strobe. ``lane_valid`` and ``overflow`` still load in every cycle, and the testbench drives random ``clu_valid`` in the two cycles between strobes, so ``position``, ``valid_total`` and ``packed_clusters`` switch in two cycles of three as before.
      - minor
      - ``lane_valid`` and ``overflow`` are loaded only with ``clu_strobe`` and keep their asynchronous reset. An ignored strobe one cycle after an accepted one loads on the edge that captures ``clusters`` and ``count``, so the capture still takes the accepted values, and one two cycles later is overwritten by the next accepted strobe.
-     - the sign-off ``bench`` and ``mutants`` checks in ``make function``, on the unchanged testbench; the ``power`` check of the release 2.0 sign-off run
+     - the sign-off ``bench`` and ``mutants`` checks in ``make function``, on the unchanged testbench; the ``power`` check of run ``release_2_0``
    * - 5
      - Change c removes the hold cells of scan hops by keeping each hop within one clock leaf. The scan database is built before the clock-tree database, so the chain order is fixed before any leaf exists. With at most eight registers a leaf, the 3,838 scan flip-flops with spares (run ``spare_cells``) need at least 480 leaves, and eight chains through them cross between leaves at least 472 times, each hop seeing the skew between two leaves. The 8,400 um2 and 0.04 mW cannot all be freed.
      - minor
      - Change c is taken out of the total. A reorder of the chains after the tree, with each hop between leaves running from a later leaf to an earlier one, is left to a later run that gives its count.
-     - ``make delay-cells`` on the final database of the release 2.0 sign-off run for the scan-hop classes (465 in run ``r2_baseline``); ``make scan-shift`` on its final netlist
+     - ``make delay-cells`` on the final database of run ``release_2_0`` for the scan-hop classes (465 in run ``r2_baseline``, 508 in run ``release_2_0``); ``make scan-shift`` on its final netlist
    * - 6
      - The plan puts the port hold cells down to the 0 ns minimum input delay against 2.4 ns of insertion. The input delays count from the mean clock arrival at the registers (``-reference_pin`` at a register clock pin), so insertion cancels. The need comes from registers clocked later than the mean, by up to half of the 0.230 ns spread at fast (run ``signoff_release``), plus the hold time and 0.05 ns of uncertainty. The conclusion (this class moves only with skew) holds, and its derivation does not.
      - minor
      - The reason is restated as skew about the mean arrival.
-     - the ``slack`` check (hold in every mode at slow and fast) and the ``clocks`` check of the release 2.0 sign-off run; ``make clock-skew``
+     - the ``slack`` check (hold in every mode at slow and fast) and the ``clocks`` check of run ``release_2_0``; ``make clock-skew``
    * - 7
      - The kinds of the power table add up to 28,291 cells, while its total gives 28,357. The 66 cells in no kind are antenna diodes of the netlist, which draw nothing.
      - minor
      - The table now gives the baseline, and its total counts the cells of its kinds (27,918), with fill and antenna cells left out.
-     - ``make power-breakdown`` on the release 2.0 sign-off run, which classifies every instance and fails when the kinds do not add up to the power table
+     - ``make power-breakdown`` on run ``release_2_0``, which classifies every instance and fails when the kinds do not add up to the power table
    * - 8
      - The plan counts the spare flip-flops at 5 uW each (90 uW for 18). Sixteen of them sit on clk_core leaves, which the plan itself costs per register, so 16 x (5.2 + 1.74) + 2 x 0.9 uW on pclk gives about 0.11 mW. No conclusion changes.
      - minor
      - With ``sg13g2_buf_8`` leaves (finding 1) the figure is 16 x (5.2 + 2.34) + 2 x 0.9 uW, about 0.12 mW, and the Spare cells section says so.
-     - the ``power`` check of the release 2.0 sign-off run, and the spare flip-flops' register groups in ``make power-breakdown`` on it
+     - the ``power`` check of run ``release_2_0``, and the spare flip-flops' register groups in ``make power-breakdown`` on it
