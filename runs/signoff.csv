@@ -4,19 +4,19 @@ icecap_l1b,bench_switches_to_320,27
 icecap_l1b,bench_switches_to_640,27
 icecap_l1b,bench_trigger_latency_cycles,5
 icecap_l1b,bench_trigger_rate_khz,1083.2
-icecap_l1b,cell_area_um2,504300
+icecap_l1b,cell_area_um2,522763
 icecap_l1b,core_area_um2,2.07231e+06
 icecap_l1b,die_area_um2,2.16569e+06
-icecap_l1b,excepted_endpoints,488
+icecap_l1b,excepted_endpoints,492
 icecap_l1b,exceptions,19
-icecap_l1b,hold_slack_ns,0.035132
+icecap_l1b,hold_slack_ns,0.079061
 icecap_l1b,max_delays_ns,8
 icecap_l1b,period_ns,8.316
-icecap_l1b,power_mw,32.1424
-icecap_l1b,setup_slack_ns,0.378671
-icecap_l1b,synth_cells,15867
-icecap_l1b,timed_endpoints,25743
-icecap_l1b,wire_length_um,1.84223e+06
+icecap_l1b,power_mw,22.5211
+icecap_l1b,setup_slack_ns,0.558878
+icecap_l1b,synth_cells,16431
+icecap_l1b,timed_endpoints,26269
+icecap_l1b,wire_length_um,1.93323e+06
 icecap_l1b_eco1,bench_narrowest_rd_pulse_ns,6.237
 icecap_l1b_eco1,bench_switches_to_320,27
 icecap_l1b_eco1,bench_switches_to_640,27
