@@ -155,3 +155,22 @@ final stage and views, the whole sign-off (power, cell area, equivalence,
 electrical rules, gate-level simulation and the faults among them), and the
 clock-skew and reset-simulation checks. ``r2_base`` was not followed past
 global routing here.
+
+Release run
+-----------
+
+In run ``release_2_0`` (commit c341a16, the whole sign-off and the project's
+checks on a clean clone) the spares passed every check. ``check-floorplan``
+on the final database gave:
+
+.. code-block:: text
+
+   PASS spare_cells        252 of 252 planned, inputs tied, outputs free, 3919 um2 with their tie cells
+   PASS spare_regions      12 regions at least as planned
+   check_floorplan: all checks passed on build/flow/6_final.odb
+
+The sign-off's ``faults`` check planted ``tests/cases/emptied_spare_region.tcl``
+in a copy of the scan database and saw ``check-floorplan`` fail, as for the
+other five planted cases (6 of 6). ``make power-breakdown`` counts the 342
+spare and tie cells at 0.084 mW, the 18 flip-flops' clock pins included. The
+routed layout picture (runs/routed.png) marks them in magenta.

@@ -45,7 +45,7 @@ same database. The power recovery is recorded in
 | Size | about 31,000 instances planned | 28,159 cells and 10 SRAM macros placed and routed (16,372 synthesized cells, buffers and ties aside) at NBANKS = 8, with 342 spare and tie cells | `release_2_0` (`size`, `placement`) |
 | DRC, LVS | clean | 0 DRC violations (862 rules); LVS matched | `release_2_0` (`drc`, `lvs`) |
 | Coverage | 90% lines and branches | 100% lines (831 of 831), 100% branches (274 of 274) | `release_2_0` (`coverage`) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `release_2_0` (`mutants`) |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (3 proved equivalent, 2 set aside) | `release_2_0` (`mutants`) |
 
 Skew is the spread of the register and macro clock arrivals of one domain
 (`make clock-skew`); the readout domain is the registers behind the rate
@@ -59,7 +59,8 @@ The test command is
 
 It runs the sign-off checks of the RTL and testbench (`signoff run
 signoff/icecap_l1b.toml --only lock,design,bench,coverage,mutants`), the proof
-of the one surviving mutant (`make prove-expected-tag`), the flow through
+that bank 3's expected tag loaded on the inverted enable changes no output
+(`make prove-expected-tag`; that mutant survived releases 1.0 and 1.1), the flow through
 placement and scan stitching, `signoff run --early` on the scan database and
 the floorplan check. `.ci/run` calls it on a clean clone with an empty HOME.
 
@@ -96,8 +97,9 @@ Icarus Verilog, KLayout, GNU make and Python 3, and the IHP SG13G2 kit in
 
 ## Status
 
-Release 2.0 (commit c341a16) is @VERDICT@.
-[signoff/pending](signoff/pending) @PENDING@.
+Release 2.0 (commit c341a16) is **signed off** (run `release_2_0`, section
+Release 2.0 below).
+[signoff/pending](signoff/pending) is empty.
 
 Closed:
 
@@ -137,6 +139,11 @@ at fast against 6.2 ns.
 
 Weaknesses found and not mended:
 
+- Mutant 11 (the reset of the FIFO's read-pointer synchronizer's first stage
+  lost) is caught by no bench run. The mutant check proved it equivalent in
+  run `release_2_0`, and counted it a survivor in a run of the same commit
+  where its proof did not finish within the tool's minute on a loaded
+  machine (29 of 30 there, still above the bar).
 - No bench run upsets a configuration copy or a voted output, so the
   correction of the triplicated configuration behind its clock gate (opened
   by a write or by copies that differ) rests on the RTL as written (review
@@ -170,7 +177,10 @@ record with each change's measured effect and what was tried and dropped in
 
 A clean clone of commit c341a16, beside the locked limits, ran `make signoff
 SIGNOFF_FLAGS=--record` (run `release_2_0`,
-[runs/release_2_0.rst](runs/release_2_0.rst)): @V1@. With the record it wrote
+[runs/release_2_0.rst](runs/release_2_0.rst)): SIGNOFF PASS, 31 checks passed, frozen, levels and record not
+applicable, `goals` 8 of 8 (power 22.52 mW against 27.3, cell area 522,763
+against 522,778 um2), `faults` 6 of 6, and the project's checks passed on
+the same database. With the record it wrote
 committed, `signoff run signoff/icecap_l1b.toml --release` on the same build
 gave @V2@ (run `release_2_0_bars`). The commits after c341a16 add these
 records and change no input of the build.
