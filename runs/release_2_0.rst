@@ -102,7 +102,46 @@ on the same build (run ``release_2_0_bars``):
 
 .. code-block:: text
 
-@BLOCK2@
+   signoff 1.6d: icecap_l1b (block, ihp-sg13g2); logs in build/signoff/icecap_l1b_release
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 4 s
+   PASS  structure    7 of 7 items passed, 14 s
+   PASS  antenna      1 of 1 items passed, 47 s
+   PASS  placement    3 of 3 items passed, 52 s
+   PASS  grid         7 of 7 items passed, 75 s
+   PASS  parasitics   3 of 3 items passed, 97 s
+   PASS  equiv        6 of 6 items passed, 99 s
+   PASS  electrical   28 of 28 items passed, 100 s
+   PASS  corners      15 of 15 items passed, 101 s
+   PASS  slack        63 of 63 items passed, 105 s
+   PASS  crossings    12 of 12 items passed, 108 s
+   PASS  constrained  26 of 26 items passed, 153 s
+   PASS  clocks       27 of 27 items passed, 153 s
+   PASS  exceptions   3 of 3 items passed, 153 s
+   PASS  sdc          36 of 36 items passed, 154 s
+   PASS  bench        19 of 19 items passed, 302 s
+   PASS  coverage     3 of 3 items passed, 373 s
+   PASS  macros       15 of 15 items passed, 384 s
+   PASS  routing      6 of 6 items passed, 384 s
+   PASS  mutants      2 of 2 items passed, 538 s
+   PASS  gatesim      24 of 24 items passed, 538 s
+   PASS  lvs          12 of 12 items passed, 540 s
+   PASS  power        7 of 7 items passed, 548 s
+   PASS  rtl          6 of 6 items passed, 562 s
+   PASS  drc          3 of 3 items passed, 577 s
+   PASS  ir           2 of 2 items passed, 635 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 60 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS icecap_l1b: 32 passed; not applicable: frozen, levels
+
+The release bars leave out the kit's extra DRC rules on a design of this
+size (drc took 577 s here against 2,026 s in the whole run above, which kept
+them).
 
 Worst slack
 -----------

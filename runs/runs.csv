@@ -34,3 +34,4 @@ r2_leaves,signoff,0.565,0,0.078,0,0,508150,commit fb36a31 (baseline with sg13g2_
 r2b,signoff,0.370,0,0.080,0,0,526214,commit fc6482c (buf_8 leaves; 53 clock gates; spare cells; outline frozen): whole sign-off of the working build; 23.458 mW; failed goals (cell area over 522778); rebuilt (views not yet renewed); record (release 1.0 rows) and faults (clock-skew's clean run failed: clk_core skew over 0.6 ns without the gate balancing)
 r2_delay_buffers,cts,,,,,,,trial on 462a86f: the tree builder's 78 delay buffers resized from sg13g2_buf_16 to buf_4 and buf_8; clk_core spread 1.029 ns after the tree (0.640 before); 319 gate buffers needed instead of 167 and the free registers came 0.31 ns later; dropped
 release_2_0,signoff,0.559,0,0.079,0,0,522763,clean clone of c341a16 with make signoff --record (71.5 min): SIGNOFF PASS (31 passed); goals 8 of 8 (power 22.521 mW; cell area 522763 um2); faults 6 of 6; project checks pass (clk_core skew 0.429 ns and insertion 2.934 ns at slow; scan shift 1028 cycles)
+release_2_0_bars,signoff,0.559,0,0.079,0,0,522763,signoff run --release on the build of release_2_0 with its record committed: SIGNOFF PASS (32 passed); record 20 of 20

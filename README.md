@@ -182,7 +182,9 @@ applicable, `goals` 8 of 8 (power 22.52 mW against 27.3, cell area 522,763
 against 522,778 um2), `faults` 6 of 6, and the project's checks passed on
 the same database. With the record it wrote
 committed, `signoff run signoff/icecap_l1b.toml --release` on the same build
-gave @V2@ (run `release_2_0_bars`). The commits after c341a16 add these
+gave SIGNOFF PASS, 32 checks passed, frozen and levels not applicable,
+`record` 20 of 20 (run `release_2_0_bars`; the release bars leave out the
+kit's extra DRC rules, which the whole run kept). The commits after c341a16 add these
 records and change no input of the build.
 
 Release 1.1 against release 2.0. Power by kind comes from `make
