@@ -35,6 +35,7 @@ same database. The power recovery is recorded in
 | Hold, every mode, slow and fast | slack >= 0 | +0.079 ns at fast in every mode; +0.218 ns at slow | `release_2_0` (`slack`) |
 | Skew per domain, each mode, routed | <= 0.6 ns | clk_core 0.429, readout 0.011, pclk 0.027, scan_clk 0.465 at slow; 0.238, 0.008, 0.015, 0.248 at fast | `release_2_0` (`make clock-skew`) |
 | Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | 2.934 / 1.136 ns at slow | `release_2_0` (`make clock-skew`) |
+| Clock-pin slew at typical | <= 150 ps | 113.9 ps at most (a trigger-queue register behind its gate), 0 of 3,843 pins over | `release_2_0` (`clocks`) |
 | Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; 6.234 ns slow, 6.226 ns fast at the routed pin | `release_2_0` (bench `+test=rate_switch`; `make rate-switch-timing`) |
 | Rate switches under readout | >= 20 each way | 27 to 320, 27 to 640 | `release_2_0` (bench `+test=rate_switch`) |
 | Trigger rate, 8-cluster packets at 320 Mb/s | >= 1,000 kHz | 1,083.2 kHz | `release_2_0` (bench `+test=workload`) |
@@ -189,7 +190,7 @@ records and change no input of the build.
 
 Release 1.1 against release 2.0. Power by kind comes from `make
 power-breakdown` on each run's power table; every figure of release 1.1 is
-from run `release_1_1` (commit 9f314e6), every figure of release 2.0 from run
+from run `release_1_1` (commit 9f314e6) unless named, every figure of release 2.0 from run
 `release_2_0` (commit c341a16).
 
 | Figure | Release 1.1 | Release 2.0 |
@@ -210,7 +211,7 @@ from run `release_1_1` (commit 9f314e6), every figure of release 2.0 from run
 | Hold at fast, func / scan_shift | +0.083 / +0.040 ns | +0.079 / +0.079 ns |
 | clk_core skew and insertion at slow | 0.489 / 2.426 ns | 0.429 / 2.934 ns |
 | scan_clk skew at slow | 0.489 ns | 0.465 ns |
-| Narrowest routed `ro_clk` phase | 6.210 ns (release 1.0's tree, kept by 1.1) | 6.226 ns (fast), 6.234 ns (slow) |
+| Narrowest routed `ro_clk` phase | 6.210 ns at slow (run `signoff_release`, commit 8763120; release 1.1 kept release 1.0's readout tree) | 6.226 ns (fast), 6.234 ns (slow) |
 | Static drop | 0.07% | 0.063% |
 
 The hold cells of release 2.0 by class, against the baseline of the same RTL
