@@ -3,20 +3,35 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # ECO=eco2 builds release 2.1, the ECO in the metal layers on release 2.0's routed database, in a
-# folder of its own. Release 2.0 is built from the sources as they are.
+# folder of its own. Release 2.0 is built from the sources as they are. PRODUCT=l1b6 builds the
+# six-bank derivative ICECAP-L1B6 (release 3.0) from release 2.1's sources, in a folder of its own.
 ECO ?=
+PRODUCT ?= l1b
 BASE := build/flow
-ifeq ($(ECO),)
+ifeq ($(PRODUCT),l1b6)
+ifneq ($(ECO),)
+$(error ECO applies to the eight-bank block only)
+endif
+BUILD := build/l1b6/flow
+DESIGN := icecap_l1b6
+CONFIG := signoff/icecap_l1b6.toml
+else ifneq ($(PRODUCT),l1b)
+$(error PRODUCT is l1b or l1b6)
+else ifeq ($(ECO),)
 BUILD := $(BASE)
+DESIGN := icecap_l1b
+CONFIG := signoff/icecap_l1b.toml
 else ifeq ($(ECO),eco2)
 BUILD := build/eco2/flow
+DESIGN := icecap_l1b
+CONFIG := signoff/icecap_l1b_eco2.toml
 else
 $(error ECO is empty or eco2)
 endif
 STAMPS := $(BUILD)/stamps
 MODES := func_640 func_320 scan_shift
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export BUILD RTL_FILES
+export BUILD RTL_FILES PRODUCT
 export TMPDIR := /tmp
 
 YOSYS := yosys
@@ -26,26 +41,28 @@ SIGNOFF := signoff
 # A stage runs again when the content of one of its inputs changes. File dates are no guide,
 # because every checkout writes the sources anew.
 SDC := $(sort $(wildcard constraints/*.sdc))
-common_inputs := flow/common.tcl flow/settings/common.tcl
-synth_inputs := flow/synth.tcl flow/settings/common.tcl flow/settings/synth.tcl $(RTL_FILES)
-floorplan_inputs := $(common_inputs) flow/floorplan.tcl flow/settings/floorplan.tcl flow/pin_order.txt
-pdn_inputs := $(common_inputs) flow/pdn.tcl flow/settings/pdn.tcl
-place_inputs := $(common_inputs) flow/place.tcl flow/settings/place.tcl $(SDC)
+# a stage's settings, then the product's own for that stage where it has them
+settings = flow/settings/$(1).tcl $(wildcard flow/settings/$(PRODUCT)/$(1).tcl)
+common_inputs := flow/common.tcl $(call settings,common)
+synth_inputs := flow/synth.tcl $(call settings,common) $(call settings,synth) $(RTL_FILES)
+floorplan_inputs := $(common_inputs) flow/floorplan.tcl $(call settings,floorplan) flow/pin_order.txt
+pdn_inputs := $(common_inputs) flow/pdn.tcl $(call settings,pdn)
+place_inputs := $(common_inputs) flow/place.tcl $(call settings,place) $(SDC)
 timing_inputs := $(common_inputs) flow/timing.tcl $(SDC)
-spare_inputs := $(common_inputs) flow/spare.tcl flow/settings/spare.tcl
-scan_inputs := $(common_inputs) flow/scan.tcl flow/settings/scan.tcl $(SDC)
-cts_inputs := $(common_inputs) flow/cts.tcl flow/settings/cts.tcl $(SDC)
-legs_inputs := $(common_inputs) flow/legs.tcl flow/settings/legs.tcl $(SDC)
-repair_inputs := $(common_inputs) flow/repair.tcl flow/settings/repair.tcl $(SDC)
-global_route_inputs := $(common_inputs) flow/global_route.tcl flow/settings/route.tcl $(SDC)
-route_inputs := $(common_inputs) flow/route.tcl flow/settings/route.tcl
-eco_inputs := $(common_inputs) flow/eco.tcl flow/settings/eco.tcl $(SDC)
-final_inputs := $(common_inputs) flow/final.tcl flow/settings/final.tcl
+spare_inputs := $(common_inputs) flow/spare.tcl $(call settings,spare)
+scan_inputs := $(common_inputs) flow/scan.tcl $(call settings,scan) $(SDC)
+cts_inputs := $(common_inputs) flow/cts.tcl $(call settings,cts) $(SDC)
+legs_inputs := $(common_inputs) flow/legs.tcl $(call settings,legs) $(SDC)
+repair_inputs := $(common_inputs) flow/repair.tcl $(call settings,repair) $(SDC)
+global_route_inputs := $(common_inputs) flow/global_route.tcl $(call settings,route) $(SDC)
+route_inputs := $(common_inputs) flow/route.tcl $(call settings,route)
+eco_inputs := $(common_inputs) flow/eco.tcl $(call settings,eco) $(call settings,route) $(SDC)
+final_inputs := $(common_inputs) flow/final.tcl $(call settings,final)
 extract_inputs := $(common_inputs) flow/extract.tcl
 gds_inputs := flow/gds.py
 views_inputs := $(common_inputs) flow/views.tcl $(SDC)
 
-.PHONY: all ci function function-eco2 synth floorplan pdn place cts route final views signoff early check-floorplan image clean FORCE
+.PHONY: all ci function function-eco2 function-l1b6 synth floorplan pdn place cts route final views signoff early check-floorplan image clean FORCE
 all: views
 
 ci: function function-eco2 prove-expected-tag prove-read-pointer-reset config-upset place early check-floorplan
@@ -59,6 +76,10 @@ function:
 function-eco2: eco-sources
 	$(SIGNOFF) run signoff/icecap_l1b_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_eco2
 
+# the six-bank derivative's sources
+function-l1b6: l1b6-sources
+	$(SIGNOFF) run signoff/icecap_l1b6.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_l1b6
+
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@sha1sum $($*_inputs) > $@.new
@@ -68,7 +89,7 @@ $(STAMPS)/%.sha: FORCE
 run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(2).log; exit 1; }
 
 synth: $(BUILD)/1_synth.v
-ifeq ($(ECO),)
+ifeq ($(ECO)$(filter l1b6,$(PRODUCT)),)
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(BUILD)
 	$(call run,$(YOSYS) -c flow/synth.tcl,synth)
@@ -178,37 +199,37 @@ final: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/reports/timi
 # hand-off views: SDC per mode, Liberty per functional mode and corner, each in a session of its
 # own, and the abstract
 LIBERTY_MODES := func_640 func_320
-LIBERTY_VIEWS := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(CORNERS),icecap_l1b_$(mode)_$(corner).lib))
+LIBERTY_VIEWS := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(CORNERS),$(DESIGN)_$(mode)_$(corner).lib))
 views_inputs += scripts/liberty_view.py
-VIEWS := $(foreach mode,$(MODES),$(BUILD)/views/icecap_l1b_$(mode).sdc) \
-  $(addprefix $(BUILD)/views/,$(LIBERTY_VIEWS)) $(BUILD)/views/icecap_l1b.lef
-$(BUILD)/views/icecap_l1b_%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(STAMPS)/views.sha
+VIEWS := $(foreach mode,$(MODES),$(BUILD)/views/$(DESIGN)_$(mode).sdc) \
+  $(addprefix $(BUILD)/views/,$(LIBERTY_VIEWS)) $(BUILD)/views/$(DESIGN).lef
+$(BUILD)/views/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(STAMPS)/views.sha
 	@mkdir -p $(@D)
 	$(call run,VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl,views_$*)
 
-$(BUILD)/views/icecap_l1b_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(STAMPS)/views.sha
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(STAMPS)/views.sha
 	@mkdir -p $(@D)
 	$(call run,VIEW=liberty MODE=$(patsubst %_$(call corner_of,$*),%,$*) CORNERS=$(call corner_of,$*) \
 	  $(OPENROAD) flow/views.tcl,views_$*)
 
-$(BUILD)/views/icecap_l1b.lef: $(BUILD)/6_final.odb $(STAMPS)/views.sha
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/6_final.odb $(STAMPS)/views.sha
 	@mkdir -p $(@D)
 	$(call run,VIEW=lef $(OPENROAD) flow/views.tcl,views_lef)
 
-$(BUILD)/views/icecap_l1b.v: $(BUILD)/6_final.odb
+$(BUILD)/views/$(DESIGN).v: $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/6_final.v $@
 
-$(BUILD)/views/icecap_l1b_%.spef: $(BUILD)/6_final_%.spef
+$(BUILD)/views/$(DESIGN)_%.spef: $(BUILD)/6_final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/views/icecap_l1b.gds: $(BUILD)/6_final.gds
+$(BUILD)/views/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: final $(VIEWS) $(BUILD)/views/icecap_l1b.v $(BUILD)/views/icecap_l1b_slow.spef $(BUILD)/views/icecap_l1b_fast.spef \
-  $(BUILD)/views/icecap_l1b.gds
+views: final $(VIEWS) $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_slow.spef $(BUILD)/views/$(DESIGN)_fast.spef \
+  $(BUILD)/views/$(DESIGN).gds
 
 # Every result is rebuilt from the sources. The project's own checks run whatever the sign-off
 # command found, and the target fails if any of them failed. No line of the sign-off run names
@@ -232,7 +253,7 @@ signoff:
 	@if [ -e build/signoff.status ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
 
 early: $(BUILD)/4_1_scan.odb
-	$(SIGNOFF) run signoff/icecap_l1b.toml --early $(BUILD)/4_1_scan.odb --out build/signoff_early
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/4_1_scan.odb --out build/signoff_early$(if $(filter l1b6,$(PRODUCT)),_l1b6)
 
 # the scan database by default, or DATABASE
 FLOORPLAN_DB = $(if $(DATABASE),$(DATABASE),$(BUILD)/4_1_scan.odb)
@@ -382,8 +403,8 @@ electrical-margin:
 
 # LEF and Liberty views kept in views/ (release 2.1, the ECO's) and views/release_2_0/, which
 # every whole sign-off compares with the ones it built
-COMMITTED_VIEWS := $(addprefix $(BUILD)/views/,icecap_l1b.lef $(LIBERTY_VIEWS))
-VIEWS_DIR := $(if $(ECO),views,views/release_2_0)
+COMMITTED_VIEWS := $(addprefix $(BUILD)/views/,$(DESIGN).lef $(LIBERTY_VIEWS))
+VIEWS_DIR := $(if $(filter l1b6,$(PRODUCT)),views/icecap_l1b6,$(if $(ECO),views,views/release_2_0))
 update-views: $(COMMITTED_VIEWS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/
@@ -483,3 +504,34 @@ endif
 .PHONY: eco2-endpoints
 eco2-endpoints: $(ROUTED_DB)
 	CORNERS="slow fast" DATABASE=$(ROUTED_DB) $(OPENROAD) scripts/eco2_endpoints.tcl | grep '^eco2_endpoints'
+
+# The six-bank derivative ICECAP-L1B6 (make PRODUCT=l1b6 ...): release 2.1's sources, made as for
+# ECO 2, then the patches in l1b6/, which set six banks and name the top module icecap_l1b6. The
+# copy is in build/l1b6/src, so rtl/ and tb/ stay as they are.
+L1B6_SRC := build/l1b6/src
+L1B6_PATCHES := l1b6/rtl.patch l1b6/tb.patch
+.PHONY: l1b6-sources
+l1b6-sources:
+	rm -rf $(L1B6_SRC)
+	mkdir -p $(L1B6_SRC)
+	cp -r rtl tb design.json $(L1B6_SRC)/
+	for patch in $(ECO_PATCHES) $(L1B6_PATCHES); do patch -s -d $(L1B6_SRC) -p1 < $$patch || exit 1; done
+	python3 -c 'import json; d = json.load(open("$(L1B6_SRC)/design.json")); \
+	  d["top"] = "icecap_l1b6"; \
+	  d["files"] = ["$(L1B6_SRC)/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = ["$(L1B6_SRC)/" + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open("$(L1B6_SRC)/design.json", "w"), indent=2)'
+
+ifeq ($(PRODUCT),l1b6)
+L1B6_RTL_FILES = $(addprefix $(L1B6_SRC)/,$(RTL_FILES))
+synth_inputs += $(ECO_PATCHES) $(L1B6_PATCHES)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	$(MAKE) l1b6-sources
+	@mkdir -p $(BUILD)
+	$(call run,RTL_FILES="$(L1B6_RTL_FILES)" $(YOSYS) -c flow/synth.tcl,synth)
+	@cat $(BUILD)/reports/synth_units.txt
+
+# the patched sources belong to the release, for the sign-off's checks
+views: l1b6-sources
+endif

@@ -94,14 +94,19 @@ foreach bank $banks {
 }
 puts [format "floorplan: %d banks, %.1f um gaps, row %.1f um" $bank_count $gap $row_length]
 
-# pointer table at the hub on the north edge, FIFO in the north-east corner, pins facing south
+# Pointer table on the north edge at the hub, or west of the FIFO, which fills the north-east
+# corner. Both face their pins south.
 set table [lindex [macros_of RM_IHPSG13_1P_512x16_c2_bm_bist] 0]
 set table_width [micron [[$table getMaster] getWidth]]
-set table_left [snap [expr {$hub - $table_width / 2.0}] $site_width]
-place_fixed $table $table_left [expr {$core_top - [micron [[$table getMaster] getHeight]]}] R0
 set fifo [lindex [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist] 0]
+set fifo_left [expr {floor(($core_right - [micron [[$fifo getMaster] getWidth]]) / $site_width) * $site_width}]
+switch $table_site {
+  hub { set table_left [snap [expr {$hub - $table_width / 2.0}] $site_width] }
+  fifo { set table_left [snap [expr {$fifo_left - $table_gap - $table_width}] $site_width] }
+}
+place_fixed $table $table_left [expr {$core_top - [micron [[$table getMaster] getHeight]]}] R0
 set fifo_bottom [expr {$core_top - [micron [[$fifo getMaster] getHeight]]}]
-place_fixed $fifo [expr {floor(($core_right - [micron [[$fifo getMaster] getWidth]]) / $site_width) * $site_width}] $fifo_bottom R0
+place_fixed $fifo $fifo_left $fifo_bottom R0
 
 # Rows are cut within the halo of every macro. The rows left in the tag channel are narrower than
 # the minimum and go too, so the channel carries wires only.
@@ -136,7 +141,11 @@ foreach line [split [read $file] \n] {
 close $file
 set die_top [expr {$core_top + $core_margin_y}]
 set first [dict create]
-dict set first north [expr {$table_left - $pin_clearance - ([llength [dict get $order north]] - 1) * [dict get $pin_pitch north]}]
+set north_span [expr {([llength [dict get $order north]] - 1) * [dict get $pin_pitch north]}]
+switch $table_site {
+  hub { dict set first north [expr {$table_left - $pin_clearance - $north_span}] }
+  fifo { dict set first north [expr {$hub - $north_span / 2.0}] }
+}
 dict set first south [expr {$hub - ([llength [dict get $order south]] - 1) * [dict get $pin_pitch south] / 2.0}]
 dict set first east [expr {$fifo_bottom - $macro_halo - [llength [dict get $order east]] * [dict get $pin_pitch east]}]
 dict set first west [expr {($core_bottom + $core_top - ([llength [dict get $order west]] - 1) * [dict get $pin_pitch west]) / 2.0}]

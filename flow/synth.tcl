@@ -54,7 +54,7 @@ tee -q -o $build/reports/synth_flat.txt stat -liberty $synth_lib
 set stat [json::json2dict [read [open $build/reports/synth_stat.json]]]
 set units {}
 dict for {module figures} [dict get $stat modules] {
-  if {![regexp {\$icecap_l1b\.([^.]+)} $module -> instance]} continue
+  if {![regexp [string cat {\$} $design {\.([^.]+)}] $module -> instance]} continue
   regsub {^g_slice\[\d+\]$} $instance bank_slice instance
   set buffers 0
   dict for {type count} [dict get $figures num_cells_by_type] {

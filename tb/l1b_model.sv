@@ -4,7 +4,7 @@ package l1b_model_pkg;
   timeprecision 1ps;
 
   // sizes
-  localparam int NBANKS = 8;
+  localparam int NBANKS = icecap_l1b_pkg::NBANKS;
   localparam int RING_ENTRIES = NBANKS * 512;
   localparam int INDEX_MODULUS = 2048;
   localparam int NUMBER_MODULUS = 4096;

@@ -1,4 +1,13 @@
-set design icecap_l1b
+# the eight-bank block, or with PRODUCT=l1b6 its six-bank derivative, whose settings in
+# flow/settings/l1b6/ follow the eight-bank block's, stage by stage
+set product [expr {[info exists ::env(PRODUCT)] ? $::env(PRODUCT) : "l1b"}]
+set design [dict get {l1b icecap_l1b l1b6 icecap_l1b6} $product]
+proc product_settings {stage} {
+  set file flow/settings/$::product/$stage.tcl
+  if {[file exists $file]} {
+    uplevel 1 [list source $file]
+  }
+}
 set threads 8
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -41,3 +50,5 @@ set capacitance_scale [dict create slow 1.12 fast 0.88]
 
 # cut resistances in ohms as the technology LEF gives them, which setRC.tcl changes
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0}
+
+product_settings common

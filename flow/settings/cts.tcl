@@ -22,3 +22,5 @@ set duty_cells {sg13g2_nand2_1 sg13g2_nor2_1}
 set leaf_reach 200
 set leaf_diameter 150
 set leaf_copy sg13g2_buf_8
+
+product_settings cts

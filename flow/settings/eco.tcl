@@ -13,3 +13,5 @@ set cap_margin 10
 # delay cell over a limit gets this buffer beside it.
 set electrical_fraction 0.9
 set drive_buffer sg13g2_buf_4
+
+product_settings eco

@@ -22,9 +22,15 @@ set tag_channel 40.0
 set macro_halo 10.0
 set row_min_width 30.0
 
+# pointer table at the hub (hub), or west of the FIFO (fifo) this far (um) from it
+set table_site hub
+set table_gap 20.0
+
 # pins
 set pin_layer [dict create north Metal4 south Metal4 east Metal3 west Metal3]
 set pin_pitch [dict create north 1.92 south 3.84 east 5.04 west 5.04]
 set pin_clearance 10.0
 
 set signal_layers {Metal2 Metal5}
+
+product_settings floorplan

@@ -20,3 +20,5 @@ set outer_legs {
 set inner_legs {
   u_ro_tmux.u_cell/A1 readout switch_640
 }
+
+product_settings legs

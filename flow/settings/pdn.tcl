@@ -22,3 +22,5 @@ set band_spacing [expr {7 * $row_height - $band_width}]
 set macro_width 2.0
 set macro_pitch 20.0
 set macro_offset 4.0
+
+product_settings pdn

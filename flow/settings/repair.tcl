@@ -7,3 +7,5 @@ set max_wire_length 500
 # the extraction does. Routing took up to 1.4 ns from paths that placement estimates had met.
 set hold_margin 0.10
 set hold_setup_margin 0.4
+
+product_settings repair

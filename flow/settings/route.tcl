@@ -13,3 +13,5 @@ set antenna_margin 30
 # Plain fill cells only, since the decap cells break Metal1 spacing beside some neighbours.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set cell_padding 1
+
+product_settings route

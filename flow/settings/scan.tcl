@@ -9,3 +9,5 @@ set column_width 60.0
 # The last flop of a chain must be reset from one of these ports, so that scan_out starts known
 # in test mode too.
 set scan_reset_ports {rst_core_n rst_rd_n presetn}
+
+product_settings scan

@@ -36,3 +36,5 @@ set spare_tie_fanout 8
 set spare_tree core
 
 set cell_padding 1
+
+product_settings spare

@@ -8,3 +8,5 @@ set abc_driver sg13g2_buf_4
 set abc_load 6.0
 
 set planned_instances 31000
+
+product_settings synth
