@@ -726,6 +726,88 @@ cycle in which the flag would first be set, so release 2.1 behaves as
 release 2.0. The change acts only on an access whose ``penable`` comes late,
 which the interface allows.
 
+ICECAP-L1B6
+-----------
+
+ICECAP-L1B6 is the six-bank derivative for the outer modules, which see
+fewer clusters per crossing. It is release 2.1's design at ``NBANKS`` = 6.
+Six 512x32 banks form a ring of 3,072 entries, at most six clusters are
+stored per crossing (a crossing with more is truncated and flagged), and the
+two read slots of a crossing pull up to 12 clusters. The table, the FIFO and
+every port, register, clock, mode, packet format and port budget are those of
+the eight-bank block, and so are the two reset windows of release 2.1. The
+wrapped arithmetic at six banks and the ring budget are given under "Six
+banks".
+
+The derivative is built from the same sources as releases 2.0 and 2.1.
+``make l1b6-sources`` copies rtl/, tb/ and design.json to build/l1b6/src and
+applies eco/rtl.patch and eco/tb.patch (release 2.1's change), then
+l1b6/rtl.patch and l1b6/tb.patch, which set six banks and name the top module
+``icecap_l1b6``. ``make PRODUCT=l1b6`` runs the flow on that copy in
+build/l1b6/flow, with the settings in flow/settings/ followed stage by stage
+by those in flow/settings/l1b6/. The hand-off views carry the cell name
+``icecap_l1b6``, so both blocks can stand in one library.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative (run ``l1b6_first_synthesis``) gives
+14,139 cells and 267,943 um2 of cell area, against about 273,700 um2
+estimated from release 2.0 (304,500 um2 less two bank slices and a quarter of
+the write steering and read gather). Release 2.0 placed and routed 1.72
+cells for each synthesized one, which gives about 24,300 for the derivative
+against the 25,500 planned.
+
+With the six banks, the table and the FIFO (619,896 um2), 52% starting
+utilization needs 1,707,383 um2 of core. A 6:1 die on the row grid (3.78 um
+rows, 0.48 um sites, margins of 10.08 um and 11.34 um as in the eight-bank
+block) is closest with 139 rows of 6,770 sites: a core of 3,249.6 x 525.42 um
+and a die of 3,269.76 x 548.10 um (1,792,155 um2, aspect 5.97). The outline
+is frozen there.
+
+The derivative keeps the eight-bank block's limits for clocks, uncertainty,
+port budgets, IR drop, layers and the testbench's figures. Its own are a
+die of at most 1,850,000 um2, at most 485,000 um2 of standard cells (release
+2.0's 522,763 um2 less the two slices' share, plus 3%), at most 20.5 mW on
+the workload run in func_640 at the typical corner (release 2.0's 22.52 mW
+less about 2.8 mW for two slices and a quarter of the write steering and read
+gather), and a netlist of at most 51,000 cells.
+
+Floorplan
+~~~~~~~~~
+
+The banks form one row along the south core edge in index order, flipped so
+that their pins face north, with 10 um gaps and the 40 um ``xtag`` channel
+between banks 2 and 3 at the hub. The row is 2,579.8 um long (6 x 416.64 um,
+four gaps and the channel) and is centred on the hub in the middle of the
+strip, which leaves 335 um of the south edge free at each end. The FIFO fills
+the north-east corner with its pins facing south, and the pins lie on the
+same edges and in the same order as in the eight-bank block.
+
+The band between the bank row (top at 202.7 um) and a table on the north edge
+(bottom at 345.4 um) is 142.7 um deep at the hub, against 196 um in the
+eight-bank block, and 122.7 um of it holds rows once the 10 um halos are cut.
+ring_writer and read_gather sit at the hub, where the six bank lanes meet,
+so write steering and read gather span at most 1.29 mm each way. Two places
+for the table are judged at placement and global route from the congestion
+map and the paths:
+
+- at the hub on the north edge, as in the eight-bank block, with the cluster
+  pins just west of it, so that the table's write and read paths are short
+  and the hub units share the narrow band with the table's pin escapes;
+- on the north edge 20 um west of the FIFO, with the cluster pins centred on
+  the hub, which gives the hub the full 324 um band and moves the table's
+  reads about 1 mm east, next to trigger_match and packet_builder.
+
+The grid, clock trees, scan and spare cells are those of release 2.0 scaled
+to the shorter strip: TopMetal1 strap pairs about 75 um apart, Metal5 straps
+over the band and across the SRAM supply pins, the clock tree builder's tree
+with ``sg13g2_buf_8`` leaves and the legs stage balancing the gated branches
+and the ``scan_clk`` legs, eight chains with lockup latches stitched by
+placement, and spare groups in seven columns of the strip plus those at the
+units. The chip's TopMetal2 straps are taken to cross the block at 100, 300
+and 500 um, as for the eight-bank block.
+
 Budgets
 -------
 
