@@ -17,24 +17,6 @@ icecap_l1b,setup_slack_ns,0.558878
 icecap_l1b,synth_cells,16431
 icecap_l1b,timed_endpoints,26269
 icecap_l1b,wire_length_um,1.93323e+06
-icecap_l1b_eco1,bench_narrowest_rd_pulse_ns,6.237
-icecap_l1b_eco1,bench_switches_to_320,27
-icecap_l1b_eco1,bench_switches_to_640,27
-icecap_l1b_eco1,bench_trigger_latency_cycles,5
-icecap_l1b_eco1,bench_trigger_rate_khz,1083.2
-icecap_l1b_eco1,cell_area_um2,522778
-icecap_l1b_eco1,core_area_um2,2.07231e+06
-icecap_l1b_eco1,die_area_um2,2.16569e+06
-icecap_l1b_eco1,excepted_endpoints,488
-icecap_l1b_eco1,exceptions,19
-icecap_l1b_eco1,hold_slack_ns,0.039688
-icecap_l1b_eco1,max_delays_ns,8
-icecap_l1b_eco1,period_ns,8.316
-icecap_l1b_eco1,power_mw,32.1184
-icecap_l1b_eco1,setup_slack_ns,0.057504
-icecap_l1b_eco1,synth_cells,16958
-icecap_l1b_eco1,timed_endpoints,26019
-icecap_l1b_eco1,wire_length_um,2.00919e+06
 icecap_l1b_eco2,bench_narrowest_rd_pulse_ns,6.237
 icecap_l1b_eco2,bench_switches_to_320,27
 icecap_l1b_eco2,bench_switches_to_640,27

@@ -280,7 +280,7 @@ records and change no input of the build.
 Release 1.1 against release 2.0. Power by kind comes from `make
 power-breakdown` on each run's power table; every figure of release 1.1 is
 from run `release_1_1` (commit 9f314e6) unless named, every figure of release 2.0 from run
-`release_2_1` (commit c341a16).
+`release_2_0` (commit c341a16).
 
 | Figure | Release 1.1 | Release 2.0 |
 |---|---|---|
