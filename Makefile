@@ -62,11 +62,22 @@ extract_inputs := $(common_inputs) flow/extract.tcl
 gds_inputs := flow/gds.py
 views_inputs := $(common_inputs) flow/views.tcl $(SDC)
 
-.PHONY: all ci function function-eco2 function-l1b6 synth floorplan pdn place cts route final views signoff early check-floorplan image clean FORCE
+.PHONY: all ci ci-l1b ci-l1b6 function function-eco2 function-l1b6 synth floorplan pdn place cts route final views signoff early check-floorplan image clean FORCE
 all: views
 
-ci: function function-eco2 prove-expected-tag prove-read-pointer-reset config-upset place early check-floorplan
-	@echo "ci: 8 passed, 0 failed"
+# The eight-bank block's checks and the derivative's run side by side, each with its log in build/.
+ci:
+	@mkdir -p build
+	{ $(MAKE) ci-l1b > build/ci_l1b.log 2>&1 || echo l1b >> build/ci.status; } & \
+	{ $(MAKE) PRODUCT=l1b6 ci-l1b6 > build/ci_l1b6.log 2>&1 || echo l1b6 >> build/ci.status; } & \
+	wait
+	@cat build/ci_l1b.log build/ci_l1b6.log
+	@if [ -e build/ci.status ]; then echo "ci: failed: $$(tr '\n' ' ' < build/ci.status)"; rm build/ci.status; exit 1; fi
+	@echo "ci: 12 passed, 0 failed"
+
+ci-l1b: function function-eco2 prove-expected-tag prove-read-pointer-reset config-upset place early check-floorplan
+
+ci-l1b6: function-l1b6 place early check-floorplan
 
 # lock, testbench, coverage and mutants need only the sources
 function:
@@ -236,20 +247,29 @@ views: final $(VIEWS) $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_slow.s
 # $(MAKE), so that 'make -n signoff' only prints it.
 PROJECT_CHECKS := check-floorplan scan-shift clock-skew reset-sim
 SIGNOFF_FLAGS ?=
-# Release 2.0 is built first, then ECO 2 on it (release 2.1). The two configurations are signed
-# off side by side, each with the project's checks on its own final database.
+# Release 2.0 is built, then ECO 2 on it (release 2.1), beside the six-bank derivative (release
+# 3.0), each build with its log in build/. The three configurations are then signed off side by
+# side, each with the project's checks on its own final database.
 signoff:
-	rm -rf $(BASE) build/eco2 build/checks build/signoff.status
-	$(MAKE) views
-	$(MAKE) ECO=eco2 views
+	rm -rf $(BASE) build/eco2 build/l1b6 build/checks build/signoff.status
+	{ { $(MAKE) views && $(MAKE) ECO=eco2 views; } > build/views_icecap_l1b.log 2>&1 \
+	    || echo "icecap_l1b views" >> build/signoff.status; } & \
+	{ $(MAKE) PRODUCT=l1b6 views > build/views_icecap_l1b6.log 2>&1 \
+	    || echo "icecap_l1b6 views" >> build/signoff.status; } & \
+	wait
+	tail -n 30 build/views_icecap_l1b.log build/views_icecap_l1b6.log
+	@if [ -e build/signoff.status ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
 	{ $(SIGNOFF) run signoff/icecap_l1b.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b > build/signoff_icecap_l1b.log 2>&1 \
 	    || echo icecap_l1b >> build/signoff.status; } & \
 	{ $(SIGNOFF) run signoff/icecap_l1b_eco2.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b_eco2 > build/signoff_icecap_l1b_eco2.log 2>&1 \
 	    || echo icecap_l1b_eco2 >> build/signoff.status; } & \
+	{ $(SIGNOFF) run signoff/icecap_l1b6.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b6 > build/signoff_icecap_l1b6.log 2>&1 \
+	    || echo icecap_l1b6 >> build/signoff.status; } & \
 	wait
-	cat build/signoff_icecap_l1b.log build/signoff_icecap_l1b_eco2.log
+	cat build/signoff_icecap_l1b.log build/signoff_icecap_l1b_eco2.log build/signoff_icecap_l1b6.log
 	$(MAKE) -k $(PROJECT_CHECKS) DATABASE=$(BASE)/6_final.odb || echo checks >> build/signoff.status
 	$(MAKE) -k ECO=eco2 $(PROJECT_CHECKS) DATABASE=build/eco2/flow/6_final.odb || echo eco2 checks >> build/signoff.status
+	$(MAKE) -k PRODUCT=l1b6 $(PROJECT_CHECKS) DATABASE=build/l1b6/flow/6_final.odb || echo l1b6 checks >> build/signoff.status
 	@if [ -e build/signoff.status ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
 
 early: $(BUILD)/4_1_scan.odb
@@ -287,21 +307,22 @@ build/checks/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
 	DATABASE=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
 
 scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
-	scripts/scan_shift.py $(FINAL_NETLIST) --order $(SCAN_CHAINS)
+	scripts/scan_shift.py $(FINAL_NETLIST) --order $(SCAN_CHAINS) --top $(DESIGN)
 
 # The limits are judged on the routed database with its extracted parasitics. The clock-tree
 # database gives an estimate with placement parasitics, printed only.
-CHECKS := build/checks$(if $(ECO),/$(ECO))
+CHECKS := build/checks$(if $(ECO),/$(ECO))$(if $(filter l1b6,$(PRODUCT)),/l1b6)
 clock-skew: $(CLOCK_TREE_DB) $(ROUTED_DB) $(subst CORNER,slow,$(ROUTED_SPEF)) $(subst CORNER,fast,$(ROUTED_SPEF))
 	$(if $(CLOCK_TREE_DB),WORK=$(CHECKS)/clock_skew_tree scripts/clock_skew.sh $(CLOCK_TREE_DB))
 	WORK=$(CHECKS)/clock_skew_routed SPEF=$(ROUTED_SPEF) scripts/clock_skew.sh $(ROUTED_DB)
 
 # the RTL of the release (the patched copy for the ECO) and its final netlist
-reset-sim: DESIGN = $(if $(ECO),$(ECO_SRC)/design.json,design.json)
+reset-sim: SOURCES = $(if $(ECO),$(ECO_SRC)/design.json,$(if $(filter l1b6,$(PRODUCT)),$(L1B6_SRC)/design.json,design.json))
 reset-sim: $(FINAL_NETLIST)
 	$(if $(ECO),$(MAKE) eco-sources)
-	WORK=$(CHECKS)/reset_sim_rtl DESIGN=$(DESIGN) scripts/reset_sim.sh
-	WORK=$(CHECKS)/reset_sim_final DESIGN=$(DESIGN) scripts/reset_sim.sh $(FINAL_NETLIST)
+	$(if $(filter l1b6,$(PRODUCT)),$(MAKE) l1b6-sources)
+	WORK=$(CHECKS)/reset_sim_rtl DESIGN=$(SOURCES) scripts/reset_sim.sh
+	WORK=$(CHECKS)/reset_sim_final DESIGN=$(SOURCES) scripts/reset_sim.sh $(FINAL_NETLIST)
 
 # Mutant 103 of release 1.1's sign-off run (bank 3's expected tag loaded in the cycles when read
 # is low) survives the bench. This proves that a slice with that change gives the same outputs as

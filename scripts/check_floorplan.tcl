@@ -110,10 +110,16 @@ foreach bank $banks {
 }
 judge bank_row [expr {![llength $row_problems]}] [expr {[llength $row_problems] ? [join $row_problems {; }] : "MX, south edge, index order, gaps and tag channel"}]
 
+# the table centred on the hub, or table_gap west of the FIFO
 set hub [expr {([$core xMin] + [$core xMax]) / 2}]
 set box [[lindex $table 0] getBBox]
-judge table [expr {[[lindex $table 0] getOrient] eq "R0" && [$box yMax] == [$core yMax] && abs(([$box xMin] + [$box xMax]) / 2 - $hub) <= $site_width * $dbu}] \
-  "[[lindex $table 0] getOrient], north edge, centre [micron [expr {([$box xMin] + [$box xMax]) / 2}]] um"
+set fifo_box [[lindex $fifo 0] getBBox]
+switch $table_site {
+  hub { set placed [expr {abs(([$box xMin] + [$box xMax]) / 2 - $hub) <= $site_width * $dbu}] }
+  fifo { set placed [expr {abs([$fifo_box xMin] - [$box xMax] - $table_gap * $dbu) <= $site_width * $dbu}] }
+}
+judge table [expr {[[lindex $table 0] getOrient] eq "R0" && [$box yMax] == [$core yMax] && $placed}] \
+  "[[lindex $table 0] getOrient], north edge, at the $table_site, centre [micron [expr {([$box xMin] + [$box xMax]) / 2}]] um"
 set box [[lindex $fifo 0] getBBox]
 judge fifo [expr {[[lindex $fifo 0] getOrient] eq "R0" && [$box yMax] == [$core yMax] && [$core xMax] - [$box xMax] < $site_width * $dbu}] \
   "[[lindex $fifo 0] getOrient], north-east corner"

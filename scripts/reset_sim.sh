@@ -41,7 +41,12 @@ else
   fi
 fi
 
-timeout 600 iverilog -g2012 -o "$work/bench.vvp" -s reset_bench scripts/reset_bench.sv "${sources[@]}" "${models[@]}" \
+# the bench names the design's top module
+top=$(python3 -c 'import json; print(json.load(open("'"${DESIGN:-design.json}"'"))["top"])') || fail "no top in ${DESIGN:-design.json}"
+sed "s/^  icecap_l1b dut (/  $top dut (/" scripts/reset_bench.sv > "$work/reset_bench.sv"
+grep -q "^  $top dut (" "$work/reset_bench.sv" || fail "the bench does not instantiate $top"
+
+timeout 600 iverilog -g2012 -o "$work/bench.vvp" -s reset_bench "$work/reset_bench.sv" "${sources[@]}" "${models[@]}" \
   > "$work/iverilog.log" 2>&1 || { grep -v 'sorry:' "$work/iverilog.log" | head -20; fail "Icarus could not build the bench"; }
 
 status=0

@@ -1,2 +1,0 @@
-# one group in each column of the shorter strip
-set spare_columns 7

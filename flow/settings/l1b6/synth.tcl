@@ -1,0 +1,1 @@
+set planned_instances 25500
