@@ -430,9 +430,9 @@ update-views: $(COMMITTED_VIEWS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/
 
-# pin order tables for the neighbours, doc/pin_table.rst
+# pin order tables for the neighbours, doc/pin_table.rst (doc/pin_table_l1b6.rst for the derivative)
 pin-table: $(ROUTED_DB)
-	DATABASE=$(ROUTED_DB) $(OPENROAD) scripts/pin_table.tcl
+	DATABASE=$(ROUTED_DB) OUTPUT=doc/pin_table$(if $(filter l1b6,$(PRODUCT)),_l1b6).rst $(OPENROAD) scripts/pin_table.tcl
 
 # rate switch on the routed database, one mode and corner a session
 ROUTED_SPEFS := $(if $(ROUTED_SPEF),$(ROUTED_SPEF),$(ROUTED_DB:.odb=_CORNER.spef))

@@ -1,10 +1,11 @@
 ICECAP-L1B interface
 ====================
 
-This is the behaviour of ``icecap_l1b`` as seen at its ports and registers.
-Timing budgets and the floorplan are in the specification. ``NBANKS`` is the
-number of ring banks (8 in this build) and also the largest number of
-clusters stored per crossing.
+This is the behaviour of ``icecap_l1b`` and of its six-bank derivative
+``icecap_l1b6`` as seen at their ports and registers, which are the same.
+Timing budgets and the floorplans are in the specification. ``NBANKS`` is
+the number of ring banks (8 in ``icecap_l1b``, 6 in ``icecap_l1b6``) and
+also the largest number of clusters stored per crossing.
 
 Ports
 -----
@@ -242,7 +243,8 @@ while every crossing that a trigger can still select, or that a queued
 trigger holds, is kept. Otherwise the whole crossing is dropped and counted in
 ``DROPPED``. The exact rule is in the specification (ring tail and drop
 rule). With ``m`` clusters in every crossing, latency ``L`` and a queue wait
-of ``W`` crossings, no crossing is dropped while ``m x (L + W) <= 4,094``.
+of ``W`` crossings, no crossing is dropped while ``m x (L + W + 1) <=
+NBANKS x 512 - 2``, which is 4,094 with eight banks and 3,070 with six.
 
 A trigger selects the crossing ``L`` back. Its packet holds:
 

@@ -246,9 +246,9 @@ the pins, and a macro takes its inputs at the end of its slot cycle.
      -
      - cluster bus and fast commands registered at the pins
    * - 0
-     -
-     - read (issued in cycle -2)
-     - read for the next crossing issued
+     - W
+     - write of crossing ``k - 1``
+     - write of entry ``k - 1``; read for the next crossing issued
      - compaction, counters, event number
    * - 1
      - R1

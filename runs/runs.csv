@@ -40,3 +40,6 @@ eco2_dev,signoff,0.559,0,0.079,0,0,522763,working build of ECO 2 with the patche
 eco2_bench,bench,,,,,,,signoff run --only bench on copies of 512b67b with eco/tb.patch: core_reset fails on release 2.0's RTL (34 late-penable writes answered with pslverr) and passes on release 2.1's; all 12 runs pass on release 2.1 (254 accesses swept; 82 writes in the window)
 release_2_1,signoff,0.559,0,0.079,0,0,522763,clean clone (512b67b moved to fc22469 before the ECO stage) with make signoff --record (85 min): SIGNOFF PASS for release 2.0 (31 passed; goals 8 of 8; faults 6 of 6; mutant 11 a survivor on the loaded machine; 29 of 30) and release 2.1 (32 passed; frozen 13 of 13; goals 15 of 15 with 0 cells added/removed/moved/resized and 23 nets rerouted; faults 7 of 7); project checks pass on both; power 22.521 mW each
 release_2_1_bars,signoff,0.559,0,0.079,0,0,522763,signoff run --release on the build of release_2_1 with its record committed: SIGNOFF PASS for release 2.0 (32 passed) and release 2.1 (33 passed); record 20 of 20 each
+l1b6_first_synthesis,synth,,,,,,267943,working build of 3059749: 14139 cells of the six-bank derivative (release 2.1's RTL at NBANKS = 6) without ABC buffers against 25500 planned placed instances; 267537 um2 at the floorplan
+l1b6_table_hub,grt,0.537,0,-0.471,0,,,trial placement of the derivative with the table at the hub (working build of 3059749): placed setup +0.756 ns; global route 0 overflow; 2.066 m of wire; Metal2 31.4% Metal4 4.5%; func_640 with placement estimates after global route
+l1b6_table_fifo,grt,0.504,0,-0.425,0,,,trial placement with the table 20 um west of the FIFO: placed setup +0.672 ns; global route 0 overflow; 1.992 m of wire; Metal2 28.6% Metal4 1.9%; chosen
