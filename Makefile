@@ -369,6 +369,32 @@ config-upset:
 	grep '^upset:' $(UPSET)/vvp.log
 	tail -1 $(UPSET)/vvp.log | grep -x 'UPSET PASS'
 
+# Ring arithmetic of the six-bank derivative against a direct model of its 3,072 entries: the
+# writer for every pointer, tail and count, the gather for every start and count, the intake for
+# every valid pattern, and the queue wait that fits at latency 500.
+# CHECK_CASE=tests/cases/ring_pair_wrap_four.patch runs them on a copy with that patch, where they
+# must fail.
+RING_SWEEP := build/checks/ring_sweep
+RING_SWEEP_BENCHES := writer gather intake budget
+.PHONY: ring-sweep
+ring-sweep: l1b6-sources
+	rm -rf $(RING_SWEEP)
+	mkdir -p $(RING_SWEEP)
+	cp -r $(L1B6_SRC)/rtl $(RING_SWEEP)/
+	$(if $(CHECK_CASE),patch -s -d $(RING_SWEEP) -p1 < $(CHECK_CASE))
+	for bench in $(RING_SWEEP_BENCHES); do \
+	  verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
+	    --top-module $${bench}_sweep_tb -Mdir $(RING_SWEEP)/$$bench \
+	    $(addprefix $(RING_SWEEP)/rtl/,icecap_l1b_pkg.sv clock_gate.sv slot_sequencer.sv intake.sv \
+	      ring_writer.sv pointer_table.sv trigger_match.sv read_gather.sv) \
+	    tests/formal/cells.sv tests/ring/table_sram_model.sv tests/ring/$${bench}_sweep_tb.sv \
+	    > $(RING_SWEEP)/$$bench.build.log 2>&1 || { tail -20 $(RING_SWEEP)/$$bench.build.log; exit 1; }; \
+	  timeout 600 $(RING_SWEEP)/$$bench/V$${bench}_sweep_tb > $(RING_SWEEP)/$$bench.log 2>&1 \
+	    || { tail -20 $(RING_SWEEP)/$$bench.log; exit 1; }; \
+	  grep -E '^(writer|gather|intake|budget) ' $(RING_SWEEP)/$$bench.log | tail -1; \
+	  grep -qx 'SWEEP PASS' $(RING_SWEEP)/$$bench.log || { grep MISMATCH $(RING_SWEEP)/$$bench.log | head -5; exit 1; }; \
+	done
+
 # reports for timing closure, not checks; logs and reports go to REPORTS
 REPORTS ?= build/checks
 report = rm -f $(REPORTS)/$(2).txt; REPORT=$(REPORTS)/$(2).txt $(1) > $(REPORTS)/$(2).log 2>&1 \
