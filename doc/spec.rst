@@ -169,6 +169,101 @@ pair). At eight clusters per crossing and ``L = 500``, only 11 crossings of
 queue wait fit, so a heavier backlog drops crossings, as specified, and the
 drops are counted.
 
+Six banks
+---------
+
+ICECAP-L1B6 sets ``NBANKS`` = 6, so ``PAIRS`` = 3 and the ring has 3,072
+entries in 1,536 pairs. Six is not a power of two, so no bank or pair index is
+taken from the low bits of an address. The pair field of a pointer wraps by a
+compare with ``PAIRS`` and carries into the row, the bank rotations are modulo
+six on loop constants, and the row is a plain 9-bit count, so row 511 is
+followed by row 0. The start field keeps its eight-bank layout, and pair code
+3 is never written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Eight banks
+     - Six banks
+   * - ring entries (pairs)
+     - 4,096 (2,048)
+     - 3,072 (1,536)
+   * - entry of start field {row, pair}
+     - 8 x row + 2 x pair
+     - 6 x row + 2 x pair
+   * - pair field
+     - 0 to 3
+     - 0 to 2, code 3 unused
+   * - pointer advance of a stored crossing
+     - 0 to 4 pairs
+     - 0 to 3 pairs
+   * - free room
+     - (tail - wp) mod 4,096
+     - (tail - wp) mod 3,072
+   * - clusters stored per crossing (count field)
+     - 0 to 8
+     - 0 to 6
+   * - count codes never written
+     - 9 to 14
+     - 7 to 14
+   * - ``CAP`` range and reset value
+     - 0 to 8, 8
+     - 0 to 6, 6
+   * - ``ECC_TEST_CLUSTER`` range
+     - 0 to 7
+     - 0 to 5
+   * - ``INFO``
+     - 8
+     - 6
+   * - clusters pulled by the two read slots of a crossing
+     - 16
+     - 12
+
+Cluster *s* of a crossing that starts at {row, pair} is written to entry
+``(6 x row + 2 x pair + s) mod 3,072``, which is bank
+``(2 x pair + s) mod 6``, in the next row for the banks below ``2 x pair``.
+A crossing of six clusters at pair 2 therefore takes banks 4 and 5 of its row
+and banks 0 to 3 of the next, and one at row 511 continues in row 0. The next
+crossing starts at the next row, pair 2. read_gather enables the same lanes
+and rows and returns cluster *s* from bank ``(2 x pair + s) mod 6``, so the
+words leave in cluster order. The ``ECC_TEST`` pattern of cluster *i* lands
+in the bank of entry start + *i*, so clusters 0 to 5 of a full crossing reach
+every bank. A write of 7 or more to ``CAP``, or of 6 or 7 to
+``ECC_TEST_CLUSTER``, is refused with PSLVERR. With seven or eight valid
+lanes, the first six in lane order are stored and the truncated flag is set.
+
+The drop rule is computed from the pointer one, two and three pairs ahead,
+which ring_writer holds for the write slot. A crossing is dropped when the
+tail equals one of the first ``p / 2`` of them, which is the test that *p* is
+not less than the free room, taken modulo 3,072. The tail is always a start
+field that ring_writer wrote, or start 0, the write pointer at reset, in the
+window after a core reset, so it never carries pair code 3. At ``L`` = 500
+the window holds 500 crossings of at most 3,000 entries, which fit in 3,070,
+so nothing is dropped in it.
+
+With *m* entries stored per crossing, latency *L* and a queue wait of *W*
+crossings, nothing is dropped while ``m x (L + W) <= 3,070`` (3,072 entries
+less one free pair), against 4,094 at eight banks. A trigger taken at
+crossing *k* waits *W* crossings when its bank reads are issued no later than
+cycle 0 of crossing ``k + W``, ahead of that crossing's drop decision. At six
+clusters per crossing and ``L`` = 500 a wait of 11 crossings fits
+(6 x 511 = 3,066 entries), as at eight banks (8 x 511 = 4,088), and a wait of
+12 crossings drops one crossing.
+
+``make ring-sweep`` checks these rules on the derivative's patched sources
+against a direct model of the 3,072 entries. It drives ring_writer with every
+pointer pair, tail pair and count from 0 to 6 (16,516,620 crossings),
+read_gather with every start pair and count from 1 to 6 (9,216 reads, 13
+entries across row 511 to row 0) and intake with all 512 patterns of valids
+and overflow. A run of slot_sequencer, ring_writer, pointer_table and
+trigger_match at ``L`` = 500 with full crossings drops nothing between reset
+and the trigger and nothing at waits of 1 to 11 crossings, and one crossing
+at a wait of 12. All four pass, and the writer sweep fails with the pair
+field wrapping at four (``tests/cases/ring_pair_wrap_four.patch``).
+packet_builder, the header count, the cap and the register ranges are read,
+not simulated, at six banks.
+
 ECC test
 --------
 
