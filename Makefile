@@ -371,11 +371,12 @@ config-upset:
 
 # Ring arithmetic of the six-bank derivative against a direct model of its 3,072 entries: the
 # writer for every pointer, tail and count, the gather for every start and count, the intake for
-# every valid pattern, and the queue wait that fits at latency 500.
+# every valid pattern, the queue wait that fits at latency 500, and the CAP, ECC_TEST_CLUSTER and
+# INFO registers.
 # CHECK_CASE=tests/cases/ring_pair_wrap_four.patch runs them on a copy with that patch, where they
 # must fail.
 RING_SWEEP := build/checks/ring_sweep
-RING_SWEEP_BENCHES := writer gather intake budget
+RING_SWEEP_BENCHES := writer gather intake budget config
 .PHONY: ring-sweep
 ring-sweep: l1b6-sources
 	rm -rf $(RING_SWEEP)
@@ -385,13 +386,13 @@ ring-sweep: l1b6-sources
 	for bench in $(RING_SWEEP_BENCHES); do \
 	  verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
 	    --top-module $${bench}_sweep_tb -Mdir $(RING_SWEEP)/$$bench \
-	    $(addprefix $(RING_SWEEP)/rtl/,icecap_l1b_pkg.sv clock_gate.sv slot_sequencer.sv intake.sv \
-	      ring_writer.sv pointer_table.sv trigger_match.sv read_gather.sv) \
+	    $(addprefix $(RING_SWEEP)/rtl/,icecap_l1b_pkg.sv clock_gate.sv sync_cell.sv slot_sequencer.sv intake.sv \
+	      ring_writer.sv pointer_table.sv trigger_match.sv read_gather.sv status_counters.sv config_regs.sv) \
 	    tests/formal/cells.sv tests/ring/table_sram_model.sv tests/ring/$${bench}_sweep_tb.sv \
 	    > $(RING_SWEEP)/$$bench.build.log 2>&1 || { tail -20 $(RING_SWEEP)/$$bench.build.log; exit 1; }; \
 	  timeout 600 $(RING_SWEEP)/$$bench/V$${bench}_sweep_tb > $(RING_SWEEP)/$$bench.log 2>&1 \
 	    || { tail -20 $(RING_SWEEP)/$$bench.log; exit 1; }; \
-	  grep -E '^(writer|gather|intake|budget) ' $(RING_SWEEP)/$$bench.log | tail -1; \
+	  grep -E '^(writer|gather|intake|budget|config) ' $(RING_SWEEP)/$$bench.log | tail -1; \
 	  grep -qx 'SWEEP PASS' $(RING_SWEEP)/$$bench.log || { grep MISMATCH $(RING_SWEEP)/$$bench.log | head -5; exit 1; }; \
 	done
 

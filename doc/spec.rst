@@ -259,10 +259,11 @@ entries across row 511 to row 0) and intake with all 512 patterns of valids
 and overflow. A run of slot_sequencer, ring_writer, pointer_table and
 trigger_match at ``L`` = 500 with full crossings drops nothing between reset
 and the trigger and nothing at waits of 1 to 11 crossings, and one crossing
-at a wait of 12. All four pass, and the writer sweep fails with the pair
-field wrapping at four (``tests/cases/ring_pair_wrap_four.patch``).
-packet_builder, the header count, the cap and the register ranges are read,
-not simulated, at six banks.
+at a wait of 12. A last run writes every value from 0 to 15 and four wider
+ones to ``CAP`` and ``ECC_TEST_CLUSTER`` and reads them back with ``INFO``.
+All five pass, and the writer sweep fails with the pair field wrapping at
+four (``tests/cases/ring_pair_wrap_four.patch``). packet_builder and the
+header count are not part of the sweep.
 
 ECC test
 --------
