@@ -369,6 +369,20 @@ config-upset:
 	grep '^upset:' $(UPSET)/vvp.log
 	tail -1 $(UPSET)/vvp.log | grep -x 'UPSET PASS'
 
+# Proof by induction that the six-bank ring_writer places every crossing, drops it and advances
+# its pointer as a direct model of the 3,072-entry ring does, for any inputs. CHECK_CASE runs it
+# on a copy with that patch, where it must fail.
+RING_PROOF := build/checks/ring_proof
+.PHONY: prove-ring-writer
+prove-ring-writer: l1b6-sources
+	rm -rf $(RING_PROOF)
+	mkdir -p $(RING_PROOF)
+	cp -r $(L1B6_SRC)/rtl $(RING_PROOF)/
+	$(if $(CHECK_CASE),patch -s -d $(RING_PROOF) -p1 < $(CHECK_CASE))
+	sby -f -d $(RING_PROOF)/sby tests/formal/ring_writer.sby > $(RING_PROOF)/sby.log 2>&1 \
+	  || { grep -m5 'failed\|Error\|ERROR' $(RING_PROOF)/sby.log; exit 1; }
+	tail -1 $(RING_PROOF)/sby.log | grep 'DONE (PASS, rc=0)$$'
+
 # Ring arithmetic of the six-bank derivative against a direct model of its 3,072 entries: the
 # writer for every pointer, tail and count, the gather for every start and count, the intake for
 # every valid pattern, the queue wait that fits at latency 500, and the CAP, ECC_TEST_CLUSTER and

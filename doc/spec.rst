@@ -251,8 +251,11 @@ clusters per crossing and ``L`` = 500 a wait of 11 crossings fits
 (6 x 511 = 3,066 entries), as at eight banks (8 x 511 = 4,088), and a wait of
 12 crossings drops one crossing.
 
-``make ring-sweep`` checks these rules on the derivative's patched sources
-against a direct model of the 3,072 entries. It drives ring_writer with every
+``make prove-ring-writer`` proves by induction, on the derivative's patched
+sources, that ring_writer places, drops and advances exactly as a direct model
+of the 3,072 entries does, for any clusters, counts from 0 to 6, tails with
+pair codes 0 to 2, ``ECC_TEST`` inputs and resets. ``make ring-sweep`` checks
+the same model by simulation. It drives ring_writer with every
 pointer pair, tail pair and count from 0 to 6 (16,516,620 crossings),
 read_gather with every start pair and count from 1 to 6 (9,216 reads, 13
 entries across row 511 to row 0) and intake with all 512 patterns of valids
@@ -261,8 +264,9 @@ trigger_match at ``L`` = 500 with full crossings drops nothing between reset
 and the trigger and nothing at waits of 1 to 11 crossings, and one crossing
 at a wait of 12. A last run writes every value from 0 to 15 and four wider
 ones to ``CAP`` and ``ECC_TEST_CLUSTER`` and reads them back with ``INFO``.
-All five pass, and the writer sweep fails with the pair field wrapping at
-four (``tests/cases/ring_pair_wrap_four.patch``). packet_builder and the
+The proof and all five runs pass, and the proof and the writer sweep fail
+with the pair field wrapping at four
+(``tests/cases/ring_pair_wrap_four.patch``). packet_builder and the
 header count are not part of the sweep.
 
 ECC test

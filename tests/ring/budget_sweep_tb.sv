@@ -141,8 +141,8 @@ module budget_sweep_tb;
     crossings++;
   endtask
 
-  // A trigger waits W crossings: its reads are issued in the strobe cycle of
-  // crossing k + W, before that crossing's write slot.
+  // A trigger waits W crossings: its reads are issued in cycle 0 of crossing
+  // k + W, ahead of that crossing's drop decision.
   task automatic run(input int wait_crossings, output int dropped, output int no_data);
     int trigger_index;
     rst_n = 1'b0;

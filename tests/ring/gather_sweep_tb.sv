@@ -144,7 +144,7 @@ module gather_sweep_tb;
     cases++;
   endtask
 
-  // every start pair and every count 0 to NBANKS
+  // every start pair and every count 1 to NBANKS
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
