@@ -238,15 +238,15 @@ which ring_writer holds for the write slot. A crossing is dropped when the
 tail equals one of the first ``p / 2`` of them, which is the test that *p* is
 not less than the free room, taken modulo 3,072. The tail is always a start
 field that ring_writer wrote, or start 0, the write pointer at reset, in the
-window after a core reset, so it never carries pair code 3. At ``L`` = 500
-the window holds 500 crossings of at most 3,000 entries, which fit in 3,070,
-so nothing is dropped in it.
+window after a core reset, so it never carries pair code 3. The window lasts
+``L`` crossings, at most 500 of at most 3,000 entries, which fit in 3,070, so
+nothing is dropped in it.
 
 With *m* entries stored per crossing, latency *L* and a queue wait of *W*
 crossings, nothing is dropped while ``m x (L + W) <= 3,070`` (3,072 entries
 less one free pair), against 4,094 at eight banks. A trigger taken at
-crossing *k* waits *W* crossings when its bank reads are issued no later than
-cycle 0 of crossing ``k + W``, ahead of that crossing's drop decision. At six
+crossing *k* has waited *W* crossings when its bank reads are issued in
+cycle 0 of crossing ``k + W``, just ahead of that crossing's drop decision. At six
 clusters per crossing and ``L`` = 500 a wait of 11 crossings fits
 (6 x 511 = 3,066 entries), as at eight banks (8 x 511 = 4,088), and a wait of
 12 crossings drops one crossing.
@@ -255,8 +255,8 @@ clusters per crossing and ``L`` = 500 a wait of 11 crossings fits
 sources, that ring_writer places, drops and advances exactly as a direct model
 of the 3,072 entries does, for any clusters, counts from 0 to 6, tails with
 pair codes 0 to 2, ``ECC_TEST`` inputs and resets. ``make ring-sweep`` checks
-the same model by simulation. It drives ring_writer with every
-pointer pair, tail pair and count from 0 to 6 (16,516,620 crossings),
+the same model by simulation. It drives ring_writer with every pointer pair,
+tail pair and count from 0 to 6 (16,516,620 crossings),
 read_gather with every start pair and count from 1 to 6 (9,216 reads, 13
 entries across row 511 to row 0) and intake with all 512 patterns of valids
 and overflow. A run of slot_sequencer, ring_writer, pointer_table and
