@@ -73,11 +73,11 @@ ci:
 	wait
 	@cat build/ci_l1b.log build/ci_l1b6.log
 	@if [ -e build/ci.status ]; then echo "ci: failed: $$(tr '\n' ' ' < build/ci.status)"; rm build/ci.status; exit 1; fi
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 ci-l1b: function function-eco2 prove-expected-tag prove-read-pointer-reset config-upset place early check-floorplan
 
-ci-l1b6: function-l1b6 place early check-floorplan
+ci-l1b6: function-l1b6 prove-ring-writer ring-sweep place early check-floorplan
 
 # lock, testbench, coverage and mutants need only the sources
 function:

@@ -243,7 +243,8 @@ while every crossing that a trigger can still select, or that a queued
 trigger holds, is kept. Otherwise the whole crossing is dropped and counted in
 ``DROPPED``. The exact rule is in the specification (ring tail and drop
 rule). With ``m`` clusters in every crossing, latency ``L`` and a queue wait
-of ``W`` crossings, no crossing is dropped while ``m x (L + W + 1) <=
+of ``W`` crossings (counted to the crossing in whose first cycle the
+trigger's reads are issued), no crossing is dropped while ``m x (L + W) <=
 NBANKS x 512 - 2``, which is 4,094 with eight banks and 3,070 with six.
 
 A trigger selects the crossing ``L`` back. Its packet holds:
