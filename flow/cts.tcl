@@ -272,6 +272,15 @@ check_placement -verbose -report_file_name $build/reports/cts_placement.rpt
 set ::clock_tree_built 1
 read_mode func_640
 estimate_parasitics -placement
+
+# The scan_clk legs are data nets in the functional modes, so the repair stage buffers their long
+# wires after the legs stage has balanced them. Where leg_wire_length is set, long wires are
+# buffered here instead, so that the legs are balanced as they will be built.
+if {$leg_wire_length ne ""} {
+  repair_design -max_wire_length $leg_wire_length
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_arrivals $build/reports/cts_arrivals.txt
 
 global_connect

@@ -23,4 +23,8 @@ set leaf_reach 200
 set leaf_diameter 150
 set leaf_copy sg13g2_buf_8
 
+# longest wire (um) left unbuffered at the end of the tree stage, or empty to leave the wires to
+# the repair stage
+set leg_wire_length {}
+
 product_settings cts
