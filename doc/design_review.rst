@@ -332,3 +332,62 @@ corrected. The release 2.1 sign-off run is run ``release_2_1``.
      - The Resets table says that an access in progress when ``presetn`` falls never completes, and that its write has taken effect if ``presetn`` falls after the core's write edge.
      - not covered by a bench run
 
+
+Release 3.0 review
+------------------
+
+The plan of the six-bank derivative ICECAP-L1B6 (the ICECAP-L1B6 section of
+the specification with the sections it inherits, the interface description
+and the derivative's limits) was reviewed against the requirements by a
+reviewer who had no part in it. The reviewer recomputed the outline, the
+bank row, the band at the hub and the pin spans from the kit's LEF files,
+worked the pointer and ring cases at six banks by hand, and read the clock
+and power plans. The review ran beside the two trial placements that chose
+the table's place (runs ``l1b6_table_hub`` and ``l1b6_table_fifo``) and
+before the derivative's floorplan was committed. The plan was then
+corrected. The release 3.0 sign-off run is run ``release_3_0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The derivative's section pointed to a "Six banks" section that was not yet written, so the ring budget in force was the eight-bank ``m x (L + W) <= 4,094`` of the ring tail section and the interface description. With ``m`` = 6, ``L`` = 500 and ``W`` = 100 it promises no drop, which a ring of 3,072 entries cannot hold.
+     - serious
+     - The specification's Six banks section gives the ring of 3,072 entries, the start field, the advance, the free room and the budget ``m x (L + W) <= 3,070``, and the interface description states the budget as ``NBANKS x 512 - 2`` for both blocks.
+     - bench run ``+test=ring_full`` at six banks (drop count against the model), ``make ring-sweep`` (the queue wait at latency 500)
+   * - 2
+     - Binary arithmetic on the start field {row, pair} fails at six banks: ``{10, 2}`` advanced by one pair gives the missing bank 6, and an 11-bit subtraction of ``{0, 0} - {511, 2}`` reads 4 entries of room where there are 2, so a 2-cluster crossing would be written and the next one would overwrite a queued crossing.
+     - serious
+     - The RTL never subtracts pointers. The pair field wraps by a compare with ``PAIRS`` and carries into the row, and a crossing is dropped when the tail equals one of the pointers one to ``p / 2`` pairs ahead. The Six banks section says so, and pair code 3 is never written.
+     - ``make prove-ring-writer`` (induction against a direct model of the ring), ``make ring-sweep`` (every pointer, tail and count), bench run ``+test=ring_full`` (the wrap at 3,072)
+   * - 3
+     - The budget is one crossing optimistic: with the tail at crossing ``k - L - W``, ``L + W`` crossings are stored when crossing ``k`` is decided, so ``m x (L + W + 1) <= 3,070`` and ``W <= 10`` at ``m`` = 6 and ``L`` = 500.
+     - minor
+     - The budget holds with ``W`` counted to the crossing in whose first cycle the trigger's reads are issued, just ahead of that crossing's drop decision, which the Six banks section and the interface description now state. With that count 11 crossings of wait fit at ``L`` = 500 and 12 drop one, at six and at eight banks.
+     - ``make ring-sweep`` (budget bench: waits of 1 to 11 drop nothing, 12 drops one)
+   * - 4
+     - Seven spare columns put the middle column's group over the ``xtag`` channel at the hub, and two columns have no bank to the south, where "halfway between the macros" is not defined.
+     - minor
+     - The derivative keeps eight columns, so no column's middle falls in the channel. A column with no macro to the south or north takes the core edge as the band's edge, and ``make check-floorplan`` counts the groups by region.
+     - ``check-floorplan`` on the derivative's final database (18 groups, 252 cells)
+   * - 5
+     - The slot schedule listed a bank read in cycle 0, which is the write slot.
+     - minor
+     - Row 0 of the schedule is the write slot, with the write of crossing ``k - 1``.
+     - reading only
+   * - 6
+     - The narrowest ``ro_clk`` phase of 6.2375 ns has 37.5 ps over the limit, and the OR of the rate switch falls 56 ps later than it rises at slow, so a zero-delay simulation cannot show the phase at the pin.
+     - minor
+     - As in release 2.0, a NAND and a NOR with tied inputs ahead of the port buffer balance the edges, and the phase at the pin is taken from the routed database at slow and fast.
+     - ``make PRODUCT=l1b6 rate-switch-timing`` on the derivative's final database
+   * - 7
+     - The locked limits give ``fc_phase`` no output budget, so sign-off would not hold it to 3.3 ns.
+     - minor
+     - No change: the sign-off settings that both blocks share (``signoff/icecap_l1b.common.toml``) give ``fc_phase`` its 3.3 ns output budget. The reviewer was not given them.
+     - ``slack`` and ``sdc`` of run ``release_3_0``
