@@ -1,6 +1,6 @@
 --- a/tb/icecap_l1b_tb.sv
 +++ b/tb/icecap_l1b_tb.sv
-@@ -363,6 +363,10 @@
+@@ -372,6 +372,10 @@
    task automatic assert_core_reset();
      do @(posedge clk_core); while (core_cycle != last_strobe);
      #(core_period * 0.4);
@@ -11,7 +11,7 @@
      rst_core_n = 0;
      skip_cycle = core_cycle;
      xtag_cycles.delete();
-@@ -602,7 +606,7 @@
+@@ -611,7 +615,7 @@
      paddr = $urandom;
      pwdata = {$urandom};
      if (model.core_in_reset != in_reset) fail("stimulus: core reset changed during an unordered APB access");
@@ -20,7 +20,7 @@
      access_from = from;
      @(negedge pclk);
      if (pready !== 1'b0) fail($sformatf("APB %s 0x%02h: pready high for more than one cycle", kind, addr));
-@@ -687,7 +691,7 @@
+@@ -696,7 +700,7 @@
          fail("ro_clk did not start within eight cycles after the readout reset");
          start_limit = -1.0;
        end
@@ -29,7 +29,7 @@
            && $realtime > readout_release_time + 1500.0 && $realtime > model.rate_changed_at + 1500.0) begin
          if (stable_class != model.rate)
            fail($sformatf("ro_clk runs at %s, RATE is %0d", stable_class == 1 ? "640 Mb/s" : "320 Mb/s", model.rate));
-@@ -1075,9 +1079,200 @@
+@@ -1104,9 +1108,200 @@
      trigger_outstanding = 8;
      wait_delivered(15);
      core_release_phases();
@@ -252,7 +252,7 @@
      bit readout_in_reset = 0;
      real readout_reset_from = 0.0;
      bit readout_flush_open = 0;
-@@ -419,15 +425,25 @@
+@@ -421,15 +427,25 @@
      // resets
  
      function void core_reset_assert(real now);
@@ -280,7 +280,7 @@
        link_rule_from = NEVER;
        core_state_reset(now);
        note("core reset asserted");
-@@ -446,6 +462,7 @@
+@@ -448,6 +464,7 @@
  
      function void apb_reset_assert(real now);
        rate = 0;
@@ -288,7 +288,7 @@
        rate_changed_at = now;
      endfunction
  
-@@ -865,7 +882,7 @@
+@@ -870,7 +887,7 @@
      endfunction
  
      function void apb_end(bit write, logic [7:0] addr, logic [31:0] data, logic [31:0] rdata, bit err,
@@ -297,7 +297,7 @@
        logic [7:0] word;
        bit may_fail;
        bit expect_err;
-@@ -877,7 +894,7 @@
+@@ -882,7 +899,7 @@
        word = {addr[7:2], 2'b00};
        what = $sformatf("%s 0x%02h", write ? "write" : "read", addr);
        if (from < core_reset_from && to >= core_reset_from) begin
@@ -306,7 +306,7 @@
          return;
        end
        if (core_in_reset || (from >= core_reset_from && from <= core_reset_to)) begin
-@@ -917,6 +934,7 @@
+@@ -922,6 +939,7 @@
            ADDR_RATE: begin
              rate_changed_at = to;
              rate = data[0];
@@ -314,7 +314,7 @@
            end
            ADDR_ECC_TEST: begin
              ecc_pattern = data;
-@@ -937,7 +955,15 @@
+@@ -942,7 +960,15 @@
            ADDR_CTRL: expect_data = {30'b0, ro_en, trig_en};
            ADDR_LATENCY: expect_data = latency;
            ADDR_CAP: expect_data = cap;
@@ -331,7 +331,7 @@
            ADDR_ECC_TEST: begin
              expect_data = ecc_pattern;
              if (ecc_used_at >= from - cycles(16)) check_data = 0;
-@@ -968,6 +994,95 @@
+@@ -973,6 +999,95 @@
          fail($sformatf("APB %s data 0x%08h: pslverr %0d, expected %0d", what, data, err, expect_err));
        else if (!err && check_data && rdata !== expect_data)
          fail($sformatf("APB %s: read 0x%08h, expected 0x%08h", what, rdata, expect_data));

@@ -89,6 +89,9 @@ module icecap_l1b_tb;
 
   // crossing stimulus
 
+  localparam int LANES = 8;
+  localparam int PAIRS = NBANKS / 2;
+
   typedef struct {
     int count;
     bit overflow;
@@ -112,7 +115,7 @@ module icecap_l1b_tb;
   int fill_count = 0;
   bit fill_adaptive = 0;
   int pair_short = 0;                     // 1 while filling, then 2 on through the sequence
-  int pair_sequence[$] = '{0, 8, 2, 1, 0, 8, 8, 8};
+  int pair_sequence[$] = '{0, LANES, 2, 1, 0, NBANKS, LANES, NBANKS};
   bit pair_overflow[$] = '{0, 0, 1, 0, 0, 0, 1, 0};
   bit profile_overflow = 0;
   int overflow_percent = 0;
@@ -134,6 +137,8 @@ module icecap_l1b_tb;
   int release_lead = 0;
   bit release_strobes = 0;
   int release_cycle = -100;
+  int marked_lanes[int];
+  bit marked_overflow[int];
 
   function automatic plan_t crossing_plan(int count = -1);
     plan_t plan;
@@ -159,7 +164,7 @@ module icecap_l1b_tb;
     int lane;
     lanes = '0;
     while ($countones(lanes) < count) begin
-      lane = $urandom_range(7, 0);
+      lane = $urandom_range(LANES - 1, 0);
       lanes[lane] = 1'b1;
     end
     return lanes;
@@ -193,7 +198,7 @@ module icecap_l1b_tb;
     if (quiet_clusters > 0) return 0;
     if (pair_short == 1) begin
       model.room_bounds(strobe_time, low, high);
-      if (low >= 12) return NBANKS;
+      if (low >= NBANKS + 4) return NBANKS;
       if (low != high) return 0;
       if (low > 2) return low - 2;
       pair_short = 2;
@@ -274,7 +279,7 @@ module icecap_l1b_tb;
 
     lanes = choose_lanes(count);
     bus = random_bus();
-    for (int lane = 0; lane < 8; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (lanes[lane]) clusters.push_back(bus[15*lane +: 15]);
     end
     clu_strobe = 1;
@@ -290,7 +295,11 @@ module icecap_l1b_tb;
     xtag_values.push_back(crossing_number % 512);
     last_accepted = core_cycle;
     phase_cycles.push_back(core_cycle + 3);
-    if (plan.mark) marked[index] = 1;
+    if (plan.mark) begin
+      marked[index] = 1;
+      marked_lanes[index] = count;
+      marked_overflow[index] = plan.overflow;
+    end
     if (plan.extra_strobe > 0) extra_cycle = core_cycle + plan.extra_strobe;
     if (plan.loose_commands > 0) loose_cycle = core_cycle + plan.loose_commands;
   endtask
@@ -726,6 +735,26 @@ module icecap_l1b_tb;
     repeat (40) @(posedge clk_core);
   endtask
 
+  // Packets of NBANKS clusters fill the FIFO while the link is off. Where the
+  // next full packet could still fit within the model's margin, header-only
+  // packets (CAP 0) top it up, so that later triggers surely wait in the queue.
+  task automatic fill_fifo(int every);
+    int words;
+    trigger_every = every;
+    trigger_budget = FIFO_SURE_WORDS / (NBANKS + 1);
+    words = trigger_budget * (NBANKS + 1);
+    while (trigger_budget != 0) @(posedge clk_core);
+    trigger_every = 0;
+    if (words - 2 + NBANKS + 1 > FIFO_MAYBE_WORDS) return;
+    write_reg(ADDR_CAP, 0);
+    while (words - 2 + NBANKS + 1 <= FIFO_MAYBE_WORDS) begin
+      send_trigger();
+      wait_crossings(every);
+      words++;
+    end
+    write_reg(ADDR_CAP, NBANKS);
+  endtask
+
   task automatic stop_triggers();
     trigger_every = 0;
     trigger_budget = -1;
@@ -890,7 +919,7 @@ module icecap_l1b_tb;
 
     // uncontended triggers, two in each queue entry
     for (int i = 0; i < 2 * QUEUE_DEPTH; i++) begin
-      send_trigger(i % 9);
+      send_trigger(i % (LANES + 1));
       wait_crossings(14);
       check_reg(ADDR_TRIGGER_LATENCY);
       wait_crossings(6);
@@ -1392,18 +1421,23 @@ module icecap_l1b_tb;
     write_reg(ADDR_CTRL, 32'h2);
     write_reg(ADDR_LATENCY, 20);
     write_reg(ADDR_CTRL, 32'h3);
-    for (int pass = 0; pass < NBANKS / 2; pass++) begin
-      plans.push_back(crossing_plan(4));
+    bit_banks.delete();
+    for (int pass = 0; pass < PAIRS; pass++) begin
+      plans.push_back(crossing_plan(pass_lead(35)));
       for (int bit_index = 0; bit_index < 32; bit_index++) flip_crossing(32'h1 << bit_index);
       flip_crossing(32'h0000_0003 << (2 * pass));
       flip_crossing(32'h0000_4000 | 32'h0000_8000 << (3 * pass));
       flip_crossing(32'h0400_0000 << pass | 32'h8000_0000);
     end
+    check_bit_banks(0);
     wait_crossings(30);
     wait_drained();
     ecc_patterns();
     finish_run();
   endtask
+
+  // banks in which each single-bit pattern has landed
+  bit bit_banks[int][int];
 
   task automatic flip_crossing(logic [31:0] pattern);
     plan_t plan;
@@ -1412,7 +1446,25 @@ module icecap_l1b_tb;
     plan.mark = 1;
     plans.push_back(plan);
     wait_crossings(2);
+    if ($countones(pattern) == 1 && model.ecc_pattern == 0 && model.ecc_used_crossing >= model.crossings - 2)
+      bit_banks[model.ecc_used_entry % NBANKS][$clog2(pattern)] = 1;
   endtask
+
+  // A pass of two-cluster crossings moves the start by one pair for each. The
+  // crossing ahead of a pass of that many is chosen so that each pass starts one
+  // pair on from the last, and the passes visit every pair.
+  function automatic int pass_lead(int crossings);
+    return 2 * wrap(1 - crossings, PAIRS);
+  endfunction
+
+  function automatic void check_bit_banks(int parity);
+    for (int bank = parity; bank < NBANKS; bank += 2) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if (!bit_banks.exists(bank) || !bit_banks[bank].exists(bit_index))
+          fail($sformatf("stimulus: no single error in bit %0d of bank %0d", bit_index, bank));
+      end
+    end
+  endfunction
 
   // a data bit inverted with the check bits of its column is a codeword
   function automatic logic [31:0] codeword(int data_bit);
@@ -1567,11 +1619,12 @@ module icecap_l1b_tb;
     for (int bit_index = 3; bit_index < 32; bit_index++)
       write_reg(ADDR_ECC_TEST_CLUSTER, (32'h1 << bit_index) | bit_index % NBANKS);
     write_reg(ADDR_ECC_TEST_CLUSTER, 32'hFFFF_FFFF);
+    for (int value = NBANKS; value < 1 << 3; value++) write_reg(ADDR_ECC_TEST_CLUSTER, value);
     check_reg(ADDR_ECC_TEST_CLUSTER);
     write_reg(ADDR_ECC_TEST_CLUSTER | 8'h3, 5);
     check_reg(ADDR_ECC_TEST_CLUSTER | 8'h1);
 
-    // every kind in every bank, from start banks 0 to 6
+    // every kind in every bank, from every even start bank
     for (int kind = 0; kind < 3; kind++) begin
       for (int bank = 0; bank < NBANKS; bank++) begin
         int index;
@@ -1586,17 +1639,19 @@ module icecap_l1b_tb;
 
     // every bit of the word in every odd bank, cluster 1 of two
     write_reg(ADDR_ECC_TEST_CLUSTER, 1);
-    for (int pass = 0; pass < NBANKS / 2; pass++) begin
-      plans.push_back(crossing_plan(2));
+    bit_banks.delete();
+    for (int pass = 0; pass < PAIRS; pass++) begin
+      plans.push_back(crossing_plan(pass_lead(32)));
       for (int bit_index = 0; bit_index < 32; bit_index++) flip_crossing(32'h1 << bit_index);
     end
-    corrected += 32 * NBANKS / 2;
+    check_bit_banks(1);
+    corrected += 32 * PAIRS;
     check_ecc_counters(corrected, uncorrectable, mismatches);
 
     // a write of the index moves the waiting pattern, down and then up
     write_reg(ADDR_ECC_TEST, 32'h0081_0000);
-    write_reg(ADDR_ECC_TEST_CLUSTER, 7);
-    mark_crossing(5, 0);
+    write_reg(ADDR_ECC_TEST_CLUSTER, NBANKS - 1);
+    mark_crossing(NBANKS - 3, 0);
     wait_crossings(1);
     write_reg(ADDR_ECC_TEST_CLUSTER, 2);
     check_reg(ADDR_ECC_TEST);
@@ -1607,11 +1662,11 @@ module icecap_l1b_tb;
     write_reg(ADDR_ECC_TEST_CLUSTER, 1);
     mark_crossing(1, 0);
     wait_crossings(1);
-    write_reg(ADDR_ECC_TEST_CLUSTER, 6);
-    mark_crossing(4, 0);
-    mark_crossing(7, 0);
+    write_reg(ADDR_ECC_TEST_CLUSTER, NBANKS - 2);
+    mark_crossing(NBANKS - 4, 0);
+    mark_crossing(LANES - 1, 0);
     wait_crossings(2);
-    expect_applied(6, -1);
+    expect_applied(NBANKS - 2, -1);
     uncorrectable++;
     corrected++;
 
@@ -1625,6 +1680,10 @@ module icecap_l1b_tb;
     wait_crossings(1);
     expect_applied(NBANKS - 1, -1);
     mismatches++;
+
+    // the last index on every lane valid, from bank 0, lands in the last bank
+    flip_in_bank(32'h0000_1000, NBANKS - 1, NBANKS - 1, LANES);
+    corrected++;
 
     // an APB reset keeps the index and the waiting pattern
     write_reg(ADDR_ECC_TEST, 32'h0000_2000);
@@ -1670,8 +1729,9 @@ module icecap_l1b_tb;
     write_reg(ADDR_CTRL, 32'h1);
     wait_link_idle();
     #1200.0;
+    fill_fifo(4);
     trigger_every = 4;
-    trigger_budget = 30;
+    trigger_budget = 2;
     while (trigger_budget != 0) @(posedge clk_core);
     trigger_every = 0;
     dropped = model.crossings_dropped;
@@ -1719,6 +1779,42 @@ module icecap_l1b_tb;
     finish_run();
   endtask
 
+  // The packets of the marked crossings in [first, last) against the lanes sent.
+  // A crossing beyond NBANKS valid lanes or with clu_ovf is flagged truncated and
+  // keeps its first NBANKS clusters.
+  task automatic check_marked_packets(int first, int last, int cap, output int truncated);
+    truncated = 0;
+    wait_drained();
+    for (int index = first; index < last; index++) begin
+      int stored;
+      int found;
+      bit flagged;
+      logic [31:0] header;
+
+      if (!marked_lanes.exists(index)) continue;
+      flagged = marked_lanes[index] > NBANKS || marked_overflow[index];
+      stored = marked_lanes[index] > NBANKS ? NBANKS : marked_lanes[index];
+      if (flagged) truncated++;
+      found = -1;
+      foreach (model.packet_selected_seen[i]) begin
+        if (model.packet_selected_seen[i] == index) found = i;
+      end
+      if (found < 0) begin
+        fail($sformatf("no packet for crossing %0d of %0d valid lanes", index, marked_lanes[index]));
+        continue;
+      end
+      header = model.packet_header_seen[found];
+      if (header[29:28] != 2'b00) fail($sformatf("stimulus: crossing %0d of %0d valid lanes not stored", index,
+                                                 marked_lanes[index]));
+      if (header[30] != flagged)
+        fail($sformatf("crossing %0d of %0d valid lanes, clu_ovf %0b: header truncated flag %0b", index,
+                       marked_lanes[index], marked_overflow[index], header[30]));
+      if (header[26:23] != (stored < cap ? stored : cap))
+        fail($sformatf("crossing %0d of %0d valid lanes with CAP %0d: packet of %0d clusters", index,
+                       marked_lanes[index], cap, header[26:23]));
+    end
+  endtask
+
   task automatic mark_crossing(int count, bit overflow);
     plan_t plan;
     plan = crossing_plan(count);
@@ -1729,24 +1825,36 @@ module icecap_l1b_tb;
 
   task automatic run_queue();
     plan_t plan;
+    int first;
+    int truncated;
+    logic [31:0] value;
 
     configure(20, NBANKS, 1, 1);
     fill_count = NBANKS;
     wait_crossings(25);
 
-    // truncation and upstream overflow
+    // truncation and upstream overflow, and every lane valid
+    first = model.crossings;
     mark_crossing(NBANKS, 1);
     mark_crossing(3, 1);
     mark_crossing(0, 1);
     mark_crossing(5, 0);
+    mark_crossing(LANES - 1, 0);
+    mark_crossing(LANES, 0);
     wait_crossings(30);
+    check_marked_packets(first, model.crossings, NBANKS, truncated);
+    read_reg(ADDR_TRUNCATED, value);
+    if (value != truncated) fail($sformatf("TRUNCATED reads %0d after %0d truncated crossings", value, truncated));
 
     // cap
     write_reg(ADDR_CAP, 3);
+    first = model.crossings;
     mark_crossing(NBANKS, 0);
     mark_crossing(2, 0);
     mark_crossing(3, 1);
+    mark_crossing(LANES, 0);
     wait_crossings(30);
+    check_marked_packets(first, model.crossings, 3, truncated);
     write_reg(ADDR_CAP, 0);
     mark_crossing(NBANKS, 0);
     mark_crossing(0, 0);
@@ -1770,10 +1878,7 @@ module icecap_l1b_tb;
     write_reg(ADDR_CTRL, 32'h1);
     wait_link_idle();
     #1200.0;
-    trigger_every = 10;
-    trigger_budget = 28;
-    while (trigger_budget != 0) @(posedge clk_core);
-    trigger_every = 0;
+    fill_fifo(10);
     mark_crossing(0, 0);
     mark_crossing(0, 0);
     wait_crossings(model.latency + 4);
@@ -1870,15 +1975,13 @@ module icecap_l1b_tb;
     write_reg(ADDR_CTRL, 32'h1);
     wait_link_idle();
     #1200.0;
-    trigger_every = 10;
-    trigger_budget = 28;
-    while (trigger_budget != 0) @(posedge clk_core);
+    fill_fifo(10);
     taken_before = model.triggers_taken;
     trigger_every = 2;
     trigger_budget = 17;
     while (model.triggers_taken == taken_before) @(posedge clk_core);
 
-    // fill the ring to one pair short, then an empty crossing and an 8-cluster crossing
+    // fill the ring to one pair short, then an empty crossing and a full one
     pair_short = 1;
     while (trigger_budget != 0) @(posedge clk_core);
     while (pair_short != 0) @(posedge clk_core);
@@ -1894,7 +1997,97 @@ module icecap_l1b_tb;
     fill_count = NBANKS;
     wait_crossings(540);
     if (model.crossings_dropped == 0) fail("no crossing was dropped at full occupancy");
+
+    wrap_crossing();
+    ring_budget();
     finish_run();
+  endtask
+
+  function automatic int packet_of(int index, output logic [31:0] header);
+    int found;
+    found = -1;
+    foreach (model.packet_selected_seen[i]) begin
+      if (model.packet_selected_seen[i] == index) found = i;
+    end
+    header = found < 0 ? '0 : model.packet_header_seen[found];
+    return found;
+  endfunction
+
+  // A crossing of every lane valid that starts in the last pair of the ring, so
+  // that its clusters run on from the last row into row 0. A filler crossing
+  // brings the write pointer to that pair.
+  task automatic wrap_crossing();
+    int distance;
+    int index;
+    int truncated;
+
+    distance = wrap(RING_ENTRIES - 2 - model.write_pointer, RING_ENTRIES);
+    while (distance > NBANKS || plans.size() > 0) begin
+      wait_crossings(1);
+      distance = wrap(RING_ENTRIES - 2 - model.write_pointer, RING_ENTRIES);
+    end
+    if (distance > 0) plans.push_back(crossing_plan(distance));
+    index = model.crossings + plans.size();
+    mark_crossing(LANES, 0);
+    wait_crossings(plans.size() + 1);
+    if (model.history[index].dropped || model.history[index].start != RING_ENTRIES - 2)
+      fail($sformatf("stimulus: crossing %0d starts at entry %0d, not in the last pair", index,
+                     model.history[index].start));
+    $display("notes: crossing %0d stored from ring entry %0d of %0d on", index, model.history[index].start,
+             RING_ENTRIES);
+    wait_crossings(model.latency + 4);
+    check_marked_packets(index, index + 1, NBANKS, truncated);
+  endtask
+
+  // With one trigger held and NBANKS clusters in every crossing, the crossings
+  // from the trigger's own on fit while NBANKS x (L + W) <= RING_ENTRIES - 2.
+  // The last one that fits and the first one dropped are triggered later.
+  task automatic ring_budget();
+    int held;
+    int fits;
+    logic [31:0] header;
+    plan_t plan;
+
+    write_reg(ADDR_CTRL, 32'h1);
+    wait_link_idle();
+    #1200.0;
+    fill_fifo(10);
+    wait_crossings(12);
+    held = model.crossings;
+    fits = (RING_ENTRIES - 2) / NBANKS - model.latency;
+    send_trigger();
+    plan = crossing_plan();
+    plan.mark = 1;
+    plan_at[held + fits - 1] = plan;
+    plan_at[held + fits] = plan;
+    wait_crossings(fits + 4);
+    for (int index = held - model.latency; index < held; index++) begin
+      if (model.history[index].stored != NBANKS) begin
+        fail($sformatf("stimulus: crossing %0d holds %0d clusters ahead of the budget check", index,
+                       model.history[index].stored));
+        break;
+      end
+    end
+    for (int index = held; index <= held + fits; index++) begin
+      if (!model.history[index].dropped && model.history[index].stored != NBANKS)
+        fail($sformatf("stimulus: crossing %0d sent with %0d clusters in the budget check", index,
+                       model.history[index].stored));
+      else if (model.history[index].dropped != (index == held + fits))
+        fail($sformatf("model: crossing %0d of %0d from the held trigger's %s", index - held + 1, fits + 1,
+                       model.history[index].dropped ? "dropped" : "stored"));
+    end
+    $display("notes: ring budget at latency %0d, %0d clusters a crossing: %0d crossings fit after the held trigger",
+             model.latency, NBANKS, fits);
+    check_reg(ADDR_DROPPED);
+    write_reg(ADDR_CTRL, 32'h3);
+    while (model.crossings < held + fits + model.latency + 4) @(posedge clk_core);
+    wait_drained();
+    for (int index = held + fits - 1; index <= held + fits; index++) begin
+      if (packet_of(index, header) < 0) fail($sformatf("no packet for crossing %0d", index));
+      else if (header[29] != (index == held + fits) || header[26:23] != (header[29] ? 0 : NBANKS))
+        fail($sformatf("crossing %0d, %0d after the held trigger's: header 0x%08h, with %0d crossings of wait in the budget",
+                       index, index - held, header, fits));
+    end
   endtask
 
   // watchdog and run selection

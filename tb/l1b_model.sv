@@ -352,6 +352,8 @@ package l1b_model_pkg;
     int idle_rule_checks = 0;
     real sop_times[$];
     int packet_count_seen[$];
+    int packet_selected_seen[$];
+    logic [31:0] packet_header_seen[$];
 
     function new(real core_period, real pclk_period);
       this.core_period = core_period;
@@ -466,9 +468,12 @@ package l1b_model_pkg;
       foreach (pending[i]) begin
         trigger_record item;
         item = pending[i];
+        // An entry left waiting by an earlier reset was released before that
+        // reset, so its words went with the earlier flush or were never written.
         if (item.started) begin
           certain_loss = 1;
-        end else if (item.surely_released && item.surely_time + cycles(PACKET_WRITE_CYCLES) <= now) begin
+        end else if (item.surely_released && item.surely_time + cycles(PACKET_WRITE_CYCLES) <= now
+                     && !item.maybe_flushed) begin
           certain_loss = 1;
           note($sformatf("flushed with the fifo: %s", item.describe()));
         end else if (item.possibly_released || !building) begin
@@ -1114,6 +1119,8 @@ package l1b_model_pkg;
       if (!rx_stale) begin
         sop_times.push_back(now);
         packet_count_seen.push_back(rx_word[26:23]);
+        packet_selected_seen.push_back(expected.selected);
+        packet_header_seen.push_back(rx_word);
         foreach (expected.ecc_events[i]) expected.ecc_events[i].latest = now;
       end
     endfunction
