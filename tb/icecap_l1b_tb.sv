@@ -1787,7 +1787,6 @@ module icecap_l1b_tb;
     wait_drained();
     for (int index = first; index < last; index++) begin
       int stored;
-      int found;
       bit flagged;
       logic [31:0] header;
 
@@ -1795,15 +1794,10 @@ module icecap_l1b_tb;
       flagged = marked_lanes[index] > NBANKS || marked_overflow[index];
       stored = marked_lanes[index] > NBANKS ? NBANKS : marked_lanes[index];
       if (flagged) truncated++;
-      found = -1;
-      foreach (model.packet_selected_seen[i]) begin
-        if (model.packet_selected_seen[i] == index) found = i;
-      end
-      if (found < 0) begin
+      if (packet_of(index, header) < 0) begin
         fail($sformatf("no packet for crossing %0d of %0d valid lanes", index, marked_lanes[index]));
         continue;
       end
-      header = model.packet_header_seen[found];
       if (header[29:28] != 2'b00) fail($sformatf("stimulus: crossing %0d of %0d valid lanes not stored", index,
                                                  marked_lanes[index]));
       if (header[30] != flagged)
@@ -2029,7 +2023,7 @@ module icecap_l1b_tb;
     if (distance > 0) plans.push_back(crossing_plan(distance));
     index = model.crossings + plans.size();
     mark_crossing(LANES, 0);
-    wait_crossings(plans.size() + 1);
+    wait_crossings(index + 1 - model.crossings);
     if (model.history[index].dropped || model.history[index].start != RING_ENTRIES - 2)
       fail($sformatf("stimulus: crossing %0d starts at entry %0d, not in the last pair", index,
                      model.history[index].start));
