@@ -16,6 +16,14 @@ foreach master $macro_masters {
 read_slang --top $design --keep-hierarchy --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design
 
+# registers that synthesis must not merge with equal ones
+if {[llength $kept_registers]} {
+  yosys proc
+  foreach wire $kept_registers {
+    yosys setattr -set keep 1 $wire %ci1 {*/t:$dff} %i
+  }
+}
+
 synth -top $design
 opt_clean -purge
 

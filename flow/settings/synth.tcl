@@ -9,4 +9,7 @@ set abc_load 6.0
 
 set planned_instances 31000
 
+# registers kept apart from equal ones, as yosys selections of the wires they drive
+set kept_registers {}
+
 product_settings synth
