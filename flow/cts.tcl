@@ -258,7 +258,9 @@ foreach master $duty_cells {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $previous
-  [$inst findITerm B] connect $previous
+  if {[$inst findITerm B] ne "NULL"} {
+    [$inst findITerm B] connect $previous
+  }
   set previous [odb::dbNet_create $block ro_clk_duty_out_$index]
   [$inst findITerm Y] connect $previous
   incr index
