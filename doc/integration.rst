@@ -426,6 +426,34 @@ clock to itself, which no chip-level timer can trace, so
 readout clock that launches ``ro_data``. Run record ``views`` compares arcs of
 each view with the block's own timing. There is no model of scan_shift.
 
+Six-bank derivative
+-------------------
+
+ICECAP-L1B6 (release 3.0) is the block for the outer modules, delivered as
+the hard block ``icecap_l1b6`` of 3,269.76 x 548.10 um. Its ports, pin
+order, pin layers and pitches, clocks, resets, modes and port budgets are
+those of ``icecap_l1b``, so the notes above apply to it. What differs is the
+outline, the position of the pins along each edge and the place of the
+pointer table. The cluster pins are centred on the middle of the north edge,
+where the hub of the six bank lanes lies, and the pointer table sits on the
+north edge west of the FIFO. ``xtag`` leaves the middle of the south edge
+above the channel between banks 2 and 3. ``INFO`` reads 6, ``CAP`` and
+``ECC_TEST_CLUSTER`` accept at most 6 and 5, and a crossing stores at most
+six clusters.
+
+Both blocks can stand in one library, since every view of the derivative
+carries the cell name ``icecap_l1b6``: the LEF macro, the Liberty cell, the
+GDS top cell and the netlist module. ``make PRODUCT=l1b6 views`` builds its
+views into ``build/l1b6/flow/views/``, with the file names of the table above
+with ``icecap_l1b6`` in place of ``icecap_l1b``, and ``make PRODUCT=l1b6
+update-views`` keeps the LEF and Liberty files in ``views/icecap_l1b6/``,
+which every whole sign-off compares with those just built. The supply feed
+points assumed for the derivative's static drop are in
+``signoff/icecap_l1b6.feed_points.toml`` (TopMetal2 straps crossing at 100,
+300 and 500 um, as for the eight-bank block).
+
+.. include:: pin_table_l1b6.rst
+
 Not checked
 -----------
 

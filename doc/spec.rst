@@ -885,28 +885,39 @@ the north-east corner with its pins facing south, and the pins lie on the
 same edges and in the same order as in the eight-bank block.
 
 The band between the bank row (top at 202.7 um) and a table on the north edge
-(bottom at 345.4 um) is 142.7 um deep at the hub, against 196 um in the
-eight-bank block, and 122.7 um of it holds rows once the 10 um halos are cut.
-ring_writer and read_gather sit at the hub, where the six bank lanes meet,
-so write steering and read gather span at most 1.29 mm each way. Two places
-for the table are judged at placement and global route from the congestion
-map and the paths:
+at the hub (bottom at 345.4 um) would be 142.7 um deep, against 196 um in the
+eight-bank block, with 122.7 um of it in rows once the 10 um halos are cut.
+ring_writer and read_gather sit at the hub, where the six bank lanes meet, so
+write steering and read gather span at most 1.29 mm each way. Both places
+for the table were placed and globally routed (runs ``l1b6_table_hub`` and
+``l1b6_table_fifo``, runs/release_3_0.rst). Neither overflowed and the worst
+paths were the bank reads in both, so the table sits on the north edge 20 um
+west of the FIFO, with its pins facing south. That gives the hub units the
+whole 324 um band above the bank row and 3.6% less wire, and the table's
+reads move about 0.8 mm east, next to trigger_match and packet_builder. The
+cluster pins are centred on the hub, with intake below them.
 
-- at the hub on the north edge, as in the eight-bank block, with the cluster
-  pins just west of it, so that the table's write and read paths are short
-  and the hub units share the narrow band with the table's pin escapes;
-- on the north edge 20 um west of the FIFO, with the cluster pins centred on
-  the hub, which gives the hub the full 324 um band and moves the table's
-  reads about 1 mm east, next to trigger_match and packet_builder.
+The grid, clock trees, scan and spare cells are those of release 2.0 on the
+shorter strip: TopMetal1 strap pairs about 75 um apart, Metal5 straps over
+the band and across the SRAM supply pins, the clock tree builder's tree with
+``sg13g2_buf_8`` leaves, the legs stage balancing the gated branches and the
+``scan_clk`` legs, and eight chains with lockup latches stitched by
+placement. Spare groups stand in eight columns of the strip, as in the
+eight-bank block, since seven would put the middle column's group over the
+``xtag`` channel. A column with no macro to its south or north takes the
+core's edge as the edge of its band. The chip's TopMetal2 straps are taken to
+cross the block at 100, 300 and 500 um, as for the eight-bank block.
 
-The grid, clock trees, scan and spare cells are those of release 2.0 scaled
-to the shorter strip: TopMetal1 strap pairs about 75 um apart, Metal5 straps
-over the band and across the SRAM supply pins, the clock tree builder's tree
-with ``sg13g2_buf_8`` leaves and the legs stage balancing the gated branches
-and the ``scan_clk`` legs, eight chains with lockup latches stitched by
-placement, and spare groups in seven columns of the strip plus those at the
-units. The chip's TopMetal2 straps are taken to cross the block at 100, 300
-and 500 um, as for the eight-bank block.
+Three settings differ from the eight-bank block's, each for a failure of the
+derivative's first builds. The tree stage buffers wires longer than 500 um
+before the legs stage, because the repair stage buffered the 1.6 mm leg from
+``scan_clk`` to the core test mux after the legs were balanced and left
+0.728 ns of skew in scan_shift. The ``ro_clk`` duty cells are an inverter and
+a NOR, since the eight-bank block's NAND and NOR made the rise 62 ps late at
+the pin. Synthesis keeps the ahead pointers of ring_writer unmerged, since
+one bit of the pointer one pair ahead equals one of the pointer two pairs
+ahead at six banks, and the merged register could not be paired with the
+RTL by the sign-off's proof.
 
 Budgets
 -------

@@ -43,3 +43,7 @@ release_2_1_bars,signoff,0.559,0,0.079,0,0,522763,signoff run --release on the b
 l1b6_first_synthesis,synth,,,,,,267943,working build of 3059749: 14139 cells of the six-bank derivative (release 2.1's RTL at NBANKS = 6) without ABC buffers against 25500 planned placed instances; 267537 um2 at the floorplan
 l1b6_table_hub,grt,0.537,0,-0.471,0,,,trial placement of the derivative with the table at the hub (working build of 3059749): placed setup +0.756 ns; global route 0 overflow; 2.066 m of wire; Metal2 31.4% Metal4 4.5%; func_640 with placement estimates after global route
 l1b6_table_fifo,grt,0.504,0,-0.425,0,,,trial placement with the table 20 um west of the FIFO: placed setup +0.672 ns; global route 0 overflow; 1.992 m of wire; Metal2 28.6% Metal4 1.9%; chosen
+l1b6_first_route,route,0.472,0,0.078,0,0,,working build of a7273e9 (table west of the FIFO): routed with 0 violations; setup +0.472 ns slow and hold +0.078 ns fast in every mode; scan_clk skew 0.728 ns at slow in scan_shift against 0.6 (make clock-skew) after the repair stage rebuffered the 1.6 mm leg to the core test mux; check-floorplan and scan-shift pass
+l1b6_first_signoff,signoff,0.472,0,0.078,0,0,,signoff run of l1b6_first_route without the bench groups: rtl fails (702 of 3425 registers unpaired or different from the RTL; the write pointer's pair field differs) after synthesis merged one bit of the pointer one pair ahead with one of the pointer two pairs ahead; drc lvs power ir slack and the rest pass
+l1b6_rtl_keep,synth,,,,,,,scratch sign-off run --only rtl on the derivative's netlist at the floorplan with the ahead pointers kept unmerged: rtl 7 of 7 passed
+l1b6_legs,route,,,,0,0,,working build of ec6dff9 (long wires buffered at the end of the tree stage): scan_clk skew 0.458 ns slow and 0.255 fast; clk_core 0.458 ns and 2.753 ns insertion at slow; narrowest ro_clk phase at the pin 6.176 ns at slow (make rate-switch-timing); with the duty pair swapped on this database an inverter and a NOR gave 6.221 and 6.224 ns

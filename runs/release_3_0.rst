@@ -1,0 +1,225 @@
+Release 3.0 record
+==================
+
+Release 3.0 is ICECAP-L1B6, the six-bank derivative of release 2.1: the same
+sources with ``NBANKS`` = 6, on an outline of its own and laid out from
+synthesis to GDS. Releases 2.0 and 2.1 are built and signed off from the same
+sources beside it. This record gives the first synthesis, the outline, the
+floorplan and its trials, the closure with what failed on the way, the
+testbench's new cases and the sign-off of the three configurations.
+
+First synthesis and outline
+---------------------------
+
+The first synthesis of the derivative (run ``l1b6_first_synthesis``, make
+``PRODUCT=l1b6 synth``) gave 14,139 cells and 267,943 um2 of cell area, the
+floorplan 267,537 um2 once ABC's buffers are taken out:
+
+.. code-block:: text
+
+   unit            cells   area_um2  buffers
+   u_trig           4045      86747        0
+   bank_slice       2610      52864        0
+   u_writer         2267      34056        0
+   u_cfg            1279      33826        0
+   total           13982     283073        0
+   planned placed instances 25500
+
+The estimate from release 2.0 was 273,700 um2 (304,500 um2 less two bank
+slices and a quarter of the write steering and read gather), so the
+synthesis is 2% under it. Release 2.0 routed 1.72 cells for each synthesized
+one, which gives about 24,300 placed cells against the planned 25,500.
+@@SIZE@@
+
+With the six banks, the table and the FIFO (619,896 um2) the core must hold
+887,839 um2 at 52%, that is 1,707,383 um2. On the row grid (3.78 um rows,
+0.48 um sites, margins of 10.08 and 11.34 um) the die closest to 6:1 is 139
+rows of 6,770 sites: a core of 3,249.6 x 525.42 um and a die of 3,269.76 x
+548.10 um, 1,792,155 um2 against the bound of 1,850,000 um2, aspect 5.97.
+138 and 140 rows give 6.05 and 5.88.
+
+Floorplan
+---------
+
+The bank row (2,579.8 um) is centred on the hub with the ``xtag`` channel
+between banks 2 and 3, so 335 um of the south edge stays free at each end.
+With the table on the north edge at the hub, as in the eight-bank block, the
+band between the bank row and the table is 142.7 um deep (122.7 um of rows
+inside the halos). Both places for the table that the plan named were
+placed and globally routed from the same synthesis (working build of
+3059749):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Placed setup, slow
+     - Setup after global route
+     - Hold after global route
+     - Overflow
+     - Wire
+     - Metal2 / Metal3 / Metal4 / Metal5
+   * - at the hub (run ``l1b6_table_hub``)
+     - +0.756 ns
+     - +0.537 ns
+     - -0.471 ns
+     - 0
+     - 2.066 m
+     - 31.4 / 44.0 / 4.5 / 16.5%
+   * - 20 um west of the FIFO (run ``l1b6_table_fifo``)
+     - +0.672 ns
+     - +0.504 ns
+     - -0.425 ns
+     - 0
+     - 1.992 m
+     - 28.6 / 43.1 / 1.9 / 18.3%
+
+Setup after global route is func_640 at slow with placement estimates, and
+hold is before the routed ECO. In both the worst paths are the bank reads
+into the slice registers (``g_slice[1]`` at +0.537 and +0.504 ns), as in the
+eight-bank block. The table's own read was +0.657 ns at the hub and
++0.914 ns beside the FIFO, and the hub's worst paths (trigger match,
+ring writer) kept over 1 ns in both. Neither overflowed, so the table was
+put beside the FIFO for 3.6% less wire and the whole band above the bank row
+at the hub, 324 um against 123 um. The cluster pins are then centred on the
+hub. The heat map of the global router could not be written in a session
+without the GUI (GUI-0072), so congestion was judged from the router's
+usage per layer and the overflow, which was zero everywhere.
+
+The spare cells stay in eight columns, since seven would put the middle
+column's group over the ``xtag`` channel (review finding 4).
+
+Closure
+-------
+
+The first routed build (run ``l1b6_first_route``) met setup (+0.472 ns at
+slow) and hold (+0.078 ns at fast) in every mode after the routed ECO, but
+``make clock-skew`` failed in scan_shift at slow:
+
+.. code-block:: text
+
+   scan_shift slow  scan_clk           3450     4.052     4.780    0.728      4.780        -  FAIL
+     earliest u_writer.bank_word[178]_reg/CLK, latest u_apb.req_wdata[8]_reg/CLK
+
+The legs stage had balanced the five ``scan_clk`` legs with the 1.6 mm leg
+to the core test mux driven by two ``sg13g2_buf_2``. The repair stage, which
+runs in func_640 where ``scan_clk`` is not a clock, then buffered that wire
+(four cells to seven) and took about 0.6 ns off the core tree in shift, while
+the delayed legs to the pclk, readout and switch trees kept their delay. The
+tree stage now buffers long wires at the repair stage's limit of 500 um
+before the legs are balanced (``leg_wire_length``, derivative only), and the
+routed skew came to 0.458 ns at slow (run ``l1b6_legs``).
+
+That build's ``ro_clk`` was too narrow at its pin. ``make PRODUCT=l1b6
+rate-switch-timing`` gave a high phase of 6.176 ns at slow, the rise 62 ps
+later than the fall, where the eight-bank block has 6.234 ns. Its pair of a
+NAND and a NOR with tied inputs, which makes the rise later to cancel the
+OR's late fall, overcorrects on the derivative's readout leaf. The pair's
+cells were swapped in the timer on that routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Duty cells
+     - High / low phase, slow (ns)
+     - High / low phase, fast (ns)
+   * - ``nand2_1``, ``nor2_1`` (eight-bank block)
+     - 6.176 / 6.289
+     - 6.233 / 6.242
+   * - ``inv_1``, ``inv_1``
+     - 6.292 / 6.179
+     - 6.274 / 6.197
+   * - ``nand2_2``, ``nor2_2``
+     - 6.204 / 6.260
+     - 6.243 / 6.232
+   * - ``inv_2``, ``nor2_2``
+     - 6.251 / 6.221
+     - 6.261 / 6.213
+   * - ``inv_1``, ``nor2_1``
+     - 6.221 / 6.250
+     - 6.250 / 6.224
+
+The derivative takes an inverter ahead of a NOR.
+
+The sign-off run on the first routed build without the bench groups (run
+``l1b6_first_signoff``) passed every layout, timing and deck check but
+``rtl``:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 354 s
+           fail registers: 702 of 3425 registers' next states differ from the RTL: u_writer.pointer_pair, ...
+
+At six banks bit 0 of the pointer one pair ahead and bit 1 of the pointer two
+pairs ahead have the same next state (both are 1 for pair codes 0 and 3),
+and synthesis merged the two registers, which have no reset. The check could
+not pair them and so failed on the write pointer and everything behind it.
+A lockstep simulation of the RTL and the synthesized netlist from reset,
+40,000 core cycles of random crossings, with and without the unused pair
+code 3 forced for five cycles, found no difference in the write pointer,
+but the check is the sign-off's. The derivative's synthesis now keeps the
+ahead pointers as the RTL writes them (``kept_registers``), one flip-flop
+more, and the check passed on that netlist (run ``l1b6_rtl_keep``, rtl 7 of
+7).
+
+@@CLOSURE@@
+
+Testbench
+---------
+
+The testbench serves both bank counts. The model takes ``NBANKS`` from the
+design's package, and every place that assumed eight banks was made general
+with every eight-bank check kept. What six banks make new is checked in the
+existing runs, since the bench has twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Checked
+   * - crossings of 7 and 8 valid clusters, one with ``CAP`` 3
+     - ``queue``
+     - truncated flag and cluster count of each packet against the lanes sent, ``TRUNCATED``
+   * - a crossing of 8 lanes starting at entry ``NBANKS`` x 512 - 2, so it wraps into row 0
+     - ``ring_full``
+     - its packet read back in cluster order
+   * - overrun at latency 500 with ``NBANKS`` clusters per crossing, one trigger held behind a full FIFO
+     - ``ring_full``
+     - exactly 11 crossings of wait fit and the 12th is dropped, in the model and in the packets of the two boundary crossings; ``DROPPED`` against the model
+   * - ``ECC_TEST_CLUSTER`` = ``NBANKS`` - 1 on a crossing from bank 0
+     - ``ecc_banks``
+     - the flipped word lands in bank ``NBANKS`` - 1 (bank 5); writes of ``NBANKS`` to 7 are refused
+
+The ECC bit passes had moved each pass by 33 pairs, which is 0 modulo 3, so
+at six banks every bit would have stayed in one bank. The lead is now
+computed, and a check fails if a bit was never tried in a bank of each
+parity. The model no longer counts a packet that an earlier readout reset may
+already have flushed as a certain loss of the next reset, which failed
+``readout_reset`` at six banks (``FLUSH_LOSSES`` 22 against 34 to 35); such a
+packet left with the first flush.
+
+Four faults planted in copies of the six-bank RTL were each caught: no
+truncation flag for 7 or 8 lanes (``queue``, ``latency``), the row not
+wrapping in read_gather (``ring_full``, cluster words 3 to 6), the pattern
+never applied in the last bank (``ecc_banks``) and the drop rule one pair
+short (``ring_full``, ``ecc_banks``). These copies are not kept in
+tests/cases.
+
+The workload run gives 1,382.1 kHz of six-cluster triggers at 320 Mb/s
+(29-byte packets with no idle between them), against 1,083.2 kHz of
+eight-cluster triggers for the eight-bank block.
+
+@@SIGNOFF@@
+
+Not checked
+-----------
+
+- The ring budget's check in ``ring_full`` was not seen to fail alone; the
+  planted drop-rule fault was caught earlier in the same run.
+- packet_builder, the header count and the read slot count at six banks
+  were read, not swept or proved (``make ring-sweep`` covers the writer,
+  gather, intake, the queue wait and the registers).
+- Congestion was judged from the router's per-layer usage and overflow, not
+  from a heat map.
+@@NOTCHECKED@@

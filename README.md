@@ -68,8 +68,11 @@ prove-expected-tag`; that mutant survived releases 1.0 and 1.1), the proof
 that mutant 11 changes no output (`make prove-read-pointer-reset`), the
 upsets of the triplicated configuration (`make config-upset`), the flow
 through placement and scan stitching, `signoff run --early` on the scan
-database and the floorplan check. `.ci/run` calls it on a clean clone with an
-empty HOME.
+database and the floorplan check. Beside these it runs the same for the
+six-bank derivative (`make PRODUCT=l1b6 ci-l1b6`: its testbench, coverage
+and mutants, `make prove-ring-writer`, `make ring-sweep`, its flow through
+scan stitching, `--early` and the floorplan check), each side with its log
+in `build/`. `.ci/run` calls it on a clean clone with an empty HOME.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
 `final` (GDS) and `views` (hand-off netlist, SPEF, SDC, LEF and Liberty) run
@@ -78,10 +81,13 @@ runs again when the content of one of its inputs changes. The stage
 `flow/spare.tcl` places spare cells for changes in the metal layers between
 placement and scan stitching (the specification's Spare cells section,
 [runs/spare_cells.rst](runs/spare_cells.rst)). `make signoff` rebuilds
-release 2.0 from the sources and release 2.1 on it, runs the whole sign-off
-of both (`signoff/icecap_l1b.toml` and `signoff/icecap_l1b_eco2.toml`) side
-by side, and then the project's own checks (`check-floorplan`,
-`scan-shift`, `clock-skew`, `reset-sim`) on each final database. The sign-off's `faults`
+release 2.0 from the sources and release 2.1 on it, beside the six-bank
+derivative (release 3.0), runs the whole sign-off of the three
+(`signoff/icecap_l1b.toml`, `signoff/icecap_l1b_eco2.toml` and
+`signoff/icecap_l1b6.toml`) side by side, and then the project's own checks
+(`check-floorplan`, `scan-shift`, `clock-skew`, `reset-sim`) on each final
+database. `PRODUCT=l1b6` on any flow or check target runs it on the
+derivative. The sign-off's `faults`
 check plants a bad input from tests/cases for each of these checks in a copy
 of the build and sees it fail (`scripts/plant_case.tcl` puts a case into a
 built database). Results go to `build/`, which may be a link to a cache
@@ -102,7 +108,7 @@ Required tools: `signoff` (the sign-off command; only its SIGNOFF PASS signs
 the design off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
 Icarus Verilog, KLayout, GNU make and Python 3, and the IHP SG13G2 kit in
 `$PDK_ROOT`. The proofs need SymbiYosys with Yosys-ABC and Yices, and `make
-eco-sources` needs `patch`.
+eco-sources` and `make l1b6-sources` need `patch`.
 
 ## Status
 
@@ -188,6 +194,38 @@ Weaknesses found and not mended:
 RTL freeze: the RTL was frozen at commit 7dd45a4. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message; each clock gate of release 2.0 names the power table that gave it.
+
+## Release 3.0
+
+Release 3.0 is ICECAP-L1B6, the six-bank derivative for the outer modules:
+release 2.1's design (ECO 2 included) at `NBANKS` = 6, with a ring of 3,072
+entries in six 512x32 banks, at most six clusters stored per crossing and up
+to 12 pulled in the two read slots of a crossing. The table, the FIFO and
+every port, register, clock, mode, packet format and port budget are the
+eight-bank block's. It has its own outline (3,269.76 x 548.10 um), floorplan,
+clock trees and closure, and its views carry the cell name `icecap_l1b6`, so
+both blocks can stand in one library. The plan is in the specification
+(ICECAP-L1B6, Six banks), its review in
+[doc/design_review.rst](doc/design_review.rst) (release 3.0 review), the
+integration notes in [doc/integration.rst](doc/integration.rst) (Six-bank
+derivative) and the record in [runs/release_3_0.rst](runs/release_3_0.rst).
+
+![routed layout of release 3.0, spare cells in magenta](runs/routed_l1b6.png)
+
+The derivative is made from the same sources. `make l1b6-sources` copies
+rtl/, tb/ and design.json to `build/l1b6/src` and applies release 2.1's
+patches and then `l1b6/rtl.patch` and `l1b6/tb.patch`, which set six banks
+and name the top module `icecap_l1b6`. The flow's settings in
+`flow/settings/` are followed stage by stage by those in
+`flow/settings/l1b6/` (outline, table place, tree-stage wire buffering,
+`ro_clk` duty cells, registers kept apart in synthesis), which leave releases
+2.0 and 2.1 as they were built.
+
+    make PRODUCT=l1b6 views          # the derivative and its views in build/l1b6/flow/views/
+    make function-l1b6               # testbench, coverage and mutants at six banks
+    make prove-ring-writer ring-sweep   # the six-bank ring arithmetic, by proof and by sweep
+
+@@R30@@
 
 ## Release 2.1
 
