@@ -149,7 +149,11 @@ show_ranges before $ranges
 # In shift the readout tree bypasses the rate switch, while the switch's own registers keep the
 # delay that matches them to the switched clock. The readout leg first joins them.
 foreach {pin trees reference} $inner_legs {
-  delay_leg $pin $trees [middle [tree_ranges] $reference slow]
+  set target [middle [tree_ranges] $reference slow]
+  if {$readout_lag != 0} {
+    set target [expr {$target + $readout_lag}]
+  }
+  delay_leg $pin $trees $target
 }
 
 # Then every leg is delayed until the middle of its trees' range meets the latest one, so that

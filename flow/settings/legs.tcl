@@ -21,4 +21,7 @@ set inner_legs {
   u_ro_tmux.u_cell/A1 readout switch_640
 }
 
+# how much later (ns, slow corner) the readout tree is aimed in shift than the switch's registers
+set readout_lag 0
+
 product_settings legs
