@@ -908,13 +908,17 @@ eight-bank block, since seven would put the middle column's group over the
 core's edge as the edge of its band. The chip's TopMetal2 straps are taken to
 cross the block at 100, 300 and 500 um, as for the eight-bank block.
 
-Three settings differ from the eight-bank block's, each for a failure of the
+Four settings differ from the eight-bank block's, each for a failure of the
 derivative's first builds. The tree stage buffers wires longer than 500 um
 before the legs stage, because the repair stage buffered the 1.6 mm leg from
 ``scan_clk`` to the core test mux after the legs were balanced and left
 0.728 ns of skew in scan_shift. The ``ro_clk`` duty cells are an inverter and
 a NOR, since the eight-bank block's NAND and NOR made the rise 62 ps late at
-the pin. Synthesis keeps the ahead pointers of ring_writer unmerged, since
+the pin. In shift the ``ro_clk`` pin is held against the core registers'
+mean arrival, and the readout tree reached the pin only 12 ps after it at
+fast, under the 50 ps of hold uncertainty, so its leg aims the tree 0.25 ns
+later at slow. Synthesis keeps the ahead
+pointers of ring_writer unmerged, since
 one bit of the pointer one pair ahead equals one of the pointer two pairs
 ahead at six banks, and the merged register could not be paired with the
 RTL by the sign-off's proof.

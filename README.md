@@ -218,8 +218,8 @@ patches and then `l1b6/rtl.patch` and `l1b6/tb.patch`, which set six banks
 and name the top module `icecap_l1b6`. The flow's settings in
 `flow/settings/` are followed stage by stage by those in
 `flow/settings/l1b6/` (outline, table place, tree-stage wire buffering,
-`ro_clk` duty cells, registers kept apart in synthesis), which leave releases
-2.0 and 2.1 as they were built.
+`ro_clk` duty cells, the readout tree's place in shift, registers kept apart
+in synthesis), which leave releases 2.0 and 2.1 as they were built.
 
     make PRODUCT=l1b6 views          # the derivative and its views in build/l1b6/flow/views/
     make function-l1b6               # testbench, coverage and mutants at six banks
