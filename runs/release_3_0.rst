@@ -139,7 +139,23 @@ cells were swapped in the timer on that routed database:
      - 6.221 / 6.250
      - 6.250 / 6.224
 
-The derivative takes an inverter ahead of a NOR.
+The derivative takes an inverter ahead of a NOR. Built with it (run
+``l1b6_duty``), the routed phases were 6.217 ns at slow and 6.213 ns at fast,
+and the ECO met setup (+0.488 ns) and functional hold (+0.080 ns), but shift
+missed hold by 0.038 ns at fast on the ``ro_clk`` pin:
+
+.. code-block:: text
+
+   hold at fast: WNS -0.038 ns, TNS -0.038 ns, 7353 endpoints
+     port             -0.038    -0.038      1  ro_clk -> ro_clk
+
+In shift the pin is an output of the readout tree, held against the mean
+arrival of the core registers (``u_trig.g_entry[12].entry[0]_reg``, 1.582 ns
+at fast), and the tree reached the pin at 1.594 ns, under the 50 ps of hold
+uncertainty. The path is clock tree from end to end, so the routed ECO cannot
+delay it. The legs stage now aims the readout tree 0.25 ns later at slow than
+the switch's registers (``readout_lag``, derivative only), which only the
+shift leg carries.
 
 The sign-off run on the first routed build without the bench groups (run
 ``l1b6_first_signoff``) passed every layout, timing and deck check but

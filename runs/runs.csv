@@ -47,3 +47,4 @@ l1b6_first_route,route,0.472,0,0.078,0,0,,working build of a7273e9 (table west o
 l1b6_first_signoff,signoff,0.472,0,0.078,0,0,,signoff run of l1b6_first_route without the bench groups: rtl fails (702 of 3425 registers unpaired or different from the RTL; the write pointer's pair field differs) after synthesis merged one bit of the pointer one pair ahead with one of the pointer two pairs ahead; drc lvs power ir slack and the rest pass
 l1b6_rtl_keep,synth,,,,,,,scratch sign-off run --only rtl on the derivative's netlist at the floorplan with the ahead pointers kept unmerged: rtl 7 of 7 passed
 l1b6_legs,route,,,,0,0,,working build of ec6dff9 (long wires buffered at the end of the tree stage): scan_clk skew 0.458 ns slow and 0.255 fast; clk_core 0.458 ns and 2.753 ns insertion at slow; narrowest ro_clk phase at the pin 6.176 ns at slow (make rate-switch-timing); with the duty pair swapped on this database an inverter and a NOR gave 6.221 and 6.224 ns
+l1b6_duty,route,0.488,0,-0.038,0,0,,clean-clone build of 007b89a (inverter and NOR duty cells) stopped before its sign-off: setup +0.488 ns slow; hold +0.080 ns fast in func_640 and func_320; scan_shift hold -0.038 ns at fast on the ro_clk pin against the core registers' mean arrival; narrowest routed ro_clk phase 6.217 ns slow and 6.213 ns fast; scan_clk skew 0.458 ns slow; clk_core skew 0.458 ns and insertion 2.753 ns at slow
