@@ -249,7 +249,10 @@ PROJECT_CHECKS := check-floorplan scan-shift clock-skew reset-sim
 SIGNOFF_FLAGS ?=
 # Release 2.0 is built, then ECO 2 on it (release 2.1), beside the six-bank derivative (release
 # 3.0), each build with its log in build/. The three configurations are then signed off side by
-# side, each with the project's checks on its own final database.
+# side, each with the project's checks on its own final database. The derivative's run starts
+# SIGNOFF_STAGGER seconds later, because three coverage builds at once ran the compiler out of
+# memory.
+SIGNOFF_STAGGER ?= 480
 signoff:
 	rm -rf $(BASE) build/eco2 build/l1b6 build/checks build/signoff.status
 	{ { $(MAKE) views && $(MAKE) ECO=eco2 views; } > build/views_icecap_l1b.log 2>&1 \
@@ -263,7 +266,7 @@ signoff:
 	    || echo icecap_l1b >> build/signoff.status; } & \
 	{ $(SIGNOFF) run signoff/icecap_l1b_eco2.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b_eco2 > build/signoff_icecap_l1b_eco2.log 2>&1 \
 	    || echo icecap_l1b_eco2 >> build/signoff.status; } & \
-	{ $(SIGNOFF) run signoff/icecap_l1b6.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b6 > build/signoff_icecap_l1b6.log 2>&1 \
+	{ sleep $(SIGNOFF_STAGGER); $(SIGNOFF) run signoff/icecap_l1b6.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b6 > build/signoff_icecap_l1b6.log 2>&1 \
 	    || echo icecap_l1b6 >> build/signoff.status; } & \
 	wait
 	cat build/signoff_icecap_l1b.log build/signoff_icecap_l1b_eco2.log build/signoff_icecap_l1b6.log

@@ -17,6 +17,24 @@ icecap_l1b,setup_slack_ns,0.558878
 icecap_l1b,synth_cells,16431
 icecap_l1b,timed_endpoints,26269
 icecap_l1b,wire_length_um,1.93323e+06
+icecap_l1b6,bench_narrowest_rd_pulse_ns,6.237
+icecap_l1b6,bench_switches_to_320,27
+icecap_l1b6,bench_switches_to_640,27
+icecap_l1b6,bench_trigger_latency_cycles,5
+icecap_l1b6,bench_trigger_rate_khz,1382.1
+icecap_l1b6,cell_area_um2,464022
+icecap_l1b6,core_area_um2,1.7074e+06
+icecap_l1b6,die_area_um2,1.79216e+06
+icecap_l1b6,excepted_endpoints,492
+icecap_l1b6,exceptions,19
+icecap_l1b6,hold_slack_ns,0.043794
+icecap_l1b6,max_delays_ns,8
+icecap_l1b6,period_ns,8.316
+icecap_l1b6,power_mw,19.5114
+icecap_l1b6,setup_slack_ns,0.526896
+icecap_l1b6,synth_cells,14148
+icecap_l1b6,timed_endpoints,23537
+icecap_l1b6,wire_length_um,1.60789e+06
 icecap_l1b_eco2,bench_narrowest_rd_pulse_ns,6.237
 icecap_l1b_eco2,bench_switches_to_320,27
 icecap_l1b_eco2,bench_switches_to_640,27
