@@ -856,7 +856,8 @@ The first synthesis of the derivative (run ``l1b6_first_synthesis``) gives
 estimated from release 2.0 (304,500 um2 less two bank slices and a quarter of
 the write steering and read gather). Release 2.0 placed and routed 1.72
 cells for each synthesized one, which gives about 24,300 for the derivative
-against the 25,500 planned.
+against the 25,500 planned. The release build placed and routed 24,455
+(run ``release_3_0``), so the planned size stands.
 
 With the six banks, the table and the FIFO (619,896 um2), 52% starting
 utilization needs 1,707,383 um2 of core. A 6:1 die on the row grid (3.78 um

@@ -29,7 +29,10 @@ The estimate from release 2.0 was 273,700 um2 (304,500 um2 less two bank
 slices and a quarter of the write steering and read gather), so the
 synthesis is 2% under it. Release 2.0 routed 1.72 cells for each synthesized
 one, which gives about 24,300 placed cells against the planned 25,500.
-@@SIZE@@
+The release build placed and routed 24,455 cells (run ``release_3_0``), 4%
+under the planned 25,500, so the estimate stands. The synthesis of the
+release (with the ahead pointers kept, below) has 14,156 cells, 14,089 of
+them logic cells without buffers and ties.
 
 With the six banks, the table and the FIFO (619,896 um2) the core must hold
 887,839 um2 at 52%, that is 1,707,383 um2. On the row grid (3.78 um rows,
@@ -178,7 +181,101 @@ ahead pointers as the RTL writes them (``kept_registers``), one flip-flop
 more, and the check passed on that netlist (run ``l1b6_rtl_keep``, rtl 7 of
 7).
 
-@@CLOSURE@@
+The release build (run ``release_3_0``, below) has all four changes. Its
+flow timing of the final database with extracted parasitics, one mode and
+corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - func_640 and func_320
+     - +0.527 ns
+     - +0.216 ns
+     - +2.991 ns
+     - +0.080 ns
+   * - scan_shift
+     - +9.517 ns
+     - +0.184 ns
+     - +9.695 ns
+     - +0.056 ns
+
+``make PRODUCT=l1b6 clock-skew`` on the same database and parasitics, against
+release 2.0 (run ``release_2_0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - clk_core skew, slow / fast
+     - 0.429 / 0.238 ns
+     - 0.460 / 0.200 ns
+   * - clk_core insertion at slow (limit 3.0 ns)
+     - 2.934 ns
+     - 2.751 ns
+   * - readout skew and insertion from the switch inputs at slow, func_640 (limit 2.7 ns)
+     - 0.011 / 1.136 ns
+     - 0.020 / 1.221 ns
+   * - pclk skew at slow
+     - 0.027 ns
+     - 0.016 ns
+   * - scan_clk skew in scan_shift, slow / fast
+     - 0.465 / 0.248 ns
+     - 0.470 / 0.237 ns
+   * - narrowest routed ``ro_clk`` phase, func_640, slow / fast (``make rate-switch-timing``)
+     - 6.234 / 6.226 ns
+     - 6.224 / 6.216 ns
+
+Hold cells by class (``make delay-cells`` on the final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0
+     - Release 3.0
+   * - functional
+     - 162
+     - 205
+   * - scan, functional session
+     - 35
+     - 25
+   * - scan, shift session
+     - 473
+     - 415
+   * - SRAM pins
+     - 545
+     - 519
+   * - ports
+     - 279
+     - 259
+   * - shared (functional, scan)
+     - 31
+     - 78
+   * - shared (functional, scan, sram)
+     - 2
+     - 0
+   * - shared (functional, sram)
+     - 15
+     - 8
+   * - shared (scan, sram)
+     - 135
+     - 106
+   * - all
+     - 1,677
+     - 1,615
+
+The chains are still stitched by placement before the tree, as in release
+2.0, so the shift class keeps its hold cells (415). The derivative's flow
+moves one step that release 2.0 left to the repair stage: the long wires,
+631 buffers in 482 nets, are buffered at the end of the tree stage, so that
+the ``scan_clk`` legs are balanced as they are built.
 
 Testbench
 ---------

@@ -225,7 +225,54 @@ in synthesis), which leave releases 2.0 and 2.1 as they were built.
     make function-l1b6               # testbench, coverage and mutants at six banks
     make prove-ring-writer ring-sweep   # the six-bank ring arithmetic, by proof and by sweep
 
-@@R30@@
+A clean clone of commit e02d6e2 beside the locked limits ran `make signoff
+SIGNOFF_FLAGS=--record` (run `release_3_0`, 79 minutes; the clone was moved
+to fd5e114, which adds only documents and the derivative's committed views,
+before the sign-off step began). Releases 2.0 and 2.1 came out with DEFs
+equal byte for byte to those of commit fc22469's clean build (run
+`release_2_1`). Every check of the three configurations passed but
+`coverage`, which could not run in any of them: with three coverage builds at
+once the compiler was killed for want of memory. Run alone on the same build
+(run `release_3_0_coverage`), coverage @@COV@@. `make signoff` now starts the
+derivative's run eight minutes after the others. The project's checks passed
+on all three final databases. With the record committed, `signoff run
+--release` on the same build gave @@REL@@ (run `release_3_0_bars`).
+
+Release 2.1 against release 3.0. Every figure of release 2.1 is from run
+`release_2_1` (commit fc22469) and every figure of release 3.0 from run
+`release_3_0` (commit e02d6e2) unless named.
+
+| Figure | Release 2.1 (`icecap_l1b`) | Release 3.0 (`icecap_l1b6`) |
+|---|---|---|
+| Banks, ring entries, clusters stored per crossing | 8, 4,096, 8 | 6, 3,072, 6 |
+| Die (bound) | 3,603.4 x 601.0 um, 2,165,691 um2 (2,166,000) | 3,269.8 x 548.1 um, 1,792,155 um2 (1,850,000) |
+| Cells at synthesis, buffers and ties aside | 16,381 | 14,089 |
+| Cells placed and routed (planned) | 28,159 (31,000) | 24,455 (25,500) |
+| Standard-cell area (bound) | 522,763 um2 (522,778) | 464,022 um2 (485,000) |
+| Power, workload run, func_640, typical (bound) | 22.52 mW (27.3) | 19.51 mW (20.5) |
+| Setup at slow, func_640 and func_320 | +0.559 ns | +0.527 ns |
+| Hold at fast, functional modes / scan_shift (flow timing) | +0.079 / +0.079 ns | +0.080 / +0.056 ns |
+| Hold, every mode and corner (sign-off) | +0.079 ns | +0.044 ns |
+| clk_core skew / insertion at slow (limit 0.6 / 3.0 ns) | 0.429 / 2.934 ns | 0.460 / 2.751 ns |
+| scan_clk skew at slow in scan_shift | 0.465 ns | 0.470 ns |
+| Narrowest routed `ro_clk` phase, slow / fast (limit 6.2 ns) | 6.234 / 6.226 ns | 6.224 / 6.216 ns |
+| Hold cells (shift class) | 1,677 (473) | 1,615 (415) |
+| Trigger rate at 320 Mb/s (bench `+test=workload`) | 1,083.2 kHz, 8-cluster packets | 1,382.1 kHz, 6-cluster packets |
+| Trigger to first FIFO word | 5 cycles | 5 cycles |
+| Static drop per rail | 0.063% | 0.062% |
+| Mutants, all / control | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 |
+| DRC, LVS | clean | clean |
+
+Skew and `ro_clk` phases come from `make PRODUCT=l1b6 clock-skew` and
+`rate-switch-timing` on the release build, and the hold cells from `make
+delay-cells`, with release 2.0's figures from run `release_2_0`.
+
+Open for the derivative: the two reset windows of release 2.1 (the
+derivative keeps them, as specified), the pin order (offered with the
+eight-bank block's, not agreed), the thin margin of the narrowest `ro_clk`
+phase at fast (16 ps), and the hold margin in shift at the `ro_clk` pin,
+which rests on the readout tree's place in shift. Coverage of the release
+build was judged in a run of its own.
 
 ## Release 2.1
 
