@@ -323,7 +323,92 @@ The workload run gives 1,382.1 kHz of six-cluster triggers at 320 Mb/s
 (29-byte packets with no idle between them), against 1,083.2 kHz of
 eight-cluster triggers for the eight-bank block.
 
-@@SIGNOFF@@
+Sign-off
+--------
+
+A clean clone of commit e02d6e2 beside the locked limits ran ``make signoff
+SIGNOFF_FLAGS=--record`` with an empty HOME on 15 cores (run
+``release_3_0``, 79 minutes). The clone was moved to fd5e114 before the
+sign-off step began, which adds only documents and the derivative's LEF and
+Liberty views, copied from this build's own, so that ``rebuilt`` compares
+them. Release 2.0 and release 2.1 were built beside the derivative, and their
+DEFs equal those of the clean build of fc22469 (run ``release_2_1``) byte for
+byte:
+
+.. code-block:: text
+
+   $ cmp build/flow/6_final.def <release_2_1>/flow/6_final.def && echo "2.0 DEF equal"
+   2.0 DEF equal
+   $ cmp build/eco2/flow/6_final.def <release_2_1>/eco2/flow/6_final.def && echo "2.1 DEF equal"
+   2.1 DEF equal
+   5c97fd868af7a8ba1f38ac9c35bad6ac4758460f  build/flow/6_final.def
+   d42aea310052a594fef2c9ba95b552ef7dbd41a2  build/eco2/flow/6_final.def
+
+The GDS files differ only in their header's time stamp.
+
+Every check of the three configurations passed but ``coverage``, which could
+not run in any of them:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 357 s
+           error run: make exited with 2: c++: fatal error: Killed signal terminated program cc1plus; ...
+   SIGNOFF FAIL icecap_l1b6 (not signed off): 30 passed; failed: coverage; not applicable: frozen, levels, record
+
+The three coverage builds ran at once and the compiler was killed for want of
+memory (48 GB). ``signoff run --only coverage`` on the same clone and build,
+one or two at a time (run ``release_3_0_coverage``), gave PASS for each, 100% of lines and of branches (``coverage`` 3 of 3 items).
+``make signoff`` now starts the derivative's run 480 s after the others. The
+record was written for all three (the rows of ``icecap_l1b`` and
+``icecap_l1b_eco2`` unchanged), and the project's checks passed on the three
+final databases:
+
+.. code-block:: text
+
+   check_floorplan: all checks passed on build/l1b6/flow/6_final.odb
+   scan_shift: PASS, 8 chains of 429 to 430 flops, 928 shift cycles
+   clock_skew: PASS, 6 mode and corner runs
+   reset_sim: PASS
+
+The derivative against its own bounds (``goals`` 8 of 8, and the ``size`` check for the cell count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Release 3.0
+   * - die area
+     - 1,850,000 um2
+     - 1,792,155 um2
+   * - standard-cell area
+     - 485,000 um2
+     - 464,022 um2
+   * - power, workload run, func_640, typical
+     - 20.5 mW
+     - 19.51 mW (clock 7.16 mW, macros 4.80 mW)
+   * - cells at synthesis
+     - 51,000
+     - 14,148
+   * - trigger rate, 6-cluster packets at 320 Mb/s
+     - at least 1,000 kHz
+     - 1,382.1 kHz
+   * - trigger to first FIFO word
+     - at most 12 cycles
+     - 5 cycles
+   * - rate switches each way
+     - at least 20
+     - 27 and 27
+   * - narrowest readout pulse in the rate-switch run
+     - at least 6.2 ns
+     - 6.237 ns
+
+Setup is +0.527 ns and hold +0.044 ns over every mode and corner, the static
+drop 0.062% (0.744 mV) per rail with the assumed feed points, mutants 30 of
+30 and 20 of 20, ``faults`` 7 of 7, DRC and LVS clean.
+
+With the record committed, ``signoff run --release`` on the same build
+(run ``release_3_0_bars``) gave @@RELDETAIL@@.
 
 Not checked
 -----------
@@ -335,4 +420,8 @@ Not checked
   gather, intake, the queue wait and the registers).
 - Congestion was judged from the router's per-layer usage and overflow, not
   from a heat map.
-@@NOTCHECKED@@
+- The whole run's ``coverage`` did not run (compiler out of memory) and was
+  judged in runs of its own on the same build.
+- The hold margin at the ``ro_clk`` pin in shift (+0.056 ns at fast) rests
+  on the readout tree's later place in shift, which the legs stage sets at
+  slow only.

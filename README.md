@@ -112,8 +112,11 @@ eco-sources` and `make l1b6-sources` need `patch`.
 
 ## Status
 
-Release 2.1 (commit fc22469) is **signed off** together with release 2.0,
-on which it is made (run `release_2_1`, section Release 2.1 below).
+Release 3.0, the six-bank derivative ICECAP-L1B6 (commit e02d6e2), is
+@@STATUS@@ beside releases 2.0 and 2.1, rebuilt from the same sources with
+their layouts unchanged (run `release_3_0`, section Release 3.0 below).
+Release 2.1 (commit fc22469) was signed off together with release 2.0, on
+which it is made (run `release_2_1`, section Release 2.1 below).
 [signoff/pending](signoff/pending) is empty.
 
 Closed:
@@ -145,9 +148,10 @@ Closed:
   answer through a core reset. The masks from Via3 up and the base layers are
   unchanged.
 - The project's checks fail on a planted bad input in every whole sign-off
-  (`faults`, six entries for release 2.0, seven for release 2.1).
-- Hand-off views for both link rates in [views/](views/), compared with the
-  rebuilt ones by the whole sign-off; integration notes and pin order in
+  (`faults`, six entries for release 2.0, seven for release 2.1, seven for
+  release 3.0).
+- Hand-off views for both link rates in [views/](views/) (release 3.0's in
+  views/icecap_l1b6/), compared with the rebuilt ones by the whole sign-off; integration notes and pin order in
   [doc/integration.rst](doc/integration.rst).
 
 Not agreed yet: the pin order with the four neighbours (see the integration
@@ -190,6 +194,13 @@ Weaknesses found and not mended:
   which an APB write is taken.
 - `presetn` during an access (review finding 10 of release 2.1) is specified
   and has no bench run.
+- The derivative's narrowest routed `ro_clk` phase is 6.216 ns at fast
+  (16 ps in hand), and its hold at the `ro_clk` pin in shift (+0.056 ns at
+  fast) rests on the readout tree's later place in shift, which the legs
+  stage sets at slow only.
+- The derivative's synthesis keeps one flip-flop that equals another
+  (`kept_registers`), because the sign-off's proof of the netlist against
+  the RTL could not pair the merged register, which has no reset.
 
 RTL freeze: the RTL was frozen at commit 7dd45a4. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
@@ -233,7 +244,7 @@ equal byte for byte to those of commit fc22469's clean build (run
 `release_2_1`). Every check of the three configurations passed but
 `coverage`, which could not run in any of them: with three coverage builds at
 once the compiler was killed for want of memory. Run alone on the same build
-(run `release_3_0_coverage`), coverage @@COV@@. `make signoff` now starts the
+(run `release_3_0_coverage`), coverage passed for each, with 100% of lines and branches. `make signoff` now starts the
 derivative's run eight minutes after the others. The project's checks passed
 on all three final databases. With the record committed, `signoff run
 --release` on the same build gave @@REL@@ (run `release_3_0_bars`).
