@@ -243,9 +243,10 @@ before the sign-off step began). Releases 2.0 and 2.1 came out with DEFs
 equal byte for byte to those of commit fc22469's clean build (run
 `release_2_1`). Every check of the three configurations passed but
 `coverage`, which could not run in any of them: with three coverage builds at
-once the compiler was killed for want of memory. Run alone on the same build
-(run `release_3_0_coverage`), coverage passed for each, with 100% of lines and branches. `make signoff` now starts the
-derivative's run eight minutes after the others. The project's checks passed
+once the compiler was killed for want of memory. Run on the same build at
+most two at a time (run `release_3_0_coverage`), coverage passed for each,
+with 100% of lines and branches. `make signoff` now starts the derivative's
+run eight minutes after the others. The project's checks passed
 on all three final databases. With the record committed, `signoff run
 --release` on the same build gave @@REL@@ (run `release_3_0_bars`).
 
