@@ -408,7 +408,20 @@ drop 0.062% (0.744 mV) per rail with the assumed feed points, mutants 30 of
 30 and 20 of 20, ``faults`` 7 of 7, DRC and LVS clean.
 
 With the record committed, ``signoff run --release`` on the same build
-(run ``release_3_0_bars``) gave @@RELDETAIL@@.
+(clone moved to 77bfa34, which adds the record and documents; run
+``release_3_0_bars``) gave SIGNOFF PASS for the three configurations. Each
+is a whole run with coverage and the release bars, the three started apart
+so that no more than two coverage builds ran at once:
+
+.. code-block:: text
+
+   SIGNOFF PASS icecap_l1b: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS icecap_l1b_eco2: 33 passed; not applicable: levels
+   SIGNOFF PASS icecap_l1b6: 32 passed; not applicable: frozen, levels
+
+``rebuilt`` 5 of 5, ``record`` 20 of 20, ``coverage`` 3 of 3 and ``faults``
+(6, 7 and 7) passed in each; ``frozen`` 13 of 13 and ``goals`` 15 of 15 for
+release 2.1.
 
 Not checked
 -----------

@@ -50,3 +50,4 @@ l1b6_legs,route,,,,0,0,,working build of ec6dff9 (long wires buffered at the end
 l1b6_duty,route,0.488,0,-0.038,0,0,,clean-clone build of 007b89a (inverter and NOR duty cells) stopped before its sign-off: setup +0.488 ns slow; hold +0.080 ns fast in func_640 and func_320; scan_shift hold -0.038 ns at fast on the ro_clk pin against the core registers' mean arrival; narrowest routed ro_clk phase 6.217 ns slow and 6.213 ns fast; scan_clk skew 0.458 ns slow; clk_core skew 0.458 ns and insertion 2.753 ns at slow
 release_3_0,signoff,0.527,0,0.044,0,0,464022,clean clone of e02d6e2 (moved to fd5e114 before the sign-off step: documents and the derivative's views) with make signoff --record (79 min): every check of icecap_l1b (30) icecap_l1b_eco2 (31) and icecap_l1b6 (30) passed but coverage which could not run (compiler killed for want of memory with three coverage builds at once); goals 8 of 8 for icecap_l1b and icecap_l1b6 and 15 of 15 for icecap_l1b_eco2; faults 6 7 7; frozen 13 of 13; project checks pass on the three; release 2.0 and 2.1 DEFs equal those of release_2_1; icecap_l1b6 power 19.51 mW; 24455 cells placed
 release_3_0_coverage,signoff,,,,,,,signoff run --only coverage on the build of release_3_0 for each configuration (two at a time at most): PASS for icecap_l1b icecap_l1b_eco2 and icecap_l1b6; 100% lines and branches each
+release_3_0_bars,signoff,0.527,0,0.044,0,0,464022,signoff run --release on the build of release_3_0 with its record committed (clone at 77bfa34; the three runs started apart): SIGNOFF PASS for icecap_l1b (32 passed) icecap_l1b_eco2 (33 passed) and icecap_l1b6 (32 passed); record 20 of 20 each; coverage 3 of 3 each

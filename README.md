@@ -113,7 +113,7 @@ eco-sources` and `make l1b6-sources` need `patch`.
 ## Status
 
 Release 3.0, the six-bank derivative ICECAP-L1B6 (commit e02d6e2), is
-@@STATUS@@ beside releases 2.0 and 2.1, rebuilt from the same sources with
+**signed off** (`signoff run --release`, SIGNOFF PASS) beside releases 2.0 and 2.1, rebuilt from the same sources with
 their layouts unchanged (run `release_3_0`, section Release 3.0 below).
 Release 2.1 (commit fc22469) was signed off together with release 2.0, on
 which it is made (run `release_2_1`, section Release 2.1 below).
@@ -248,7 +248,10 @@ most two at a time (run `release_3_0_coverage`), coverage passed for each,
 with 100% of lines and branches. `make signoff` now starts the derivative's
 run eight minutes after the others. The project's checks passed
 on all three final databases. With the record committed, `signoff run
---release` on the same build gave @@REL@@ (run `release_3_0_bars`).
+--release` on the same build (clone at 77bfa34) gave SIGNOFF PASS for all
+three, each a whole run with coverage: 32 checks passed for release 2.0, 33
+for release 2.1 and 32 for release 3.0, `record` 20 of 20 each (run
+`release_3_0_bars`).
 
 Release 2.1 against release 3.0. Every figure of release 2.1 is from run
 `release_2_1` (commit fc22469) and every figure of release 3.0 from run
