@@ -11,6 +11,9 @@ macros, three modes (func_640, func_320, scan_shift) and one routed database.
 
 ![routed layout of release 2.1, spare cells in magenta](runs/routed.png)
 
+A six-bank derivative, ICECAP-L1B6 (release 3.0), is built and signed off
+from the same sources beside it (section Release 3.0).
+
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 packet format in [doc/interface.rst](doc/interface.rst), and the review
 findings with the test that covers each in
@@ -25,7 +28,8 @@ database), from its whole sign-off (run `release_2_1`, `make signoff
 SIGNOFF_FLAGS=--record` on a clean clone, [runs/eco_2.rst](runs/eco_2.rst))
 and the project's checks on the same database. Every figure below equals
 release 2.0's (run `release_2_0`, commit c341a16) except where the table
-says otherwise. The power recovery of release 2.0 is recorded in
+says otherwise. The six-bank derivative's figures are in section Release
+3.0. The power recovery of release 2.0 is recorded in
 [runs/power_recovery.rst](runs/power_recovery.rst), and every run in
 [runs/runs.csv](runs/runs.csv).
 
