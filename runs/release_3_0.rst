@@ -234,7 +234,7 @@ release 2.0 (run ``release_2_0``):
 
 func_320 gives the same clk_core and pclk figures, and the readout domain
 0.020 ns of skew with 1.220 ns of insertion at slow. The switch inputs' own
-registers spread by at most 0.006 ns in either mode.
+registers spread by at most 0.004 ns in either mode.
 
 Hold cells by class (``make delay-cells`` on the final database):
 
