@@ -5,6 +5,8 @@ SHELL := /bin/bash
 # ECO=eco2 builds release 2.1, the ECO in the metal layers on release 2.0's routed database, in a
 # folder of its own. Release 2.0 is built from the sources as they are. PRODUCT=l1b6 builds the
 # six-bank derivative ICECAP-L1B6 (release 3.0) from release 2.1's sources, in a folder of its own.
+# PRODUCT=l1b_132 builds the 132 MHz speed grade ICECAP-L1B-132 (release 4.0) from release 2.1's
+# sources with its own changes, on release 2.0's outline, in a folder of its own.
 ECO ?=
 PRODUCT ?= l1b
 BASE := build/flow
@@ -15,8 +17,15 @@ endif
 BUILD := build/l1b6/flow
 DESIGN := icecap_l1b6
 CONFIG := signoff/icecap_l1b6.toml
+else ifeq ($(PRODUCT),l1b_132)
+ifneq ($(ECO),)
+$(error ECO applies to the eight-bank block only)
+endif
+BUILD := build/l1b_132/flow
+DESIGN := icecap_l1b
+CONFIG := signoff/icecap_l1b_132.toml
 else ifneq ($(PRODUCT),l1b)
-$(error PRODUCT is l1b or l1b6)
+$(error PRODUCT is l1b, l1b6 or l1b_132)
 else ifeq ($(ECO),)
 BUILD := $(BASE)
 DESIGN := icecap_l1b
@@ -40,7 +49,7 @@ SIGNOFF := signoff
 
 # A stage runs again when the content of one of its inputs changes. File dates are no guide,
 # because every checkout writes the sources anew.
-SDC := $(sort $(wildcard constraints/*.sdc))
+SDC := $(sort $(wildcard constraints/*.sdc) $(if $(filter l1b_132,$(PRODUCT)),$(wildcard constraints/icecap_l1b_132/*.sdc)))
 # a stage's settings, then the product's own for that stage where it has them
 settings = flow/settings/$(1).tcl $(wildcard flow/settings/$(PRODUCT)/$(1).tcl)
 common_inputs := flow/common.tcl $(call settings,common)
@@ -91,6 +100,10 @@ function-eco2: eco-sources
 function-l1b6: l1b6-sources
 	$(SIGNOFF) run signoff/icecap_l1b6.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_l1b6
 
+# the speed grade's sources, with the bench at 7.56 ns
+function-l1b_132: l1b_132-sources
+	$(SIGNOFF) run signoff/icecap_l1b_132.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_l1b_132
+
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@sha1sum $($*_inputs) > $@.new
@@ -100,7 +113,7 @@ $(STAMPS)/%.sha: FORCE
 run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(2).log; exit 1; }
 
 synth: $(BUILD)/1_synth.v
-ifeq ($(ECO)$(filter l1b6,$(PRODUCT)),)
+ifeq ($(ECO)$(filter l1b6 l1b_132,$(PRODUCT)),)
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(BUILD)
 	$(call run,$(YOSYS) -c flow/synth.tcl,synth)
@@ -276,7 +289,7 @@ signoff:
 	@if [ -e build/signoff.status ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
 
 early: $(BUILD)/4_1_scan.odb
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/4_1_scan.odb --out build/signoff_early$(if $(filter l1b6,$(PRODUCT)),_l1b6)
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/4_1_scan.odb --out build/signoff_early$(if $(filter-out l1b,$(PRODUCT)),_$(PRODUCT))
 
 # the scan database by default, or DATABASE
 FLOORPLAN_DB = $(if $(DATABASE),$(DATABASE),$(BUILD)/4_1_scan.odb)
@@ -314,16 +327,17 @@ scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 
 # The limits are judged on the routed database with its extracted parasitics. The clock-tree
 # database gives an estimate with placement parasitics, printed only.
-CHECKS := build/checks$(if $(ECO),/$(ECO))$(if $(filter l1b6,$(PRODUCT)),/l1b6)
+CHECKS := build/checks$(if $(ECO),/$(ECO))$(if $(filter-out l1b,$(PRODUCT)),/$(PRODUCT))
 clock-skew: $(CLOCK_TREE_DB) $(ROUTED_DB) $(subst CORNER,slow,$(ROUTED_SPEF)) $(subst CORNER,fast,$(ROUTED_SPEF))
 	$(if $(CLOCK_TREE_DB),WORK=$(CHECKS)/clock_skew_tree scripts/clock_skew.sh $(CLOCK_TREE_DB))
 	WORK=$(CHECKS)/clock_skew_routed SPEF=$(ROUTED_SPEF) scripts/clock_skew.sh $(ROUTED_DB)
 
 # the RTL of the release (the patched copy for the ECO) and its final netlist
-reset-sim: SOURCES = $(if $(ECO),$(ECO_SRC)/design.json,$(if $(filter l1b6,$(PRODUCT)),$(L1B6_SRC)/design.json,design.json))
+reset-sim: SOURCES = $(if $(ECO),$(ECO_SRC)/design.json,$(if $(filter l1b6,$(PRODUCT)),$(L1B6_SRC)/design.json,$(if $(filter l1b_132,$(PRODUCT)),$(G132_SRC)/design.json,design.json)))
 reset-sim: $(FINAL_NETLIST)
 	$(if $(ECO),$(MAKE) eco-sources)
 	$(if $(filter l1b6,$(PRODUCT)),$(MAKE) l1b6-sources)
+	$(if $(filter l1b_132,$(PRODUCT)),$(MAKE) l1b_132-sources)
 	WORK=$(CHECKS)/reset_sim_rtl DESIGN=$(SOURCES) scripts/reset_sim.sh
 	WORK=$(CHECKS)/reset_sim_final DESIGN=$(SOURCES) scripts/reset_sim.sh $(FINAL_NETLIST)
 
@@ -469,7 +483,7 @@ electrical-margin:
 # LEF and Liberty views kept in views/ (release 2.1, the ECO's) and views/release_2_0/, which
 # every whole sign-off compares with the ones it built
 COMMITTED_VIEWS := $(addprefix $(BUILD)/views/,$(DESIGN).lef $(LIBERTY_VIEWS))
-VIEWS_DIR := $(if $(filter l1b6,$(PRODUCT)),views/icecap_l1b6,$(if $(ECO),views,views/release_2_0))
+VIEWS_DIR := $(if $(filter l1b6,$(PRODUCT)),views/icecap_l1b6,$(if $(filter l1b_132,$(PRODUCT)),views/release_4_0,$(if $(ECO),views,views/release_2_0)))
 update-views: $(COMMITTED_VIEWS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/
@@ -599,4 +613,36 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 
 # the patched sources belong to the release, for the sign-off's checks
 views: l1b6-sources
+endif
+
+# The 132 MHz speed grade ICECAP-L1B-132 (make PRODUCT=l1b_132 ...): release 2.1's sources, made as
+# for ECO 2, then the grade's own changes in l1b_132/rtl.patch, with clk_core at 7.56 ns in its
+# design.json, so that the bench runs at the grade's period. The copy is in build/l1b_132/src.
+G132_SRC := build/l1b_132/src
+G132_PATCHES := l1b_132/rtl.patch
+.PHONY: l1b_132-sources
+l1b_132-sources:
+	rm -rf $(G132_SRC)
+	mkdir -p $(G132_SRC)
+	cp -r rtl tb design.json $(G132_SRC)/
+	for patch in $(ECO_PATCHES) $(G132_PATCHES); do patch -s -d $(G132_SRC) -p1 < $$patch || exit 1; done
+	python3 -c 'import json; d = json.load(open("$(G132_SRC)/design.json")); \
+	  core = [c for c in d["clocks"] if c["port"] == "clk_core"]; assert len(core) == 1; \
+	  core[0]["period_ns"] = 7.56; core[0]["target_ns"] = 7.56; \
+	  d["files"] = ["$(G132_SRC)/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = ["$(G132_SRC)/" + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open("$(G132_SRC)/design.json", "w"), indent=2)'
+
+ifeq ($(PRODUCT),l1b_132)
+G132_RTL_FILES = $(addprefix $(G132_SRC)/,$(RTL_FILES))
+synth_inputs += $(ECO_PATCHES) $(G132_PATCHES)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	$(MAKE) l1b_132-sources
+	@mkdir -p $(BUILD)
+	$(call run,RTL_FILES="$(G132_RTL_FILES)" $(YOSYS) -c flow/synth.tcl,synth)
+	@cat $(BUILD)/reports/synth_units.txt
+
+# the patched sources belong to the release, for the sign-off's checks
+views: l1b_132-sources
 endif

@@ -6,8 +6,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/environment.sdc
 
-# core clock
-create_clock -name clk_core -period 8.316 [get_ports clk_core]
+# core clock: the chip's 8.316 ns, or the period and crossing bound that a mode file of the
+# 132 MHz speed grade sets before it sources this one
+if {![info exists core_period]} { set core_period 8.316 }
+if {![info exists crossing_bound]} { set crossing_bound 8.0 }
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 set core_arrival [at_mean_arrival clk_core]
@@ -72,10 +75,10 @@ set_output_delay {*}$link_arrival -min 0.0 $link_ports
 
 # Every signal between these clocks passes a two-flop synchronizer, or is held stable while a
 # synchronized handshake moves it, so the crossings are bounded in length and not timed for hold.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_rd640 clk_rd320}]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_rd640 clk_rd320}] -to [get_clocks clk_core]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_rd640 clk_rd320}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {clk_rd640 clk_rd320}] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_rd640 clk_rd320}]
 set_false_path -hold -from [get_clocks {clk_rd640 clk_rd320}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
@@ -84,14 +87,14 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # The resets are asserted asynchronously and released through reset synchronizers, so only their
 # length is bounded.
 set reset_ports [get_ports {rst_core_n rst_rd_n presetn}]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # The scan inputs carry no budget in functional use, where they are held low, so their paths are
 # only bounded in length like the other asynchronous ports. The scan outputs are held low by
 # scan_mode and have no path.
 set scan_inputs [get_ports {scan_in[*]}]
-set_max_delay 8.0 -ignore_clock_latency -from $scan_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

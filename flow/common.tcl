@@ -18,16 +18,17 @@ foreach corner $corners {
 
 # Warnings while reading a mode's SDC (an object that matches nothing, say) stop the flow.
 proc read_mode {mode} {
+  set sdc $::constraints_dir/$mode.sdc
   sta::redirect_string_begin
-  set failed [catch {read_sdc constraints/$mode.sdc} message]
+  set failed [catch {read_sdc $sdc} message]
   set log [sta::redirect_string_end]
   puts -nonewline $log
   if {$failed} {
-    error "constraints/$mode.sdc: $message"
+    error "$sdc: $message"
   }
   set warnings [regexp -all -inline -line {^.*WARNING.*$} $log]
   if {[llength $warnings]} {
-    error "constraints/$mode.sdc: [llength $warnings] warnings"
+    error "$sdc: [llength $warnings] warnings"
   }
 }
 

@@ -5,7 +5,7 @@ import pya
 build = os.environ["BUILD"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
 sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram")
-design = {"l1b": "icecap_l1b", "l1b6": "icecap_l1b6"}[os.environ.get("PRODUCT", "l1b")]
+design = {"l1b": "icecap_l1b", "l1b6": "icecap_l1b6", "l1b_132": "icecap_l1b"}[os.environ.get("PRODUCT", "l1b")]
 macros = ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
 
 # The LEF files are named with their full paths, since the reader would look for them beside the DEF.

@@ -116,6 +116,58 @@ proc gate_spread {ranges} {
   return [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
 }
 
+# With capture_lag set, the registers that capture an SRAM's read behind a gate of their own are
+# clocked that much after the SRAM at the slow corner, or later, so that the read gains the lag:
+# the gate of each such group, with its SRAM's clock pin.
+proc capture_gates {} {
+  global block
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm A_CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [tree_of $clock_pin] ne "core"} continue
+    set gates {}
+    set queue [lmap iterm [$inst getITerms] {
+      expr {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    set seen [dict create]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[dict exists $seen [$load getName]]} continue
+        dict set seen [$load getName] 1
+        set master [[$load getMaster] getName]
+        if {[$load findITerm SCD] ne "NULL"} {
+          lappend gates [gate_of [$load findITerm CLK]]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+          lappend queue [[$load findITerm X] getNet]
+        }
+      }
+    }
+    set gates [lsort -unique $gates]
+    if {[llength $gates] == 1 && [lindex $gates 0] ne ""} {
+      dict set found [lindex $gates 0] "[$inst getName]/A_CLK"
+    }
+  }
+  return $found
+}
+
+proc slow_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    return [sta::time_sta_ui [dict get $corners slow]]
+  }
+  error "$pin_name has no clock arrival"
+}
+
+set captures [expr {$capture_lag ne "" ? [capture_gates] : [dict create]}]
+if {$capture_lag ne ""} {
+  puts "legs captures: [dict size $captures] gates of SRAM capture registers, lag $capture_lag ns"
+}
+
 set gate_count 0
 foreach round {1 2} {
   set ranges [gate_ranges]
@@ -128,6 +180,12 @@ foreach round {1 2} {
   dict for {gate range} $ranges {
     if {$gate eq ""} continue
     set need [expr {$target - ([lindex $range 0] + [lindex $range 1]) / 2.0}]
+    if {[dict exists $captures $gate]} {
+      set sram [slow_arrival [dict get $captures $gate]]
+      set need [expr {max($need, $sram + $capture_lag - [lindex $range 0])}]
+      puts [format "legs capture %d: %s at %.3f ns, its registers %.3f to %.3f ns, %.3f ns to add" $round \
+        [dict get $captures $gate] $sram {*}$range $need]
+    }
     if {$need <= $gate_tolerance} continue
     set pin [get_pins $gate/CLK]
     for {set cells [expr {max(1, round($need / $gate_delay_step))}]} {$cells > 0} {incr cells -1} {

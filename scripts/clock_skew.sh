@@ -35,7 +35,7 @@ failed=0
 for run in "${runs[@]}"; do
   log=$WORK/$run.log
   grep -E '^(func_|scan_)' "$log" || true
-  grep -E '^(  earliest|problem:)' "$log" || true
+  grep -E '^(  earliest|problem:|sram )' "$log" || true
   status=$(cat "$WORK/$run.status" 2>/dev/null || echo missing)
   if [ "$status" != 0 ] || ! grep -q -E "^clock_skew .*: (PASS|ESTIMATE)$" "$log"; then
     grep -q "^clock_skew .*: FAIL$" "$log" || tail -5 "$log"

@@ -19,7 +19,7 @@ if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
 }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 
 # Parasitics come from the routed stage's SPEF (SPEF, with CORNER for the corner's name), else
 # from extraction of the routing, else from the placement.
@@ -152,6 +152,51 @@ foreach domain [lsort [dict keys $arrivals]] {
     puts "  earliest $earliest_pin, latest $latest_pin"
   }
 }
+
+# Each SRAM read is captured by the registers that its data outputs drive. The SRAM's clock
+# arrival, its capture registers' earliest and latest, the capture lag (earliest capture less the
+# SRAM) and, at the slow corner in a functional mode, the worst setup slack from the SRAM's
+# outputs, one line an SRAM.
+foreach macro [lsort [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]] {
+  set name [get_full_name $macro]
+  set clock_pin [get_pins -quiet $name/A_CLK]
+  if {![llength $clock_pin]} continue
+  if {[string match u_fifo* $name]} continue
+  set sram_arrival [get_property $clock_pin arrival_max_rise]
+  set captures {}
+  set queue [get_pins -quiet $name/A_DOUT*]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set pin [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set cell [$load instance]
+      set cell_name [get_full_name $cell]
+      if {[dict exists $seen $cell_name]} continue
+      dict set seen $cell_name 1
+      set ref [get_property $cell ref_name]
+      if {[string match sg13g2_*df* $ref]} {
+        lappend captures [get_property [get_pins $cell_name/CLK] arrival_max_rise]
+      } elseif {[string match sg13g2_buf_* $ref] || [string match sg13g2_dlygate* $ref]} {
+        lappend queue [get_pins $cell_name/X]
+      }
+    }
+  }
+  if {![llength $captures]} {
+    lappend problems "$name drives no capture register"
+    continue
+  }
+  set early [tcl::mathfunc::min {*}$captures]
+  set late [tcl::mathfunc::max {*}$captures]
+  set slack -
+  if {$corner eq "slow" && [string match func_* $mode]} {
+    set path [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max]
+    set slack [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
+  }
+  puts [format "sram %-10s %-5s %-34s clock %.3f capture %.3f to %.3f lag %+.3f read_slack %s" $mode $corner $name \
+    $sram_arrival $early $late [expr {$early - $sram_arrival}] $slack]
+}
+
 puts "parasitics: $parasitics"
 puts "widest clock net: $widest_net, $widest clock pins"
 

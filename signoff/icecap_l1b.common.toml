@@ -10,18 +10,6 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-[[mode]]
-name = "func_640"
-sdc = ["constraints/func_640.sdc"]
-
-[[mode]]
-name = "func_320"
-sdc = ["constraints/func_320.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

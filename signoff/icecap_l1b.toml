@@ -1,4 +1,4 @@
-include = ["signoff/icecap_l1b.limits.toml", "signoff/icecap_l1b.common.toml", "signoff/icecap_l1b.feed_points.toml"]
+include = ["signoff/icecap_l1b.limits.toml", "signoff/icecap_l1b.common.toml", "signoff/icecap_l1b.modes.toml", "signoff/icecap_l1b.feed_points.toml"]
 design = "design.json"
 patience = 4
 

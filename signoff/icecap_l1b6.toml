@@ -1,6 +1,6 @@
 # Release 3.0: ICECAP-L1B6, the six-bank derivative, built from release 2.1's sources with the
 # patches in l1b6/ (make PRODUCT=l1b6), on its own outline and with its own limits.
-include = ["signoff/icecap_l1b6.limits.toml", "signoff/icecap_l1b.common.toml", "signoff/icecap_l1b6.feed_points.toml"]
+include = ["signoff/icecap_l1b6.limits.toml", "signoff/icecap_l1b.common.toml", "signoff/icecap_l1b.modes.toml", "signoff/icecap_l1b6.feed_points.toml"]
 design = "build/l1b6/src/design.json"
 patience = 4
 

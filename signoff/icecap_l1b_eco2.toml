@@ -1,7 +1,7 @@
 # Release 2.1: ECO 2 (an answered APB write keeps its answer through a core reset) on the routed
 # database of release 2.0, in the metal layers only, with the same locked limits and settings as
 # release 2.0.
-include = ["signoff/icecap_l1b.limits.toml", "signoff/icecap_l1b.common.toml", "signoff/icecap_l1b.feed_points.toml"]
+include = ["signoff/icecap_l1b.limits.toml", "signoff/icecap_l1b.common.toml", "signoff/icecap_l1b.modes.toml", "signoff/icecap_l1b.feed_points.toml"]
 design = "build/eco2/src/design.json"
 patience = 4
 

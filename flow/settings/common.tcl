@@ -1,7 +1,10 @@
-# the eight-bank block, or with PRODUCT=l1b6 its six-bank derivative, whose settings in
-# flow/settings/l1b6/ follow the eight-bank block's, stage by stage
+# the eight-bank block, or with PRODUCT=l1b6 its six-bank derivative and with PRODUCT=l1b_132 its
+# 132 MHz speed grade, whose settings in flow/settings/PRODUCT/ follow the eight-bank block's,
+# stage by stage
 set product [expr {[info exists ::env(PRODUCT)] ? $::env(PRODUCT) : "l1b"}]
-set design [dict get {l1b icecap_l1b l1b6 icecap_l1b6} $product]
+set design [dict get {l1b icecap_l1b l1b6 icecap_l1b6 l1b_132 icecap_l1b} $product]
+# the mode files, constraints_dir/MODE.sdc
+set constraints_dir constraints
 proc product_settings {stage} {
   set file flow/settings/$::product/$stage.tcl
   if {[file exists $file]} {

@@ -5,6 +5,10 @@ set gate_delay_cell sg13g2_buf_2
 set gate_delay_step 0.12
 set gate_tolerance 0.06
 
+# With a lag (ns, slow corner), the registers that capture an SRAM's read behind a gate of their
+# own are clocked at least that much after the SRAM; empty leaves them to the gate balancing.
+set capture_lag {}
+
 # delay cells for the scan_clk legs, longest first
 set leg_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set leg_tolerance 0.04
