@@ -71,22 +71,26 @@ extract_inputs := $(common_inputs) flow/extract.tcl
 gds_inputs := flow/gds.py
 views_inputs := $(common_inputs) flow/views.tcl $(SDC)
 
-.PHONY: all ci ci-l1b ci-l1b6 function function-eco2 function-l1b6 synth floorplan pdn place cts route final views signoff early check-floorplan image clean FORCE
+.PHONY: all ci ci-l1b ci-l1b6 ci-l1b_132 function function-eco2 function-l1b6 function-l1b_132 function-l1b_132-chip-clock synth floorplan pdn place cts route final views signoff early check-floorplan image clean FORCE
 all: views
 
-# The eight-bank block's checks and the derivative's run side by side, each with its log in build/.
+# The eight-bank block's checks, the derivative's and the speed grade's run side by side, each with
+# its log in build/.
 ci:
 	@mkdir -p build
 	{ $(MAKE) ci-l1b > build/ci_l1b.log 2>&1 || echo l1b >> build/ci.status; } & \
 	{ $(MAKE) PRODUCT=l1b6 ci-l1b6 > build/ci_l1b6.log 2>&1 || echo l1b6 >> build/ci.status; } & \
+	{ $(MAKE) PRODUCT=l1b_132 ci-l1b_132 > build/ci_l1b_132.log 2>&1 || echo l1b_132 >> build/ci.status; } & \
 	wait
-	@cat build/ci_l1b.log build/ci_l1b6.log
+	@cat build/ci_l1b.log build/ci_l1b6.log build/ci_l1b_132.log
 	@if [ -e build/ci.status ]; then echo "ci: failed: $$(tr '\n' ' ' < build/ci.status)"; rm build/ci.status; exit 1; fi
-	@echo "ci: 14 passed, 0 failed"
+	@echo "ci: 19 passed, 0 failed"
 
 ci-l1b: function function-eco2 prove-expected-tag prove-read-pointer-reset config-upset place early check-floorplan
 
 ci-l1b6: function-l1b6 prove-ring-writer ring-sweep place early check-floorplan
+
+ci-l1b_132: function-l1b_132 function-l1b_132-chip-clock place early check-floorplan
 
 # lock, testbench, coverage and mutants need only the sources
 function:
@@ -100,9 +104,14 @@ function-eco2: eco-sources
 function-l1b6: l1b6-sources
 	$(SIGNOFF) run signoff/icecap_l1b6.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_l1b6
 
-# the speed grade's sources, with the bench at 7.56 ns
+# the speed grade's sources, with the bench at 7.56 ns, and at the chip's 8.316 ns for coverage and
+# mutants, which cannot run at 7.56 ns while two runs of the locked bench fail there
 function-l1b_132: l1b_132-sources
 	$(SIGNOFF) run signoff/icecap_l1b_132.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_l1b_132
+
+function-l1b_132-chip-clock: l1b_132-sources
+	$(SIGNOFF) run signoff/icecap_l1b_132.toml -D sources=design_chip_clock.json --only design,bench,coverage,mutants \
+	  --out build/signoff_function_l1b_132_chip_clock
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -261,19 +270,22 @@ views: final $(VIEWS) $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_slow.s
 PROJECT_CHECKS := check-floorplan scan-shift clock-skew reset-sim
 SIGNOFF_FLAGS ?=
 # Release 2.0 is built, then ECO 2 on it (release 2.1), beside the six-bank derivative (release
-# 3.0), each build with its log in build/. The three configurations are then signed off side by
-# side, each with the project's checks on its own final database. The derivative's run starts
-# SIGNOFF_STAGGER seconds later, because three coverage builds at once ran the compiler out of
-# memory.
+# 3.0) and the 132 MHz speed grade (release 4.0), each build with its log in build/. The four
+# configurations are then signed off, each with the project's checks on its own final database.
+# Three coverage builds at once ran the compiler out of memory, so the derivative's run starts
+# SIGNOFF_STAGGER seconds after the first two and the grade's twice that, after the first two
+# have passed their coverage.
 SIGNOFF_STAGGER ?= 480
 signoff:
-	rm -rf $(BASE) build/eco2 build/l1b6 build/checks build/signoff.status
+	rm -rf $(BASE) build/eco2 build/l1b6 build/l1b_132 build/checks build/signoff.status
 	{ { $(MAKE) views && $(MAKE) ECO=eco2 views; } > build/views_icecap_l1b.log 2>&1 \
 	    || echo "icecap_l1b views" >> build/signoff.status; } & \
 	{ $(MAKE) PRODUCT=l1b6 views > build/views_icecap_l1b6.log 2>&1 \
 	    || echo "icecap_l1b6 views" >> build/signoff.status; } & \
+	{ $(MAKE) PRODUCT=l1b_132 views > build/views_icecap_l1b_132.log 2>&1 \
+	    || echo "icecap_l1b_132 views" >> build/signoff.status; } & \
 	wait
-	tail -n 30 build/views_icecap_l1b.log build/views_icecap_l1b6.log
+	tail -n 30 build/views_icecap_l1b.log build/views_icecap_l1b6.log build/views_icecap_l1b_132.log
 	@if [ -e build/signoff.status ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
 	{ $(SIGNOFF) run signoff/icecap_l1b.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b > build/signoff_icecap_l1b.log 2>&1 \
 	    || echo icecap_l1b >> build/signoff.status; } & \
@@ -281,11 +293,14 @@ signoff:
 	    || echo icecap_l1b_eco2 >> build/signoff.status; } & \
 	{ sleep $(SIGNOFF_STAGGER); $(SIGNOFF) run signoff/icecap_l1b6.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b6 > build/signoff_icecap_l1b6.log 2>&1 \
 	    || echo icecap_l1b6 >> build/signoff.status; } & \
+	{ sleep $$((2 * $(SIGNOFF_STAGGER))); $(SIGNOFF) run signoff/icecap_l1b_132.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b_132 > build/signoff_icecap_l1b_132.log 2>&1 \
+	    || echo icecap_l1b_132 >> build/signoff.status; } & \
 	wait
-	cat build/signoff_icecap_l1b.log build/signoff_icecap_l1b_eco2.log build/signoff_icecap_l1b6.log
+	cat build/signoff_icecap_l1b.log build/signoff_icecap_l1b_eco2.log build/signoff_icecap_l1b6.log build/signoff_icecap_l1b_132.log
 	$(MAKE) -k $(PROJECT_CHECKS) DATABASE=$(BASE)/6_final.odb || echo checks >> build/signoff.status
 	$(MAKE) -k ECO=eco2 $(PROJECT_CHECKS) DATABASE=build/eco2/flow/6_final.odb || echo eco2 checks >> build/signoff.status
 	$(MAKE) -k PRODUCT=l1b6 $(PROJECT_CHECKS) DATABASE=build/l1b6/flow/6_final.odb || echo l1b6 checks >> build/signoff.status
+	$(MAKE) -k PRODUCT=l1b_132 $(PROJECT_CHECKS) DATABASE=build/l1b_132/flow/6_final.odb || echo l1b_132 checks >> build/signoff.status
 	@if [ -e build/signoff.status ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
 
 early: $(BUILD)/4_1_scan.odb
@@ -447,6 +462,19 @@ ring-sweep: l1b6-sources
 	  grep -E '^(writer|gather|intake|budget|config) ' $(RING_SWEEP)/$$bench.log | tail -1; \
 	  grep -qx 'SWEEP PASS' $(RING_SWEEP)/$$bench.log || { grep MISMATCH $(RING_SWEEP)/$$bench.log | head -5; exit 1; }; \
 	done
+
+# The speed grade's work list: every endpoint under 0.9 ns of setup slack on release 2.0's routed
+# database read at 8.316 ns, by class, with its slack when read at 7.56 ns. A report, not a check.
+WORK_LIST := build/checks/work_list
+.PHONY: work-list
+work-list: $(BASE)/6_final.odb $(BASE)/6_final_slow.spef
+	@mkdir -p $(WORK_LIST)
+	for product in l1b l1b_132; do for mode in $(MODES); do \
+	  PRODUCT=$$product MODE=$$mode DATABASE=$(BASE)/6_final.odb SPEF=$(BASE)/6_final_CORNER.spef \
+	    REPORT=$(WORK_LIST)/$${product}_$$mode.tsv $(OPENROAD) scripts/work_list.tcl \
+	    > $(WORK_LIST)/$${product}_$$mode.log 2>&1 || { tail -5 $(WORK_LIST)/$${product}_$$mode.log; exit 1; }; \
+	done; done
+	for mode in $(MODES); do scripts/work_list.py $(WORK_LIST)/l1b_$$mode.tsv $(WORK_LIST)/l1b_132_$$mode.tsv || exit 1; done
 
 # reports for timing closure, not checks; logs and reports go to REPORTS
 REPORTS ?= build/checks
@@ -629,9 +657,12 @@ l1b_132-sources:
 	python3 -c 'import json; d = json.load(open("$(G132_SRC)/design.json")); \
 	  core = [c for c in d["clocks"] if c["port"] == "clk_core"]; assert len(core) == 1; \
 	  core[0]["period_ns"] = 7.56; core[0]["target_ns"] = 7.56; \
+	  d["flow"]["sdc"] = [f.replace("constraints/", "constraints/icecap_l1b_132/") for f in d["flow"]["sdc"]]; \
 	  d["files"] = ["$(G132_SRC)/" + f for f in d["files"]]; \
 	  d["bench"]["files"] = ["$(G132_SRC)/" + f for f in d["bench"]["files"]]; \
-	  json.dump(d, open("$(G132_SRC)/design.json", "w"), indent=2)'
+	  json.dump(d, open("$(G132_SRC)/design.json", "w"), indent=2); \
+	  core[0]["period_ns"] = 8.316; core[0]["target_ns"] = 8.316; \
+	  json.dump(d, open("$(G132_SRC)/design_chip_clock.json", "w"), indent=2)'
 
 ifeq ($(PRODUCT),l1b_132)
 G132_RTL_FILES = $(addprefix $(G132_SRC)/,$(RTL_FILES))

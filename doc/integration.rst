@@ -454,6 +454,30 @@ points assumed for the derivative's static drop are in
 
 .. include:: pin_table_l1b6.rst
 
+132 MHz speed grade
+-------------------
+
+ICECAP-L1B-132 (release 4.0) replaces release 2.1 where the chip runs
+clk_core at 7.56 ns (132.28 MHz). It is delivered as the same hard block,
+``icecap_l1b``: the LEF macro has release 2.1's outline, pins, pin layers,
+pin order and obstructions, the ports and their cycle behaviour are release
+2.1's, and the supply straps and feed points are those of the eight-bank
+block. A chip can therefore put either release in the same place and swap
+the views without a change to its floorplan or its routing to the block.
+
+What differs is the timing. The Liberty views of the grade are written with
+clk_core at 7.56 ns and the crossings bounded at 7.5 ns, with every other
+clock, uncertainty and port budget as for release 2.1, so the chip's budgets
+toward the block do not change in ns. The chip's own clk_core tree must
+deliver the faster clock with the same uncertainty (0.25 ns for setup). The
+views are built into ``build/l1b_132/flow/views/`` by ``make PRODUCT=l1b_132
+views``, with the file names of release 2.1, and ``make PRODUCT=l1b_132
+update-views`` keeps the LEF and Liberty files in ``views/release_4_0/``,
+which every whole sign-off compares with those just built. Since both
+releases carry the cell name ``icecap_l1b``, they cannot stand in one
+library. The static drop is judged with the eight-bank block's feed points
+(``signoff/icecap_l1b.feed_points.toml``).
+
 Not checked
 -----------
 

@@ -924,6 +924,127 @@ one bit of the pointer one pair ahead equals one of the pointer two pairs
 ahead at six banks, and the merged register could not be paired with the
 RTL by the sign-off's proof.
 
+ICECAP-L1B-132
+--------------
+
+ICECAP-L1B-132 is the eight-bank block closed with clk_core at 7.56 ns
+(132.28 MHz), 10% above the chip's 8.316 ns. It replaces release 2.1 on the
+chip without change at the ports: the function is release 2.1's cycle for
+cycle, and the outline, pins, pin order, macros and their places are release
+2.0's. The readout clocks, ``pclk``, ``scan_clk``, every uncertainty and every
+port budget keep their values in ns, so the logic behind each port has 0.756
+ns less than in release 2.1. Crossings and the asynchronous inputs are
+bounded at 7.5 ns.
+
+The grade is built from release 2.1's sources. ``make l1b_132-sources``
+copies rtl/, tb/ and design.json to build/l1b_132/src, applies eco/rtl.patch,
+eco/tb.patch and l1b_132/rtl.patch, and sets clk_core to 7.56 ns in the
+copy's design.json, so the testbench runs at the grade's period. ``make
+PRODUCT=l1b_132`` runs the flow in build/l1b_132/flow with the mode files in
+constraints/icecap_l1b_132/, which set the period and the crossing bound and
+then read the release's own mode files. The views keep the cell name
+``icecap_l1b``.
+
+Period
+~~~~~~
+
+Every path loses 0.756 ns. Release 2.0's routed database read at 7.56 ns
+(run ``release_4_0_work_list``) has 204 endpoints under 0.9 ns of slack at
+8.316 ns, and 35 of them miss at 7.56 ns. They fall in three classes: the
+bank reads (192 endpoints, 33 misses, worst -0.055 ns), the queue-head select
+(4 endpoints, 2 misses, worst -0.197 ns) and the table read (3 endpoints,
+worst +0.111 ns). No port path, crossing or shift path is under 0.9 ns.
+
+The bank read sets the period. The SRAM's clock to output at slow with the
+late derate is about 6.8 ns for a light load, so with 0.25 ns of uncertainty
+about 0.5 ns is left for the capture register's setup and the clock skew
+between SRAM and capture register. A grade much beyond 10% would need a
+two-cycle bank read, which the slot schedule does not allow, because the two
+read slots of a crossing fall in consecutive cycles.
+
+Queue-head select
+~~~~~~~~~~~~~~~~~
+
+In release 2.1 the head of the trigger queue is loaded from
+``storage[read_pointer + release_head]``, and ``release_head`` comes from
+``slot_r1``, ``pending`` and ``empty_sent`` through a decoded 16-way select
+and its buffer tree. On release 2.0's routed database this path has +0.559
+ns at 8.316 ns and -0.197 ns at 7.56 ns, and its hold cells on the shared
+mux nodes cannot be traded for setup.
+
+The grade loads the head from ``storage[select_pointer]``. The register
+``select_pointer`` is loaded with ``next_read_pointer + release_next``, where
+``release_next`` is the release of the next cycle: packet_builder forms it
+from what ``empty_sent`` loads (``start`` with no words) and read_gather's
+``issue_next``, which is what ``issued`` will be once ``pending`` and
+``slot_r1`` have taken their next values. ``select_pointer`` therefore equals
+``next_read_pointer`` in every cycle, and an assertion in trigger_match
+states it. No port changes its cycle behaviour. The change costs four
+flip-flops and a few gates, and the 16-way select starts from flip-flops.
+
+Clock tree
+~~~~~~~~~~
+
+Each bank's capture registers (``stored_word``) take ``A_DOUT`` at the
+SRAM's pins with no repeater in front. They are clocked behind the bank's
+own gate (``u_dout_gate``), so they cannot share the SRAM's leaf, which must
+run while the gate is closed. On release 2.0's routed database the read
+slack at 7.56 ns followed the lag of the capture registers behind their SRAM
+within 0.04 ns for every bank (the register's setup is about 0.30 ns at
+slow, which leaves about 0.25 ns for the lag to decide). The legs stage
+therefore delays each bank's gate until its capture registers arrive at
+least 0.2 ns after their SRAM at slow (``capture_lag``), but never past the
+latest free register of the core tree, so that the lag cannot widen the
+domain.
+
+With the SRAMs on their nearest leaves this lag put the capture registers at
+the late end of the core tree and widened it to 0.84 ns in shift (run
+``g132_tree_a``). The tree stage therefore joins each bank SRAM and the
+table's SRAM to the branch one buffer above the nearest leaf that has room
+(``advanced_srams``). This advances the SRAM by one buffer delay, a, which
+is about 0.15 to 0.2 ns at slow and half that at fast. The table's capture
+registers (``read_word``) are free registers, so for the table the advance
+alone makes the lag. The SRAMs' address, data and enable inputs lose a of
+setup, and none of them has less than 2 ns at 7.56 ns on release 2.0's
+routed database.
+
+The conditions on an advanced SRAM are these:
+
+* its clock arrives no earlier than the domain's latest sink less 0.6 ns,
+  in func_640, func_320 and scan_shift at slow and fast,
+* the domain's skew, counted over every sink with the SRAMs among them,
+  stays at most 0.6 ns, and insertion at most 3.0 ns, and
+* its capture registers arrive at least a after it at slow, where the read
+  is decided.
+
+At fast the gates' delay cells give less than the tree's buffers, so the
+capture registers lag by less than a, and a read there has more than 1.5 ns
+of setup slack. ``make clock-skew`` prints, for each SRAM in each mode and
+corner, its arrival and its margin above the domain's latest sink less 0.6
+ns, its capture registers' earliest and latest arrival, the lag and, in the
+functional modes, the read's setup slack. The skew and insertion limits are
+judged on the routed database.
+
+Delaying a gate also delays what its registers launch, and the capture
+registers launch the ECC decode and the tag check toward read_gather. No
+path launched by ``stored_word`` has less than 2 ns of slack at 7.56 ns on
+release 2.0's routed database, so the lag costs them nothing that matters.
+A gate's enable loses the same time in hold, which the repair stages mend.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is release 2.0's, 3,603.4 x 601.0 um, with its core of 7,465
+sites by 153 rows, its grid, spare cells and scan plan. Synthesis keeps
+release 2.0's settings, and the floorplan check holds the starting
+utilization within half a point of 52%. Release 2.0 started at 52.3%, which leaves
+about 4,100 um2 of synthesized area for the grade's change, since the
+utilization counts the standard cells and the macros against the core. The
+grade's synthesis (four scan-less flip-flops and a few gates added, and the
+select's decode now fed from flip-flops) places 28 um2 more and starts
+at 52.3% as well. Sizing for speed is left to the repair stages after
+placement.
+
 Budgets
 -------
 

@@ -166,6 +166,22 @@ proc nearest_leaf {x y candidates} {
   return $best
 }
 
+# the net that feeds the leaf buffer nearest to a point, among those with room on it
+proc branch_above {x y leaves} {
+  global cluster_size
+  set candidates {}
+  foreach leaf $leaves {
+    set driver [[driver_of $leaf] getInst]
+    set parent [[$driver findITerm A] getNet]
+    set loads [llength [lmap load [$parent getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
+    if {$loads >= $cluster_size} continue
+    set box [$driver getBBox]
+    lappend candidates [list [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $parent]
+  }
+  if {![llength $candidates]} { return "" }
+  return [lindex [lsort -integer -index 0 $candidates] 0 1]
+}
+
 # leaves of a tree: nets driven by a tree buffer that feed registers
 proc leaves_below {root_name} {
   global block
@@ -190,8 +206,16 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "no leaf below [$root getName] has room for [[$iterm getInst] getName]"
   }
-  $iterm connect [lindex $best 1]
-  puts [format "cts: %s/%s taken from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[lindex $best 1] getName]]
+  set branch [lindex $best 1]
+  set name [[$iterm getInst] getName]
+  if {[llength [lmap pattern $advanced_srams {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+    set branch [branch_above $x $y $leaves]
+    if {$branch eq ""} {
+      error "no branch above a leaf below [$root getName] has room for $name"
+    }
+  }
+  $iterm connect $branch
+  puts [format "cts: %s/%s taken from %s" $name [[$iterm getMTerm] getName] [$branch getName]]
 }
 
 # The builder delays the registers of the 640 side to the readout tree behind its gate, but it sees

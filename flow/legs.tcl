@@ -62,10 +62,17 @@ proc delay_leg {pin trees target} {
       insert_buffer -buffer_cell $cell -net $net -load_pins [list [get_pins $pin]] -buffer_name $name -net_name scan_leg_$count
       estimate_parasitics -placement
       incr count
+      puts [format "legs leg %s: %s added, middle %.3f ns, target %.3f ns" $pin $cell [middle [tree_ranges] $trees slow] $target]
+
+      # The builder appends a number to the name, so the cell is found as the driver of the pin.
+      # Matching the name as a prefix took an earlier cell of another leg (scan_leg_delay_1 and a
+      # number for scan_leg_delay_11).
       if {[middle [tree_ranges] $trees slow] - $target > $leg_tolerance} {
-        remove_buffers [[$block findInst [lindex [lsort [lmap inst [$block getInsts] {
-          expr {[string match ${name}* [$inst getName]] ? [$inst getName] : [continue]}
-        }]] end]] getName]
+        set added [[driver_of [[sta::sta_to_db_pin [get_pins $pin]] getNet]] getInst]
+        if {![string match ${name}* [$added getName]]} {
+          error "$pin is driven by [$added getName], not by the cell just added"
+        }
+        remove_buffers [$added getName]
         estimate_parasitics -placement
         break
       }
@@ -180,9 +187,11 @@ foreach round {1 2} {
   dict for {gate range} $ranges {
     if {$gate eq ""} continue
     set need [expr {$target - ([lindex $range 0] + [lindex $range 1]) / 2.0}]
+    # the lag stops where the gate's registers would pass the latest free register
     if {[dict exists $captures $gate]} {
       set sram [slow_arrival [dict get $captures $gate]]
-      set need [expr {max($need, $sram + $capture_lag - [lindex $range 0])}]
+      set lag [expr {min($sram + $capture_lag - [lindex $range 0], $high - [lindex $range 1])}]
+      set need [expr {max($need, $lag)}]
       puts [format "legs capture %d: %s at %.3f ns, its registers %.3f to %.3f ns, %.3f ns to add" $round \
         [dict get $captures $gate] $sram {*}$range $need]
     }

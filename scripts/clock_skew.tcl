@@ -153,10 +153,10 @@ foreach domain [lsort [dict keys $arrivals]] {
   }
 }
 
-# Each SRAM read is captured by the registers that its data outputs drive. The SRAM's clock
-# arrival, its capture registers' earliest and latest, the capture lag (earliest capture less the
-# SRAM) and, at the slow corner in a functional mode, the worst setup slack from the SRAM's
-# outputs, one line an SRAM.
+# Each SRAM read is captured by the registers that its data outputs drive. One line an SRAM: its
+# clock arrival and how far that lies above the domain's latest sink less the skew limit, its
+# capture registers' earliest and latest arrival, the lag of the earliest behind the SRAM and, in
+# a functional mode, the worst setup slack from the SRAM.
 foreach macro [lsort [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]] {
   set name [get_full_name $macro]
   set clock_pin [get_pins -quiet $name/A_CLK]
@@ -189,12 +189,14 @@ foreach macro [lsort [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"
   set early [tcl::mathfunc::min {*}$captures]
   set late [tcl::mathfunc::max {*}$captures]
   set slack -
-  if {$corner eq "slow" && [string match func_* $mode]} {
+  if {[string match func_* $mode]} {
     set path [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max]
     set slack [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
   }
-  puts [format "sram %-10s %-5s %-34s clock %.3f capture %.3f to %.3f lag %+.3f read_slack %s" $mode $corner $name \
-    $sram_arrival $early $late [expr {$early - $sram_arrival}] $slack]
+  set domain [lindex [lmap clock [get_property $clock_pin clocks] {get_name $clock}] 0]
+  set floor [expr {[lindex [lsort -real -index 0 [dict get $arrivals $domain]] end 0] - $skew_limit}]
+  puts [format "sram %-10s %-5s %-34s clock %.3f over_floor %+.3f capture %.3f to %.3f lag %+.3f read_slack %s" \
+    $mode $corner $name $sram_arrival [expr {$sram_arrival - $floor}] $early $late [expr {$early - $sram_arrival}] $slack]
 }
 
 puts "parasitics: $parasitics"

@@ -17,14 +17,18 @@ def read(path):
         if not header.startswith("# "):
             sys.exit(f"work_list: FAIL, {path} has no heading")
         mode = header.split()[1]
+        end = None
         for number, line in enumerate(report, 2):
+            if line.startswith("# end "):
+                end = int(line.split()[2])
+                continue
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 5:
                 sys.exit(f"work_list: FAIL, {path}:{number} is not an endpoint line")
             slack, end, start, start_clock, end_clock = fields
             rows[end] = (float(slack), start, start_clock, end_clock)
-    if not rows:
-        sys.exit(f"work_list: FAIL, {path} lists no endpoint")
+    if end is None or end != len(rows):
+        sys.exit(f"work_list: FAIL, {path} is not complete")
     return mode, rows
 
 

@@ -23,9 +23,10 @@ set ::clock_tree_built 1
 read_sdc $constraints_dir/$mode.sdc
 read_spef [string map [list CORNER $corner] $::env(SPEF)]
 
-set clock_period [sta::time_sta_ui [[sta::find_clock clk_core] period]]
+set clock [expr {$mode eq "scan_shift" ? "scan_clk" : "clk_core"}]
+set clock_period [sta::time_sta_ui [[sta::find_clock $clock] period]]
 set report [open $::env(REPORT) w]
-puts $report "# $mode $corner clk_core [format %.3f $clock_period] ns $database"
+puts $report "# $mode $corner $clock [format %.3f $clock_period] ns $database"
 set count 0
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $slack_max] {
@@ -39,5 +40,6 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -e
     [get_full_name $start] $start_clock $end_clock]
   incr count
 }
+puts $report "# end $count"
 close $report
-puts "work_list: $mode $corner clk_core [format %.3f $clock_period] ns, $count endpoints under $slack_max ns"
+puts "work_list: $mode $corner $clock [format %.3f $clock_period] ns, $count endpoints under $slack_max ns"

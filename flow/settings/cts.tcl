@@ -23,6 +23,10 @@ set leaf_reach 200
 set leaf_diameter 150
 set leaf_copy sg13g2_buf_8
 
+# SRAMs (patterns of instance names) whose clock pin joins the branch above the leaf next to
+# their slice registers, one buffer earlier
+set advanced_srams {}
+
 # longest wire (um) left unbuffered at the end of the tree stage, or empty to leave the wires to
 # the repair stage
 set leg_wire_length {}
