@@ -84,13 +84,13 @@ ci:
 	wait
 	@cat build/ci_l1b.log build/ci_l1b6.log build/ci_l1b_132.log
 	@if [ -e build/ci.status ]; then echo "ci: failed: $$(tr '\n' ' ' < build/ci.status)"; rm build/ci.status; exit 1; fi
-	@echo "ci: 19 passed, 0 failed"
+	@echo "ci: 20 passed, 0 failed"
 
 ci-l1b: function function-eco2 prove-expected-tag prove-read-pointer-reset config-upset place early check-floorplan
 
 ci-l1b6: function-l1b6 prove-ring-writer ring-sweep place early check-floorplan
 
-ci-l1b_132: function-l1b_132 function-l1b_132-chip-clock place early check-floorplan
+ci-l1b_132: function-l1b_132 function-l1b_132-chip-clock prove-head-select place early check-floorplan
 
 # lock, testbench, coverage and mutants need only the sources
 function:
@@ -435,6 +435,34 @@ prove-ring-writer: l1b6-sources
 	sby -f -d $(RING_PROOF)/sby tests/formal/ring_writer.sby > $(RING_PROOF)/sby.log 2>&1 \
 	  || { grep -m5 'failed\|Error\|ERROR' $(RING_PROOF)/sby.log; exit 1; }
 	tail -1 $(RING_PROOF)/sby.log | grep 'DONE (PASS, rc=0)$$'
+
+# The speed grade loads the queue head through select_pointer, a register loaded a cycle early from
+# release_next, where release 2.1 selects with next_read_pointer. Release 2.1's four units are
+# those of rtl/, since its patches do not touch them. This proves by induction that
+# slot_sequencer, trigger_match, read_gather and packet_builder of the two, wired as in the top and
+# fed the same inputs from the same power-up state, give the same outputs in every cycle. The
+# grade's copies are renamed and must differ from its sources in exactly the module name.
+# CHECK_CASE=tests/cases/head_select_late.patch runs it on a copy of the grade's sources with that
+# patch, where it must fail.
+HEAD_PROOF := build/checks/head_select
+HEAD_UNITS := slot_sequencer trigger_match read_gather packet_builder
+.PHONY: prove-head-select
+prove-head-select: l1b_132-sources
+	rm -rf $(HEAD_PROOF)
+	mkdir -p $(HEAD_PROOF)
+	! grep -E '^\+\+\+ b/rtl/(icecap_l1b_pkg|clock_gate|$(subst $() ,|,$(HEAD_UNITS)))\.sv' $(ECO_PATCHES)
+	cmp rtl/icecap_l1b_pkg.sv $(G132_SRC)/rtl/icecap_l1b_pkg.sv
+	cmp rtl/clock_gate.sv $(G132_SRC)/rtl/clock_gate.sv
+	cp -r $(G132_SRC)/rtl $(HEAD_PROOF)/
+	$(if $(CHECK_CASE),patch -s -d $(HEAD_PROOF) -p1 < $(CHECK_CASE))
+	for unit in $(HEAD_UNITS); do \
+	  sed "s/^module $$unit$$/module $${unit}_grade/" $(HEAD_PROOF)/rtl/$$unit.sv > $(HEAD_PROOF)/$${unit}_grade.sv; \
+	  test "$$(diff $(HEAD_PROOF)/rtl/$$unit.sv $(HEAD_PROOF)/$${unit}_grade.sv | grep '^[<>]')" \
+	    = "$$(printf '< module %s\n> module %s_grade' $$unit $$unit)" || exit 1; \
+	done
+	sby -f -d $(HEAD_PROOF)/sby tests/formal/head_select.sby > $(HEAD_PROOF)/sby.log 2>&1 \
+	  || { grep 'summary:\|DONE' $(HEAD_PROOF)/sby.log; exit 1; }
+	tail -1 $(HEAD_PROOF)/sby.log | grep 'DONE (PASS, rc=0)$$'
 
 # Ring arithmetic of the six-bank derivative against a direct model of its 3,072 entries: the
 # writer for every pointer, tail and count, the gather for every start and count, the intake for
