@@ -391,3 +391,85 @@ corrected. The release 3.0 sign-off run is run ``release_3_0``.
      - minor
      - No change: the sign-off settings that both blocks share (``signoff/icecap_l1b.common.toml``) give ``fc_phase`` its 3.3 ns output budget. The reviewer was not given them.
      - ``slack`` and ``sdc`` of run ``release_3_0``
+
+Release 4.0 review
+------------------
+
+The plan of the 132 MHz speed grade ICECAP-L1B-132 and its locked limits
+were reviewed against the requirements and the released design's run
+records by a reviewer who had no part in them (findings 1 to 4). After the
+first placed trial (run ``g132_place``), a second reviewer, given only the
+requirements and the specification's ICECAP-L1B-132 section, worked through
+the grade's clock-tree plan and recomputed its figures from the kit's
+Liberty files (findings 5 to 12). The plan and the specification were
+corrected for each. The release 4.0 sign-off run is run ``release_4_0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan named only the bank read and would retime logic only where a placed run missed. The queue-head select had +1.418 ns placed in release 1.0 but missed by 1.3 to 1.4 ns on every routed build before repair, and its hold cells on shared mux nodes cannot be traded for setup; at 7.56 ns it misses by about 0.38 ns. Release 2.0's repair stopped at 0.45 ns, so many endpoints fall to -0.15 to -0.3 ns.
+     - serious
+     - The work list is every endpoint under 0.9 ns on release 2.0's routed database, by class. The head is loaded from ``select_pointer``, a register loaded a cycle early from ``release_next``, in the grade's own patch.
+     - ``make work-list`` (run ``release_4_0_work_list``), ``make prove-head-select``, ``rtl`` and ``equiv`` of run ``release_4_0``, routed setup per class in runs/release_4_0.rst
+   * - 2
+     - A 0.23 ns SRAM advance on release 2.0's tree gives 0.66 ns of skew in func and 0.70 ns in scan_shift when a bank's slice leaf is the earliest sink, and insertion is 2.934 of 3.0 ns. The table's read has about +0.18 ns before wire and skew, not +0.35 ns.
+     - serious
+     - Capture registers at the SRAM pins with no repeater, their clock lagging the SRAM's, an SRAM advanced only as far as the skew allows, and the tree tried with the skew script on the placed grade before routing.
+     - ``make clock-skew`` on the legs-stage and routed databases of the grade in every mode at slow and fast (runs ``g132_tree_b``, ``g132_tree_c`` and ``release_4_0``)
+   * - 3
+     - The enables of the SRAMs have +0.3 to +0.97 ns of setup at slow, not -0.7 ns.
+     - minor
+     - Stated. No SRAM input is under 2 ns of slack at 7.56 ns on release 2.0's routed database.
+     - ``make work-list`` (no SRAM pin among the endpoints under 2 ns)
+   * - 4
+     - Release 2.0 started at 52.3% against the 52% check, so about 4,100 um2 of synthesized area is left for the retiming.
+     - minor
+     - Stated; sizing for speed is left to the repair stages.
+     - ``check-floorplan`` on the grade (52.3% at the start)
+   * - 5
+     - The 0.9 ns screen misses paths that the new tree moves: the advance costs the SRAM inputs a of setup, and the later capture registers cost every path they launch the same, which could end near -0.15 ns.
+     - serious
+     - The grade's reading of release 2.0's database lists every endpoint under 2.0 ns at 7.56 ns. No SRAM input and no path launched by ``stored_word`` is among them.
+     - ``make work-list``; routed setup of run ``release_4_0``
+   * - 6
+     - The two conditions on an advanced SRAM do not bound the domain: an SRAM above the floor and capture registers after it can still spread the domain over 0.6 ns, since the lag has no upper bound.
+     - serious
+     - The skew limit counts every sink with the SRAMs among them, and the legs stage stops the lag at the latest free register. The first routed trial with 0.2 ns of lag still spread 0.689 ns, so the lag was lowered to 0.05 ns.
+     - ``make clock-skew`` on the routed grade (runs ``g132_tree_b`` routed and ``release_4_0``)
+   * - 7
+     - ``make clock-skew`` printed nothing that judges the two conditions.
+     - minor
+     - Each SRAM's line gives its margin above the domain's latest sink less 0.6 ns, its capture registers' arrivals, the lag and the read's setup slack in the functional modes.
+     - ``make clock-skew`` (``sram`` lines)
+   * - 8
+     - Scan-chain hold into ``stored_word`` can fail once the capture registers lag their chain neighbours by more than 0.19 ns at fast.
+     - minor
+     - Hold is repaired in scan_shift before the functional modes, and again on the routed database.
+     - hold of scan_shift at fast in run ``release_4_0``
+   * - 9
+     - Delay ahead of a bank's gate costs the gate's enable hold at fast by the same amount.
+     - minor
+     - The repair stages mend it; the gates' enables are timed by the flow and the sign-off.
+     - hold of func_640 and func_320 at fast in run ``release_4_0``
+   * - 10
+     - The table's SRAM is advanced, but nothing gives its capture registers the lag.
+     - minor
+     - The table's capture registers are free registers, so the advance alone makes the lag.
+     - ``sram`` line of the table in ``make clock-skew``
+   * - 11
+     - a is about 0.19 to 0.24 ns at slow and 0.10 to 0.12 ns at fast, so a lag of a at fast fails for no timing reason.
+     - minor
+     - The lag condition is judged at slow, where the read is decided. At fast the read has more than 4 ns of setup slack.
+     - ``sram`` lines at fast
+   * - 12
+     - "Four flip-flops" cost about 200 um2, not the 28 um2 stated, and the headroom holds only if utilization counts the macros.
+     - minor
+     - The specification says what the change adds and that utilization counts standard cells and macros against the core.
+     - ``check-floorplan`` on the grade

@@ -993,9 +993,11 @@ slack at 7.56 ns followed the lag of the capture registers behind their SRAM
 within 0.04 ns for every bank (the register's setup is about 0.30 ns at
 slow, which leaves about 0.25 ns for the lag to decide). The legs stage
 therefore delays each bank's gate until its capture registers arrive at
-least 0.2 ns after their SRAM at slow (``capture_lag``), but never past the
-latest free register of the core tree, so that the lag cannot widen the
-domain.
+least 0.05 ns after their SRAM at slow with placement parasitics
+(``capture_lag``), but never past the latest free register of the core
+tree. Routing adds to the lag: aimed at 0.2 ns, it came out 0.21 to 0.57 ns
+on the routed database (run ``g132_route_b``), where bank 6's capture
+registers became the latest sinks and the core tree spread over 0.689 ns.
 
 With the SRAMs on their nearest leaves this lag put the capture registers at
 the late end of the core tree and widened it to 0.84 ns in shift (run
@@ -1018,7 +1020,7 @@ The conditions on an advanced SRAM are these:
   is decided.
 
 At fast the gates' delay cells give less than the tree's buffers, so the
-capture registers lag by less than a, and a read there has more than 1.5 ns
+capture registers lag by less than a, and a read there has more than 4 ns
 of setup slack. ``make clock-skew`` prints, for each SRAM in each mode and
 corner, its arrival and its margin above the domain's latest sink less 0.6
 ns, its capture registers' earliest and latest arrival, the lag and, in the
