@@ -81,20 +81,20 @@ says = "reset_sim: FAIL"
 
 [[rebuilt]]
 committed = "views/release_4_0/icecap_l1b.lef"
-built = "build/l1b_132/flow/views/release_4_0.lef"
+built = "build/l1b_132/flow/views/icecap_l1b.lef"
 
 [[rebuilt]]
 committed = "views/release_4_0/icecap_l1b_func_640_slow.lib"
-built = "build/l1b_132/flow/views/release_4_0_func_640_slow.lib"
+built = "build/l1b_132/flow/views/icecap_l1b_func_640_slow.lib"
 
 [[rebuilt]]
 committed = "views/release_4_0/icecap_l1b_func_640_fast.lib"
-built = "build/l1b_132/flow/views/release_4_0_func_640_fast.lib"
+built = "build/l1b_132/flow/views/icecap_l1b_func_640_fast.lib"
 
 [[rebuilt]]
 committed = "views/release_4_0/icecap_l1b_func_320_slow.lib"
-built = "build/l1b_132/flow/views/release_4_0_func_320_slow.lib"
+built = "build/l1b_132/flow/views/icecap_l1b_func_320_slow.lib"
 
 [[rebuilt]]
 committed = "views/release_4_0/icecap_l1b_func_320_fast.lib"
-built = "build/l1b_132/flow/views/release_4_0_func_320_fast.lib"
+built = "build/l1b_132/flow/views/icecap_l1b_func_320_fast.lib"
