@@ -90,7 +90,9 @@ ci-l1b: function function-eco2 prove-expected-tag prove-read-pointer-reset confi
 
 ci-l1b6: function-l1b6 prove-ring-writer ring-sweep place early check-floorplan
 
-ci-l1b_132: function-l1b_132 function-l1b_132-chip-clock prove-head-select place early check-floorplan
+# The grade's testbench runs come last, so that at most two coverage builds overlap: three at
+# once ran the compiler out of memory.
+ci-l1b_132: place early check-floorplan prove-head-select function-l1b_132 function-l1b_132-chip-clock
 
 # lock, testbench, coverage and mutants need only the sources
 function:
@@ -110,7 +112,7 @@ function-l1b_132: l1b_132-sources
 	$(SIGNOFF) run signoff/icecap_l1b_132.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_l1b_132
 
 function-l1b_132-chip-clock: l1b_132-sources
-	$(SIGNOFF) run signoff/icecap_l1b_132.toml -D sources=design_chip_clock.json --only design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/icecap_l1b_132_chip_clock.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_function_l1b_132_chip_clock
 
 $(STAMPS)/%.sha: FORCE

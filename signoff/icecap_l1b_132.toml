@@ -2,14 +2,8 @@
 # 2.1's sources with the changes in l1b_132/ (make PRODUCT=l1b_132), on release 2.0's outline, pins
 # and macros, with clk_core at 7.56 ns and its own limits.
 include = ["signoff/icecap_l1b_132.limits.toml", "signoff/icecap_l1b.common.toml", "signoff/icecap_l1b_132.modes.toml", "signoff/icecap_l1b.feed_points.toml"]
-design = "build/l1b_132/src/$sources"
+design = "build/l1b_132/src/design.json"
 patience = 4
-
-# The bench runs at clk_core's period in the design's JSON, 7.56 ns. With -D
-# sources=design_chip_clock.json it runs at the chip's 8.316 ns on the same sources, which make
-# function-l1b_132-chip-clock uses for coverage and mutants (see tb/pending).
-[vars]
-sources = "design.json"
 
 [files]
 synth = "build/l1b_132/flow/1_synth.v"
