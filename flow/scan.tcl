@@ -328,6 +328,29 @@ if {[llength $bad_ends]} {
   error "[llength $bad_ends] scan chains end on a flop without a reset from a port"
 }
 
+# With enable_gate set, the flops' scan enable is scan_en gated by scan_mode, as the test muxes are,
+# so that scan_en alone leaves the chains still in functional use. The gate sits at the scan_en
+# port buffer.
+if {$enable_gate ne ""} {
+  set enable_nets [lsort -unique [lmap inst $flops {[[$inst findITerm SCE] getNet] getName}]]
+  if {[llength $enable_nets] != 1} {
+    error "the scan flops' enables are on [llength $enable_nets] nets"
+  }
+  set enable_net [$block findNet [lindex $enable_nets 0]]
+  set source [[driver_of $enable_net] getInst]
+  lassign [$source getLocation] x y
+  set gate [new_inst $enable_gate scan_enable_gate [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set gated [new_net scan_enable_gated]
+  foreach inst $flops {
+    [$inst findITerm SCE] disconnect
+    [$inst findITerm SCE] connect $gated
+  }
+  [$gate findITerm A] connect $enable_net
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm X] connect $gated
+  puts "scan: enable of [llength $flops] flops gated by scan_mode at [$source getName]"
+}
+
 global_connect
 check_supplies
 
