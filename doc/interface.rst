@@ -660,6 +660,11 @@ A write can take effect and still complete with ``pslverr`` in two windows:
   ends the access with ``pslverr`` at edge 2 or 3, while the core, already
   out of reset, carries out the write. Here any register keeps the write.
 
+These figures in ns hold at the chip's clk_core of 8.316 ns. In the 132 MHz
+speed grade (clk_core at 7.56 ns) the edges are the same clk_core edges, so
+the write edge comes about 23 to 38 ns after edge 1 and the first window opens
+correspondingly earlier.
+
 Release 2.0 has a third case: there a write that waits for a late
 ``penable`` from edge 4 on also completes with ``pslverr`` when
 ``rst_core_n`` falls, although it has taken effect. The integration notes

@@ -1033,6 +1033,39 @@ path launched by ``stored_word`` has less than 2 ns of slack at 7.56 ns on
 release 2.0's routed database, so the lag costs them nothing that matters.
 A gate's enable loses the same time in hold, which the repair stages mend.
 
+In shift the ``ro_clk`` pin is held against the core registers' mean
+arrival, so the legs stage aims the readout tree 0.1 ns later at slow
+(``readout_lag``), which keeps the pin's hold at fast clear of the
+extraction's spread.
+
+Scan
+~~~~
+
+The grade keeps release 2.0's eight chains, stitched by placement, with
+their lockup latches. The flops' scan enable is ``scan_en`` gated by
+``scan_mode`` (``scan_enable_gate``), the condition under which the test
+muxes select ``scan_clk``. With ``scan_en`` alone, which the testbench
+raises to show that ``ro_clk`` does not follow ``scan_clk``, every chain
+would shift on its functional clock, and in the grade's chain order the APB
+slave's reset synchronizer shifted a 1 into ``prdata`` outside an access.
+Releases 2.0, 2.1 and 3.0 take the enable straight from ``scan_en``.
+
+Testbench at 7.56 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench runs at the grade's period. Two of its runs, which pass at
+8.316 ns and down to 7.95 ns, fail at 7.56 ns with the design behaving as
+specified, because the testbench fixes two intervals in ns. In
+``core_reset`` its model opens the window in which a RATE write met by a
+core reset counts as taken at edge 1 + 25 ns of the access, where the write
+edge is the fourth clk_core edge after edge 1, 22.9 to 30.2 ns at 7.56 ns.
+In ``ring_full`` it leaves a fixed number of crossings between re-enabling
+the link and the triggers of the marked crossings, in which the link drains
+one packet fewer at 7.56 ns, so the model refuses to send a trigger it
+cannot predict. Every interval of the interface description that is given
+in clk_core cycles holds for the grade in cycles. The figures in ns that the
+interface description gives for these windows hold at 8.316 ns only.
+
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -183,3 +183,157 @@ Every SRAM lay 0.04 to 0.49 ns above the domain's latest sink less 0.6 ns.
 At fast the gates' delay cells give less than the tree's buffers, so the
 lag is smaller than the advance there, where a read has more than 1.5 ns of
 setup slack.
+
+Routing and what failed on the way
+----------------------------------
+
+``g132_tree_b`` was routed (run ``g132_route_b``): no overflow at global
+route (-0.49 ns with global-route parasitics, against release 2.0's -0.6 ns
+at the same period), no violation after detailed routing, and +0.224 ns of
+setup at slow after the two routed ECO rounds, which mended
+``u_builder.trigger_latency`` (-0.377 ns, a weak gate driving 140 fF of
+routed wire). Hold was +0.077 ns at fast in func and +0.026 ns in shift, at
+the ``ro_clk`` pin. Its skew failed: clk_core spread over 0.689 ns at slow
+(2.299 to 2.988 ns), from bank 5's SRAM to bank 6's capture registers.
+Routing had added 0.06 to 0.34 ns to the lags that the legs stage aimed at
+0.2 ns, so the capture registers became the latest sinks.
+
+Trial c (``g132_tree_c``) aims the lag at 0.05 ns and the readout tree 0.1
+ns later in shift, from the same placement and tree. Routed (run
+``g132_route_c``):
+
+.. list-table:: ``g132_route_c`` against release 2.0's database read at 7.56 ns, func_640 at slow
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0 at 7.56 ns
+     - Trial c
+   * - queue-head select
+     - -0.197
+     - +1.500 (from ``select_pointer``)
+   * - bank reads
+     - -0.055
+     - +0.172
+   * - table read
+     - +0.111
+     - +0.354
+   * - hub logic
+     - +0.047
+     - +0.377
+   * - port paths
+     - over 2 ns
+     - +1.145
+
+.. list-table:: ``g132_route_c``, SRAM arrivals in func_640 at slow (``make clock-skew``)
+   :header-rows: 1
+
+   * - SRAM
+     - Clock (ns)
+     - Above the floor (ns)
+     - Capture registers (ns)
+     - Lag (ns)
+     - Read slack (ns)
+   * - bank 0
+     - 2.379
+     - +0.282
+     - 2.573 to 2.584
+     - +0.194
+     - +0.225
+   * - bank 1
+     - 2.396
+     - +0.299
+     - 2.577 to 2.588
+     - +0.181
+     - +0.172
+   * - bank 2
+     - 2.344
+     - +0.247
+     - 2.559 to 2.572
+     - +0.215
+     - +0.224
+   * - bank 3
+     - 2.389
+     - +0.292
+     - 2.600 to 2.607
+     - +0.211
+     - +0.178
+   * - bank 4
+     - 2.295
+     - +0.198
+     - 2.519 to 2.527
+     - +0.224
+     - +0.197
+   * - bank 5
+     - 2.277
+     - +0.180
+     - 2.529 to 2.536
+     - +0.253
+     - +0.288
+   * - bank 6
+     - 2.378
+     - +0.281
+     - 2.604 to 2.615
+     - +0.226
+     - +0.225
+   * - bank 7
+     - 2.386
+     - +0.289
+     - 2.688 to 2.697
+     - +0.302
+     - +0.290
+   * - table
+     - 2.368
+     - +0.271
+     - 2.484 to 2.580
+     - +0.116
+     - +0.354
+
+clk_core spread over 0.420 ns at slow (2.277 to 2.697 ns) and 0.191 ns at
+fast, scan_clk over 0.420 ns in shift, and every SRAM lay at least 0.180 ns
+above the floor in every mode and corner. At fast the lag was +0.023 to
++0.182 ns and every read had more than 4.6 ns of setup slack. Setup was
++0.172 ns at slow, hold +0.076 ns at fast in func and +0.061 ns in shift.
+The build reran deterministically: a second run of the same stages in
+another folder gave byte-equal databases through detailed routing.
+
+Failures met on the way, with their fixes:
+
+* The tree stage stopped when the branch above an SRAM's nearest leaf had no
+  room under the fanout limit. It now takes the nearest leaf whose branch
+  has room.
+* The legs stage removed the wrong cell after an overshoot. The builder
+  appends a number to a buffer's name, and the cell was looked up by name
+  prefix, so removing ``scan_leg_delay_11`` took ``scan_leg_delay_1`` and a
+  number, a cell of the ``pclk`` leg. The shift tree spread over 1.13 ns. The
+  cell is now taken as the driver of the leg's pin. The same lookup found
+  the right cell in releases 2.0 and 3.0, whose legs databases rebuild byte
+  for byte.
+* The sign-off's gate-level run ``test=latency`` failed on trial b's and
+  trial c's layout netlists (``prdata`` 0x1 while ``pready`` was 0) and
+  passed on the synthesis netlist. The testbench raises ``scan_en`` alone,
+  with ``scan_mode`` low, to show that ``ro_clk`` does not follow
+  ``scan_clk``. Every scan flop's enable came from ``scan_en``, so the pclk
+  domain shifted its chain, and in the grade's chain order the APB reset
+  synchronizer's 1 walked into ``prdata[0]``. Release 2.1's order hides the
+  same exposure. The grade's scan stage now gates the flops' enable with
+  ``scan_mode`` (``enable_gate``), as the test muxes already are.
+* Two runs of the locked testbench fail at 7.56 ns on the RTL, on both
+  netlists and on release 2.1's own sources, and pass at 7.95 ns and slower
+  (tb/pending). ``core_reset``: the model opens the window in which a RATE
+  write met by a core reset counts as taken at edge 1 + 25 ns (three cycles
+  of 8.316 ns), while the write edge, the fourth clk_core edge after edge 1,
+  comes from edge 1 + 22.9 ns at 7.56 ns. ``ring_full``: the bench triggers
+  the marked crossings about 169 crossings after it re-enables the link, and
+  the link frees a packet every 461.6 ns whatever the core period, so at
+  7.56 ns one packet fewer drains and the model refuses its own stimulus,
+  while the design's queue holds 15 of 16 entries. With a run failing,
+  coverage and mutants cannot run at 7.56 ns. ``make
+  function-l1b_132-chip-clock`` runs them on the same sources with the bench
+  at 8.316 ns: 100% of 843 lines and 280 branches, mutants 30 of 30 and 20 of
+  20.
+
+Work that release 2.0 planned and did not make: the grade buffers wires
+longer than 500 um at the tree stage, as the derivative does, before the legs
+are balanced. The chains are still ordered by placement before the tree, as
+in release 2.0, so the hold cells of the hops between clock leaves stay
+(419 in the shift class, against release 2.0's 473).

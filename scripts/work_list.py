@@ -2,7 +2,8 @@
 """Work list of the speed grade: every endpoint under THRESHOLD ns of setup slack on a routed
 database read at release 2.0's clk_core (BASE, from scripts/work_list.tcl), by class, with its
 slack when the same database is read at the grade's clk_core (GRADE). Usage:
-work_list.py BASE.tsv GRADE.tsv [THRESHOLD]"""
+work_list.py BASE.tsv GRADE.tsv [THRESHOLD], or work_list.py --one GRADE.tsv for the classes of one
+database (endpoints under 2 ns as scripts/work_list.tcl lists them)"""
 import re
 import sys
 
@@ -50,7 +51,27 @@ def class_of(mode, end, start, start_clock, end_clock):
     return "hub logic"
 
 
+def one_database(path, threshold):
+    mode, rows = read(path)
+    table = {name: [] for name in CLASSES}
+    for end, (slack, start, start_clock, end_clock) in rows.items():
+        table[class_of(mode, end, start, start_clock, end_clock)].append((slack, end, start))
+    print(f"classes {mode}: worst endpoint of each class, and endpoints under {threshold} ns")
+    print(f"  {'class':<18} {'under':>5} {'worst':>7}  worst endpoint <- startpoint")
+    for name in CLASSES:
+        rows = sorted(table[name])
+        if not rows:
+            print(f"  {name:<18} {0:>5} {'-':>7}")
+            continue
+        slack, end, start = rows[0]
+        under = sum(1 for row in rows if row[0] < threshold)
+        print(f"  {name:<18} {under:>5} {slack:>7.3f}  {end} <- {start}")
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--one":
+        one_database(sys.argv[2], 0.9)
+        return
     if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
     base_mode, base = read(sys.argv[1])
