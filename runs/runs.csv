@@ -51,3 +51,9 @@ l1b6_duty,route,0.488,0,-0.038,0,0,,clean-clone build of 007b89a (inverter and N
 release_3_0,signoff,0.527,0,0.044,0,0,464022,clean clone of e02d6e2 (moved to fd5e114 before the sign-off step: documents and the derivative's views) with make signoff --record (79 min): every check of icecap_l1b (30) icecap_l1b_eco2 (31) and icecap_l1b6 (30) passed but coverage which could not run (compiler killed for want of memory with three coverage builds at once); goals 8 of 8 for icecap_l1b and icecap_l1b6 and 15 of 15 for icecap_l1b_eco2; faults 6 7 7; frozen 13 of 13; project checks pass on the three; release 2.0 and 2.1 DEFs equal those of release_2_1; icecap_l1b6 power 19.51 mW; 24455 cells placed
 release_3_0_coverage,signoff,,,,,,,signoff run --only coverage on the build of release_3_0 for each configuration (two at a time at most): PASS for icecap_l1b icecap_l1b_eco2 and icecap_l1b6; 100% lines and branches each
 release_3_0_bars,signoff,0.527,0,0.044,0,0,464022,signoff run --release on the build of release_3_0 with its record committed (clone at 77bfa34; the three runs started apart): SIGNOFF PASS for icecap_l1b (32 passed) icecap_l1b_eco2 (33 passed) and icecap_l1b6 (32 passed); record 20 of 20 each; coverage 3 of 3 each
+release_4_0_work_list,route,,,,,,,make work-list on the routed database of release_3_0's release 2.0 build read at 8.316 ns and at the speed grade's 7.56 ns (func_640 and func_320 at slow): 204 endpoints under 0.9 ns at 8.316 ns and 35 missing at 7.56 ns; bank reads 192 (33 missing worst -0.055 ns); queue-head select 4 (2 missing worst -0.197 ns); table read 3 (worst +0.111 ns); hub logic 5 (worst +0.047 ns); no port path crossing or shift path under 2 ns
+g132_synthesis,synth,,,,,,320940,speed grade synthesis of f96f6e5's sources (release 2.1 with l1b_132/rtl.patch): 16267 cells; 28 um2 more than release 2.0 at the floorplan; starting utilization 52.3%
+g132_place,place,0.214,0,,,,,speed grade placed with ideal clocks at slow func_640 and 7.56 ns: bank reads +0.214 to +0.249 ns; table read +0.303 ns; trigger_match +0.967 ns
+g132_tree_a,cts,,,,0,,,SRAMs on their nearest leaves and 0.2 ns capture lag: core tree 0.837 ns wide in shift at slow (legs stage); repair +0.12 ns; global route without overflow at -0.64 ns; stopped
+g132_route_b,route,0.224,0,0.026,0,0,,SRAMs one buffer above their leaf and 0.2 ns capture lag capped at the latest free register: legs 0.565 ns in shift; global route -0.49 ns without overflow; routed with the ECO rounds setup +0.224 ns slow hold +0.077 ns fast func and +0.026 ns shift (ro_clk pin); clk_core skew 0.689 ns at slow (FAIL) from bank 5's SRAM to bank 6's capture registers; gate-level run test=latency failed on the layout netlist
+g132_route_c,route,0.172,0,0.061,0,0,,capture lag aimed at 0.05 ns and readout tree 0.1 ns later in shift on g132_route_b's tree: setup +0.172 ns slow (bank 1 read) hold +0.076 ns fast func and +0.061 ns shift; clk_core skew 0.420 ns slow 0.191 ns fast insertion 2.697 ns; scan_clk 0.420 ns; read slack +0.172 to +0.290 ns and table +0.354 ns; narrowest ro_clk phase 6.213 ns slow 6.233 ns fast; gate-level run test=latency failed on the layout netlist (scan_en alone shifted the chains)

@@ -12,7 +12,9 @@ macros, three modes (func_640, func_320, scan_shift) and one routed database.
 ![routed layout of release 2.1, spare cells in magenta](runs/routed.png)
 
 A six-bank derivative, ICECAP-L1B6 (release 3.0), is built and signed off
-from the same sources beside it (section Release 3.0).
+from the same sources beside it (section Release 3.0), and so is a 132 MHz
+speed grade of the eight-bank block, ICECAP-L1B-132 (release 4.0, section
+Release 4.0).
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 packet format in [doc/interface.rst](doc/interface.rst), and the review
@@ -75,8 +77,13 @@ through placement and scan stitching, `signoff run --early` on the scan
 database and the floorplan check. Beside these it runs the same for the
 six-bank derivative (`make PRODUCT=l1b6 ci-l1b6`: its testbench, coverage
 and mutants, `make prove-ring-writer`, `make ring-sweep`, its flow through
-scan stitching, `--early` and the floorplan check), each side with its log
-in `build/`. `.ci/run` calls it on a clean clone with an empty HOME.
+scan stitching, `--early` and the floorplan check) and for the speed grade
+(`make PRODUCT=l1b_132 ci-l1b_132`: its flow through scan stitching,
+`--early`, the floorplan check, `make prove-head-select`, its testbench,
+coverage and mutants at 7.56 ns, which end SIGNOFF OPEN on the two listed
+bench misses, and coverage and mutants of its sources with the bench at
+8.316 ns), each side with its log in `build/`. `.ci/run` calls it on a clean
+clone with an empty HOME.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
 `final` (GDS) and `views` (hand-off netlist, SPEF, SDC, LEF and Liberty) run
@@ -86,12 +93,14 @@ runs again when the content of one of its inputs changes. The stage
 placement and scan stitching (the specification's Spare cells section,
 [runs/spare_cells.rst](runs/spare_cells.rst)). `make signoff` rebuilds
 release 2.0 from the sources and release 2.1 on it, beside the six-bank
-derivative (release 3.0), runs the whole sign-off of the three
-(`signoff/icecap_l1b.toml`, `signoff/icecap_l1b_eco2.toml` and
-`signoff/icecap_l1b6.toml`) side by side, and then the project's own checks
-(`check-floorplan`, `scan-shift`, `clock-skew`, `reset-sim`) on each final
-database. `PRODUCT=l1b6` on any flow or check target runs it on the
-derivative. The sign-off's `faults`
+derivative (release 3.0) and the speed grade (release 4.0), runs the whole
+sign-off of the four (`signoff/icecap_l1b.toml`,
+`signoff/icecap_l1b_eco2.toml`, `signoff/icecap_l1b6.toml` and
+`signoff/icecap_l1b_132.toml`), staggered so that at most two coverage builds
+overlap, and then the project's own checks (`check-floorplan`, `scan-shift`,
+`clock-skew`, `reset-sim`) on each final database. `PRODUCT=l1b6` or
+`PRODUCT=l1b_132` on any flow or check target runs it on the derivative or
+the grade. The sign-off's `faults`
 check plants a bad input from tests/cases for each of these checks in a copy
 of the build and sees it fail (`scripts/plant_case.tcl` puts a case into a
 built database). Results go to `build/`, which may be a link to a cache
@@ -105,14 +114,15 @@ kind, unit and register group from a sign-off run's power table, activity and
 final netlist), `make electrical-margin` (pins above 80% of a slew or
 capacitance limit), `scripts/clock_slew.tcl` (clock-pin slew at typical),
 `make rate-switch-timing`, `make liberty-arcs`, `make pin-table` (writes
-doc/pin_table.rst) and `make update-views` (copies the LEF and Liberty views
-into views/).
+doc/pin_table.rst), `make update-views` (copies the LEF and Liberty views
+into views/) and `make work-list` (the speed grade's work list from release
+2.0's routed database).
 
 Required tools: `signoff` (the sign-off command; only its SIGNOFF PASS signs
 the design off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
 Icarus Verilog, KLayout, GNU make and Python 3, and the IHP SG13G2 kit in
 `$PDK_ROOT`. The proofs need SymbiYosys with Yosys-ABC and Yices, and `make
-eco-sources` and `make l1b6-sources` need `patch`.
+eco-sources`, `make l1b6-sources` and `make l1b_132-sources` need `patch`.
 
 ## Status
 
