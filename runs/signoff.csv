@@ -35,6 +35,24 @@ icecap_l1b6,setup_slack_ns,0.526896
 icecap_l1b6,synth_cells,14148
 icecap_l1b6,timed_endpoints,23537
 icecap_l1b6,wire_length_um,1.60789e+06
+icecap_l1b_132,bench_narrowest_rd_pulse_ns,6.237
+icecap_l1b_132,bench_switches_to_320,27
+icecap_l1b_132,bench_switches_to_640,27
+icecap_l1b_132,bench_trigger_latency_cycles,5
+icecap_l1b_132,bench_trigger_rate_khz,1083.2
+icecap_l1b_132,cell_area_um2,520671
+icecap_l1b_132,core_area_um2,2.07231e+06
+icecap_l1b_132,die_area_um2,2.16569e+06
+icecap_l1b_132,excepted_endpoints,492
+icecap_l1b_132,exceptions,19
+icecap_l1b_132,hold_slack_ns,0.059259
+icecap_l1b_132,max_delays_ns,7.5
+icecap_l1b_132,period_ns,7.56
+icecap_l1b_132,power_mw,24.3683
+icecap_l1b_132,setup_slack_ns,0.177899
+icecap_l1b_132,synth_cells,16426
+icecap_l1b_132,timed_endpoints,26307
+icecap_l1b_132,wire_length_um,1.9149e+06
 icecap_l1b_eco2,bench_narrowest_rd_pulse_ns,6.237
 icecap_l1b_eco2,bench_switches_to_320,27
 icecap_l1b_eco2,bench_switches_to_640,27
