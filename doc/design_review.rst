@@ -422,7 +422,7 @@ corrected for each. The release 4.0 sign-off run is run ``release_4_0``.
      - A 0.23 ns SRAM advance on release 2.0's tree gives 0.66 ns of skew in func and 0.70 ns in scan_shift when a bank's slice leaf is the earliest sink, and insertion is 2.934 of 3.0 ns. The table's read has about +0.18 ns before wire and skew, not +0.35 ns.
      - serious
      - Capture registers at the SRAM pins with no repeater, their clock lagging the SRAM's, an SRAM advanced only as far as the skew allows, and the tree tried with the skew script on the placed grade before routing.
-     - ``make clock-skew`` on the legs-stage and routed databases of the grade in every mode at slow and fast (runs ``g132_tree_b``, ``g132_tree_c`` and ``release_4_0``)
+     - ``make clock-skew`` on the legs-stage and routed databases of the grade in every mode at slow and fast (runs ``g132_tree_b``, ``g132_route_b``, ``g132_route_c`` and ``release_4_0``)
    * - 3
      - The enables of the SRAMs have +0.3 to +0.97 ns of setup at slow, not -0.7 ns.
      - minor
@@ -442,7 +442,7 @@ corrected for each. The release 4.0 sign-off run is run ``release_4_0``.
      - The two conditions on an advanced SRAM do not bound the domain: an SRAM above the floor and capture registers after it can still spread the domain over 0.6 ns, since the lag has no upper bound.
      - serious
      - The skew limit counts every sink with the SRAMs among them, and the legs stage stops the lag at the latest free register. The first routed trial with 0.2 ns of lag still spread 0.689 ns, so the lag was lowered to 0.05 ns.
-     - ``make clock-skew`` on the routed grade (runs ``g132_tree_b`` routed and ``release_4_0``)
+     - ``make clock-skew`` on the routed grade (runs ``g132_route_b`` and ``release_4_0``)
    * - 7
      - ``make clock-skew`` printed nothing that judges the two conditions.
      - minor

@@ -198,7 +198,7 @@ the ``ro_clk`` pin. Its skew failed: clk_core spread over 0.689 ns at slow
 Routing had added 0.06 to 0.34 ns to the lags that the legs stage aimed at
 0.2 ns, so the capture registers became the latest sinks.
 
-Trial c (``g132_tree_c``) aims the lag at 0.05 ns and the readout tree 0.1
+Trial c aims the lag at 0.05 ns and the readout tree 0.1
 ns later in shift, from the same placement and tree. Routed (run
 ``g132_route_c``):
 
@@ -337,3 +337,138 @@ longer than 500 um at the tree stage, as the derivative does, before the legs
 are balanced. The chains are still ordered by placement before the tree, as
 in release 2.0, so the hold cells of the hops between clock leaves stay
 (419 in the shift class, against release 2.0's 473).
+
+Release build and sign-off
+--------------------------
+
+Run ``release_4_0``: a clean clone of commit f61bf19 beside the locked
+files, with an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--record`` (95
+minutes). It built release 2.0, release 2.1 on it, the derivative and the
+grade side by side, and signed off the four configurations, the derivative's
+run 8 minutes and the grade's 16 minutes after the first two, so that at most
+two coverage builds ran at once. The grade's built Liberty views differed
+from those committed from trial c, whose scan enable was not yet gated, so
+they were copied from this build and committed (6b8ba28), and the clone was
+moved to that commit before the grade's sign-off began. Later commits add
+documents and the record only.
+
+.. list-table:: run ``release_4_0``
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Checks
+   * - ``icecap_l1b`` (release 2.0)
+     - SIGNOFF PASS
+     - 31 passed, goals 8 of 8, faults 6 of 6, coverage and mutants passed
+   * - ``icecap_l1b_eco2`` (release 2.1)
+     - SIGNOFF PASS
+     - 32 passed, goals 15 of 15, faults 7 of 7, frozen passed
+   * - ``icecap_l1b6`` (release 3.0)
+     - SIGNOFF PASS
+     - 31 passed, goals 8 of 8, faults 7 of 7
+   * - ``icecap_l1b_132`` (release 4.0)
+     - SIGNOFF OPEN
+     - 28 passed, goals 8 of 8, faults 6 of 6, frozen 4 of 4, gatesim 20 of 24; open: bench (``core_reset`` and ``ring_full`` at 7.56 ns), coverage and mutants (cannot run while ``core_reset`` fails), and the gate-level runs of the same two
+
+The project's checks (``check-floorplan``, ``scan-shift``, ``clock-skew``,
+``reset-sim``) passed on all four final databases. The final DEFs of
+releases 2.0, 2.1 and 3.0 are equal byte for byte to those of run
+``release_3_0`` (sha1 5c97fd868af7..., d42aea310052... and
+1ca565519b59...).
+
+.. list-table:: release 2.1 (run ``release_2_1``) against release 4.0 (run ``release_4_0``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 at 8.316 ns
+     - Release 4.0 at 7.56 ns
+   * - Setup at slow, func_640 and func_320
+     - +0.559 ns
+     - +0.178 ns (bank 3 read)
+   * - Setup at fast
+     - +2.854 ns
+     - +2.205 ns
+   * - Hold at fast, func / scan_shift (sign-off)
+     - +0.079 / +0.079 ns
+     - +0.081 / +0.059 ns
+   * - Hold at slow, every mode
+     - +0.218 ns
+     - +0.215 ns
+   * - clk_core skew at slow / fast, insertion at slow
+     - 0.429 / 0.238 / 2.934 ns
+     - 0.478 / 0.185 / 2.754 ns
+   * - scan_clk skew at slow / fast
+     - 0.465 / 0.249 ns
+     - 0.478 / 0.185 ns
+   * - readout skew / insertion at slow, func_640
+     - 0.011 / 1.136 ns
+     - 0.030 / 1.143 ns
+   * - Narrowest routed ``ro_clk`` phase, slow / fast
+     - 6.234 / 6.226 ns
+     - 6.215 / 6.233 ns
+   * - Hold cells (shift class)
+     - 1,677 (473)
+     - 1,462 (410)
+   * - Power, workload run, func_640, typical
+     - 22.52 mW at 8.316 ns
+     - 24.37 mW at 7.56 ns (bound 26.3)
+   * - Standard-cell area
+     - 522,763 um2
+     - 520,671 um2 (bound 549,000)
+   * - Utilization at the start / routed
+     - 52.3% / 62.8%
+     - 52.3% / 62.7%
+   * - Cells at synthesis / placed and routed
+     - 16,381 / 28,159
+     - 16,367 / 27,923
+   * - Static drop
+     - 0.063%
+     - 0.060%
+   * - Trigger rate, latency, switches (bench)
+     - 1,083.2 kHz, 5 cycles, 27 / 27
+     - 1,083.2 kHz, 5 cycles, 27 / 27
+
+The cells at synthesis are counted without buffers and ties. Skew and
+insertion come from ``make clock-skew`` in the sign-off run, the ``ro_clk``
+phases from the routed timing of the flow and the hold cells from ``make
+delay-cells`` on the final database.
+
+.. list-table:: work-list classes at 7.56 ns, func_640 at slow
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0's database
+     - Release 4.0
+   * - queue-head select
+     - -0.197 ns
+     - +1.591 ns
+   * - bank reads
+     - -0.055 ns
+     - +0.178 ns
+   * - table read
+     - +0.111 ns
+     - +0.325 ns
+   * - hub logic
+     - +0.047 ns
+     - +0.394 ns
+   * - port paths
+     - over 2 ns
+     - +1.155 ns
+
+In the release build each SRAM lay at least 0.122 ns above its domain's
+latest sink less 0.6 ns in every mode and corner (bank 5 at slow), the capture
+registers lagged their SRAM by 0.194 to 0.360 ns at slow (the table's by
+0.092 ns), and the bank reads had +0.178 to +0.344 ns. The tree stage
+buffered 582 wires longer than 500 um with 776 buffers before the legs were
+balanced.
+
+What went unchecked: the grade's coverage and mutants at 7.56 ns, which
+cannot run while a bench run fails there; they were run on the same sources
+with the bench at 8.316 ns (``make function-l1b_132-chip-clock``: 100% of
+lines and branches, mutants 30 of 30 and 20 of 20). The two failing bench
+runs were traced to fixed intervals in ns in the locked testbench and model,
+on the RTL and on release 2.1's own sources, and not otherwise tested at 7.56
+ns. The lag condition at fast is not met as the plan words it (the lag is
+smaller than the buffer's delay there), where the read has more than 4 ns.
+The chains were not reordered after the tree.

@@ -55,5 +55,8 @@ release_4_0_work_list,route,,,,,,,make work-list on the routed database of relea
 g132_synthesis,synth,,,,,,320940,speed grade synthesis of f96f6e5's sources (release 2.1 with l1b_132/rtl.patch): 16267 cells; 28 um2 more than release 2.0 at the floorplan; starting utilization 52.3%
 g132_place,place,0.214,0,,,,,speed grade placed with ideal clocks at slow func_640 and 7.56 ns: bank reads +0.214 to +0.249 ns; table read +0.303 ns; trigger_match +0.967 ns
 g132_tree_a,cts,,,,0,,,SRAMs on their nearest leaves and 0.2 ns capture lag: core tree 0.837 ns wide in shift at slow (legs stage); repair +0.12 ns; global route without overflow at -0.64 ns; stopped
+g132_tree_b,cts,,,,,,,SRAMs joined one buffer above their nearest leaf with room and 0.2 ns capture lag capped at the latest free register; make clock-skew on the legs database with placement parasitics: clk_core 0.580 ns slow 0.407 ns fast insertion 2.850 ns; scan_clk 0.580 ns; lag +0.154 to +0.253 ns slow; read slack +0.138 to +0.263 ns and table +0.318 ns; every SRAM 0.04 to 0.49 ns above the domain floor
 g132_route_b,route,0.224,0,0.026,0,0,,SRAMs one buffer above their leaf and 0.2 ns capture lag capped at the latest free register: legs 0.565 ns in shift; global route -0.49 ns without overflow; routed with the ECO rounds setup +0.224 ns slow hold +0.077 ns fast func and +0.026 ns shift (ro_clk pin); clk_core skew 0.689 ns at slow (FAIL) from bank 5's SRAM to bank 6's capture registers; gate-level run test=latency failed on the layout netlist
 g132_route_c,route,0.172,0,0.061,0,0,,capture lag aimed at 0.05 ns and readout tree 0.1 ns later in shift on g132_route_b's tree: setup +0.172 ns slow (bank 1 read) hold +0.076 ns fast func and +0.061 ns shift; clk_core skew 0.420 ns slow 0.191 ns fast insertion 2.697 ns; scan_clk 0.420 ns; read slack +0.172 to +0.290 ns and table +0.354 ns; narrowest ro_clk phase 6.213 ns slow 6.233 ns fast; gate-level run test=latency failed on the layout netlist (scan_en alone shifted the chains)
+ci_f61bf19,ci,,,,,,,.ci/run on a clean clone of f61bf19 with an empty HOME beside run release_4_0's builds: ci: 20 passed 0 failed in 22.3 min; the grade's testbench at 7.56 ns SIGNOFF PARTIAL with bench coverage and mutants open (tb/pending); make function-l1b_132-chip-clock (the grade's sources with the bench at 8.316 ns): bench 19 of 19 coverage 100% of 843 lines and 280 branches mutants 30 of 30 and 20 of 20; make prove-head-select passed
+release_4_0,signoff,0.178,0,0.059,0,0,520671,clean clone of f61bf19 (moved to 6b8ba28 before the grade's sign-off: its Liberty views from this build) with make signoff --record (95 min): SIGNOFF PASS for icecap_l1b (31 passed) icecap_l1b_eco2 (32) and icecap_l1b6 (31) with coverage; icecap_l1b_132 SIGNOFF OPEN with 28 passed and bench coverage mutants and gatesim open on the two bench runs that fail at 7.56 ns; goals 8 15 8 8; faults 6 7 7 6; frozen passed for the ECO and the grade; project checks pass on all four; release 2.0 2.1 and 3.0 DEFs equal those of release_3_0; icecap_l1b_132 power 24.37 mW cell area 520671 um2 27923 cells placed; clk_core skew 0.478 ns slow insertion 2.754 ns

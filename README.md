@@ -126,12 +126,16 @@ eco-sources`, `make l1b6-sources` and `make l1b_132-sources` need `patch`.
 
 ## Status
 
-Release 3.0, the six-bank derivative ICECAP-L1B6 (commit e02d6e2), is
-**signed off** (`signoff run --release`, SIGNOFF PASS) beside releases 2.0 and 2.1, rebuilt from the same sources with
-their layouts unchanged (run `release_3_0`, section Release 3.0 below).
-Release 2.1 (commit fc22469) was signed off together with release 2.0, on
-which it is made (run `release_2_1`, section Release 2.1 below).
-[signoff/pending](signoff/pending) is empty.
+Release 4.0, the 132 MHz speed grade ICECAP-L1B-132 (commit f61bf19), is
+**not signed off**: its sign-off ends SIGNOFF OPEN on two runs of the locked
+testbench that fail at 7.56 ns and the checks that they stop (section Release
+4.0 below, [tb/pending](tb/pending)). Its layout meets every limit of the
+grade. Releases 2.0, 2.1 and 3.0 were rebuilt beside it from the same sources
+with their layouts unchanged and signed off again (run `release_4_0`).
+Release 3.0, the six-bank derivative ICECAP-L1B6 (commit e02d6e2), was signed
+off in run `release_3_0_bars`, and release 2.1 (commit fc22469) together with
+release 2.0, on which it is made (run `release_2_1`). The pending list,
+[tb/pending](tb/pending), holds only the grade's rows.
 
 Closed:
 
@@ -163,9 +167,9 @@ Closed:
   unchanged.
 - The project's checks fail on a planted bad input in every whole sign-off
   (`faults`, six entries for release 2.0, seven for release 2.1, seven for
-  release 3.0).
+  release 3.0, six for release 4.0).
 - Hand-off views for both link rates in [views/](views/) (release 3.0's in
-  views/icecap_l1b6/), compared with the rebuilt ones by the whole sign-off; integration notes and pin order in
+  views/icecap_l1b6/, release 4.0's in views/release_4_0/), compared with the rebuilt ones by the whole sign-off; integration notes and pin order in
   [doc/integration.rst](doc/integration.rst).
 
 Not agreed yet: the pin order with the four neighbours (see the integration
@@ -219,6 +223,108 @@ Weaknesses found and not mended:
 RTL freeze: the RTL was frozen at commit 7dd45a4. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message; each clock gate of release 2.0 names the power table that gave it.
+
+## Release 4.0
+
+Release 4.0 is ICECAP-L1B-132, the eight-bank block closed with clk_core at
+7.56 ns (132.28 MHz), 10% above the chip's clock, as a drop-in replacement
+for release 2.1: release 2.1's function cycle for cycle at the ports, and
+release 2.0's outline, pins, pin order, macros, grid, spare cells and scan
+plan. Its LEF is equal to release 2.1's, and its views keep the cell name
+`icecap_l1b`. The plan is in the specification (ICECAP-L1B-132), its review in
+[doc/design_review.rst](doc/design_review.rst) (Release 4.0 review), the
+integration notes in [doc/integration.rst](doc/integration.rst) (132 MHz
+speed grade) and the record in [runs/release_4_0.rst](runs/release_4_0.rst).
+
+![routed layout of release 4.0, spare cells in magenta](runs/routed_132.png)
+
+`make l1b_132-sources` copies rtl/, tb/ and design.json to
+`build/l1b_132/src`, applies release 2.1's patches and `l1b_132/rtl.patch`,
+and sets clk_core to 7.56 ns in the copy's design.json. The mode files in
+`constraints/icecap_l1b_132/` set the period and the crossing bound of 7.5 ns
+and read the release's own. The settings in `flow/settings/l1b_132/` add, at
+the tree stage, the SRAM clocks one buffer above their leaves and the
+tree-stage buffering of long wires; at the legs stage, the capture registers'
+lag behind their SRAM and the readout tree's place in shift; and at the scan
+stage, the flops' scan enable gated by `scan_mode`.
+
+    make PRODUCT=l1b_132 views       # the grade and its views in build/l1b_132/flow/views/
+    make work-list                   # release 2.0's routed endpoints by class at 8.316 and 7.56 ns
+    make prove-head-select           # the retimed queue-head select against release 2.1's
+    make function-l1b_132-chip-clock # coverage and mutants of the grade's sources at 8.316 ns
+
+The work list from release 2.0's routed database held three classes under
+0.9 ns: the bank reads (33 of 192 endpoints missing at 7.56 ns, worst -0.055
+ns), the queue-head select (worst -0.197 ns) and the table read (+0.111 ns).
+The queue head is now loaded from a register that holds the next read
+pointer a cycle early (+1.5 ns on the routed grade). The bank and table
+reads are closed by the capture registers' clock lagging their SRAM's: each
+SRAM hangs one buffer above its leaf, and each bank's gate is delayed until
+its capture registers follow. Three trees were tried before routing; the
+second routed with 0.689 ns of clk_core skew and the third closed.
+
+A clean clone of commit f61bf19 beside the locked files ran `make signoff
+SIGNOFF_FLAGS=--record` (run `release_4_0`, 95 minutes; the clone was moved
+to 6b8ba28, which adds the grade's Liberty views copied from this build,
+before the grade's sign-off began). Releases 2.0, 2.1 and 3.0 signed off
+(SIGNOFF PASS, 31, 32 and 31 checks) with their DEFs equal byte for byte to
+those of run `release_3_0`. The grade ended **SIGNOFF OPEN**: 28 checks
+passed, among them goals, faults, frozen (the outline, ports, pins and pin
+order of release 2.1), equiv, rtl, drc and lvs, and bench, coverage, mutants
+and gatesim stand open on two runs of the locked testbench that fail at 7.56
+ns (below). The project's checks passed on all four final databases.
+
+Release 2.1 against release 4.0. Every figure of release 2.1 is from run
+`release_2_1` (commit fc22469) and every figure of release 4.0 from run
+`release_4_0` (commit f61bf19) unless named.
+
+| Figure | Release 2.1 at 8.316 ns | Release 4.0 at 7.56 ns |
+|---|---|---|
+| Outline, pins, LEF | 3,603.4 x 601.0 um | the same (LEF equal) |
+| Setup at slow, func_640 and func_320 | +0.559 ns | +0.178 ns (bank 3 read) |
+| Hold, every mode and corner (sign-off) | +0.079 ns | +0.059 ns (scan_shift at fast; +0.081 ns in func) |
+| clk_core skew at slow / fast, insertion (limit 0.6 / 3.0 ns) | 0.429 / 0.238 / 2.934 ns | 0.478 / 0.185 / 2.754 ns |
+| scan_clk skew at slow / fast | 0.465 / 0.249 ns | 0.478 / 0.185 ns |
+| Readout insertion at slow, func_640 (limit 2.7 ns) | 1.136 ns | 1.143 ns |
+| Narrowest routed `ro_clk` phase, slow / fast (limit 6.2 ns) | 6.234 / 6.226 ns | 6.215 / 6.233 ns |
+| Bank reads / table read / queue-head select at slow | +0.701 / +0.867 / +0.559 ns (-0.055 / +0.111 / -0.197 ns read at 7.56 ns) | +0.178 / +0.325 / +1.591 ns |
+| Hold cells (shift class) | 1,677 (473) | 1,462 (410) |
+| Power, workload run, func_640, typical (bound) | 22.52 mW (27.3) | 24.37 mW (26.3) |
+| Standard-cell area (bound) | 522,763 um2 (522,778) | 520,671 um2 (549,000) |
+| Utilization at the start / routed | 52.3% / 62.8% | 52.3% / 62.7% |
+| Cells at synthesis, buffers and ties aside / placed | 16,381 / 28,159 | 16,367 / 27,923 |
+| Trigger rate at 320 Mb/s, latency | 1,083.2 kHz, 5 cycles | 1,083.2 kHz, 5 cycles |
+| Static drop per rail | 0.063% | 0.060% |
+| Bench runs passing | 12 of 12 | 10 of 12 |
+| Mutants, all / control | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 with the bench at 8.316 ns |
+
+Skew comes from `make clock-skew`, the `ro_clk` phases from the routed timing
+of the flow, the hold cells from `make delay-cells` and the classes from
+`make work-list` and its reading of the grade's final database; the record
+gives each bank's SRAM and capture-register arrivals.
+
+Open for the grade:
+
+- Two runs of the locked testbench fail at 7.56 ns, on the RTL, on both
+  netlists and on release 2.1's own sources, and pass at 7.95 ns and slower
+  ([tb/pending](tb/pending)). `core_reset`: the model fixes the window in
+  which a RATE write met by a core reset counts as taken at edge 1 + 25 ns,
+  three cycles of 8.316 ns, where the design's write edge (the fourth clk_core
+  edge) comes from 22.9 ns. `ring_full`: the bench leaves a fixed number of
+  crossings for the link to drain before the marked triggers, and at 7.56 ns
+  one packet fewer drains, so its model refuses a trigger that the design
+  would take. The testbench is locked for this release, so the runs stand as
+  listed misses, and with them the grade cannot sign off: coverage and
+  mutants cannot run at 7.56 ns, and the same two runs fail at gate level.
+  Coverage and mutants of the same sources with the bench at 8.316 ns pass at
+  100% and 30 of 30 / 20 of 20 (`make function-l1b_132-chip-clock`).
+- Thin margins: the narrowest `ro_clk` phase at slow is 6.215 ns (15 ps in
+  hand), hold in shift at fast is +0.059 ns at the `ro_clk` pin, and the
+  bank reads have +0.178 ns.
+- The lag of the capture registers behind an advanced SRAM is met at slow,
+  where the reads are decided, and not at fast, where it is +0.02 to +0.18 ns
+  against a buffer delay of about 0.1 ns and the reads have more than 4 ns.
+- The chains were not reordered after the tree, as release 2.0 planned.
 
 ## Release 3.0
 
