@@ -31,7 +31,8 @@ SIGNOFF_FLAGS=--record` on a clean clone, [runs/eco_2.rst](runs/eco_2.rst))
 and the project's checks on the same database. Every figure below equals
 release 2.0's (run `release_2_0`, commit c341a16) except where the table
 says otherwise. The six-bank derivative's figures are in section Release
-3.0. The power recovery of release 2.0 is recorded in
+3.0, and the speed grade's in section Release 4.0. The power recovery of
+release 2.0 is recorded in
 [runs/power_recovery.rst](runs/power_recovery.rst), and every run in
 [runs/runs.csv](runs/runs.csv).
 
@@ -216,6 +217,13 @@ Weaknesses found and not mended:
   (16 ps in hand), and its hold at the `ro_clk` pin in shift (+0.056 ns at
   fast) rests on the readout tree's later place in shift, which the legs
   stage sets at slow only.
+- In releases 2.0, 2.1 and 3.0 the flops' scan enable is `scan_en` alone, so
+  with `scan_en` raised and `scan_mode` low the chains shift on the
+  functional clocks. The testbench does that in run `latency`, which passes
+  on their layout netlists. By a reading of release 2.1's chain order, not
+  simulated, no nonzero bit reaches `prdata` before the APB domain's reset
+  synchronizer is cleared; in the grade's order one did, and the grade gates
+  the enable with `scan_mode`.
 - The derivative's synthesis keeps one flip-flop that equals another
   (`kept_registers`), because the sign-off's proof of the netlist against
   the RTL could not pair the merged register, which has no reset.
