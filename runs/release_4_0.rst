@@ -463,6 +463,14 @@ registers lagged their SRAM by 0.194 to 0.360 ns at slow (the table's by
 buffered 582 wires longer than 500 um with 776 buffers before the legs were
 balanced.
 
+With the record committed (8f0df96), ``signoff run --release`` on the same
+build (run ``release_4_0_bars``, the runs started 0, 0, 8 and 16 minutes
+apart) gave SIGNOFF PASS for ``icecap_l1b`` (32 passed), ``icecap_l1b_eco2``
+(33) and ``icecap_l1b6`` (32), each with coverage and ``record`` 20 of 20, and
+SIGNOFF FAIL for ``icecap_l1b_132`` (29 passed), failed only in bench,
+coverage, mutants and gatesim on the two listed bench runs, since a release
+run takes no pending row.
+
 What went unchecked: the grade's coverage and mutants at 7.56 ns, which
 cannot run while a bench run fails there; they were run on the same sources
 with the bench at 8.316 ns (``make function-l1b_132-chip-clock``: 100% of

@@ -280,7 +280,11 @@ those of run `release_3_0`. The grade ended **SIGNOFF OPEN**: 28 checks
 passed, among them goals, faults, frozen (the outline, ports, pins and pin
 order of release 2.1), equiv, rtl, drc and lvs, and bench, coverage, mutants
 and gatesim stand open on two runs of the locked testbench that fail at 7.56
-ns (below). The project's checks passed on all four final databases.
+ns (below). The project's checks passed on all four final databases. With
+the record committed, `signoff run --release` on the same build gave SIGNOFF
+PASS for releases 2.0, 2.1 and 3.0 (32, 33 and 32 checks, record 20 of 20)
+and SIGNOFF FAIL for the grade on the same two bench runs (run
+`release_4_0_bars`).
 
 Release 2.1 against release 4.0. Every figure of release 2.1 is from run
 `release_2_1` (commit fc22469) and every figure of release 4.0 from run
