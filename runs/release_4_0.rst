@@ -399,7 +399,7 @@ releases 2.0, 2.1 and 3.0 are equal byte for byte to those of run
      - 0.429 / 0.238 / 2.934 ns
      - 0.478 / 0.185 / 2.754 ns
    * - scan_clk skew at slow / fast
-     - 0.465 / 0.249 ns
+     - 0.465 / 0.248 ns
      - 0.478 / 0.185 ns
    * - readout skew / insertion at slow, func_640
      - 0.011 / 1.136 ns

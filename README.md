@@ -296,7 +296,7 @@ Release 2.1 against release 4.0. Every figure of release 2.1 is from run
 | Setup at slow, func_640 and func_320 | +0.559 ns | +0.178 ns (bank 3 read) |
 | Hold, every mode and corner (sign-off) | +0.079 ns | +0.059 ns (scan_shift at fast; +0.081 ns in func) |
 | clk_core skew at slow / fast, insertion (limit 0.6 / 3.0 ns) | 0.429 / 0.238 / 2.934 ns | 0.478 / 0.185 / 2.754 ns |
-| scan_clk skew at slow / fast | 0.465 / 0.249 ns | 0.478 / 0.185 ns |
+| scan_clk skew at slow / fast | 0.465 / 0.248 ns | 0.478 / 0.185 ns |
 | Readout insertion at slow, func_640 (limit 2.7 ns) | 1.136 ns | 1.143 ns |
 | Narrowest routed `ro_clk` phase, slow / fast (limit 6.2 ns) | 6.234 / 6.226 ns | 6.215 / 6.233 ns |
 | Bank reads / table read / queue-head select at slow | +0.701 / +0.867 / +0.559 ns (-0.055 / +0.111 / -0.197 ns read at 7.56 ns) | +0.178 / +0.325 / +1.591 ns |
