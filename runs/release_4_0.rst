@@ -471,6 +471,25 @@ SIGNOFF FAIL for ``icecap_l1b_132`` (29 passed), failed only in bench,
 coverage, mutants and gatesim on the two listed bench runs, since a release
 run takes no pending row.
 
+Run ``release_4_0_clean`` repeated the release from a clean clone of the
+final commit cac65ec beside the locked files, with an empty HOME and on
+another machine of the same kind, without moving the clone: ``make signoff
+SIGNOFF_FLAGS=--record`` (102 minutes) gave the same verdicts (SIGNOFF PASS
+for ``icecap_l1b``, ``icecap_l1b_eco2`` and ``icecap_l1b6`` with 31, 32 and 31
+checks passed; SIGNOFF OPEN for ``icecap_l1b_132`` with 28 passed and the
+same four checks open on the two listed bench runs), goals 8, 15, 8 and 8 and
+faults 6, 7, 7 and 6 of as many, frozen for the ECO and the grade, and the
+project's checks passed on all four final databases. runs/signoff.csv came
+out equal byte for byte to the committed record, the final DEFs of releases
+2.0, 2.1 and 3.0 had the sha1 sums of run ``release_3_0`` given above, and
+the grade's built LEF and Liberty views were equal to those in
+views/release_4_0/. ``signoff run --release`` on that build (run
+``release_4_0_clean_bars``, 31 minutes, the runs started 0, 0, 8 and 16
+minutes apart) gave SIGNOFF PASS for ``icecap_l1b`` (32 passed),
+``icecap_l1b_eco2`` (33) and ``icecap_l1b6`` (32), each with record 20 of 20,
+and SIGNOFF FAIL for ``icecap_l1b_132`` (29 passed), failed in bench,
+coverage, mutants and gatesim on the same two bench runs only.
+
 What went unchecked: the grade's coverage and mutants at 7.56 ns, which
 cannot run while a bench run fails there; they were run on the same sources
 with the bench at 8.316 ns (``make function-l1b_132-chip-clock``: 100% of

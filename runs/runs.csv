@@ -61,3 +61,6 @@ g132_route_c,route,0.172,0,0.061,0,0,,capture lag aimed at 0.05 ns and readout t
 ci_f61bf19,ci,,,,,,,.ci/run on a clean clone of f61bf19 with an empty HOME beside run release_4_0's builds: ci: 20 passed 0 failed in 22.3 min; the grade's testbench at 7.56 ns SIGNOFF PARTIAL with bench coverage and mutants open (tb/pending); make function-l1b_132-chip-clock (the grade's sources with the bench at 8.316 ns): bench 19 of 19 coverage 100% of 843 lines and 280 branches mutants 30 of 30 and 20 of 20; make prove-head-select passed
 release_4_0,signoff,0.178,0,0.059,0,0,520671,clean clone of f61bf19 (moved to 6b8ba28 before the grade's sign-off: its Liberty views from this build) with make signoff --record (95 min): SIGNOFF PASS for icecap_l1b (31 passed) icecap_l1b_eco2 (32) and icecap_l1b6 (31) with coverage; icecap_l1b_132 SIGNOFF OPEN with 28 passed and bench coverage mutants and gatesim open on the two bench runs that fail at 7.56 ns; goals 8 15 8 8; faults 6 7 7 6; frozen passed for the ECO and the grade; project checks pass on all four; release 2.0 2.1 and 3.0 DEFs equal those of release_3_0; icecap_l1b_132 power 24.37 mW cell area 520671 um2 27923 cells placed; clk_core skew 0.478 ns slow insertion 2.754 ns
 release_4_0_bars,signoff,0.178,0,0.059,0,0,520671,signoff run --release on the build of release_4_0 with its record committed (clone at 8f0df96; runs started 0 0 8 and 16 min apart): SIGNOFF PASS for icecap_l1b (32 passed) icecap_l1b_eco2 (33) and icecap_l1b6 (32) with coverage 3 of 3 and record 20 of 20 each; icecap_l1b_132 SIGNOFF FAIL with 29 passed and bench coverage mutants and gatesim failed on the two bench runs that fail at 7.56 ns (a release run takes no pending row)
+ci_cac65ec,ci,,,,,,,.ci/run on a clean clone of cac65ec with an empty HOME on a new machine: ci: 20 passed 0 failed in 13.1 min (788 s)
+release_4_0_clean,signoff,0.178,0,0.059,0,0,520671,clean clone of cac65ec with make signoff --record not moved during the run (102 min): SIGNOFF PASS for icecap_l1b (31 passed) icecap_l1b_eco2 (32) and icecap_l1b6 (31); icecap_l1b_132 SIGNOFF OPEN with 28 passed and bench coverage mutants and gatesim open on the two listed bench runs; goals 8 15 8 8; faults 6 7 7 6; frozen passed; project checks pass on all four; runs/signoff.csv equal to the committed record; release 2.0 2.1 and 3.0 DEFs equal those of release_3_0; the grade's views equal views/release_4_0
+release_4_0_clean_bars,signoff,0.178,0,0.059,0,0,520671,signoff run --release on the build of release_4_0_clean (runs started 0 0 8 and 16 min apart; 31 min): SIGNOFF PASS for icecap_l1b (32 passed) icecap_l1b_eco2 (33) and icecap_l1b6 (32) with record 20 of 20 each; icecap_l1b_132 SIGNOFF FAIL with 29 passed and bench coverage mutants and gatesim failed on the two listed bench runs

@@ -285,6 +285,11 @@ the record committed, `signoff run --release` on the same build gave SIGNOFF
 PASS for releases 2.0, 2.1 and 3.0 (32, 33 and 32 checks, record 20 of 20)
 and SIGNOFF FAIL for the grade on the same two bench runs (run
 `release_4_0_bars`).
+A clean clone of the final commit cac65ec, on another machine of the same
+kind and not moved during the run, repeated both (runs `release_4_0_clean`,
+102 minutes, and `release_4_0_clean_bars`): the same verdicts, the record
+equal byte for byte, the three releases' DEFs unchanged and the grade's views
+equal to those committed.
 
 Release 2.1 against release 4.0. Every figure of release 2.1 is from run
 `release_2_1` (commit fc22469) and every figure of release 4.0 from run
