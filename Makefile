@@ -652,7 +652,7 @@ l1b6-sources:
 	rm -rf $(L1B6_SRC)
 	mkdir -p $(L1B6_SRC)
 	cp -r rtl tb design.json $(L1B6_SRC)/
-	for patch in $(ECO_PATCHES) $(L1B6_PATCHES); do patch -s -d $(L1B6_SRC) -p1 < $$patch || exit 1; done
+	for patch in $(L1B6_PATCHES); do patch -s -d $(L1B6_SRC) -p1 < $$patch || exit 1; done
 	python3 -c 'import json; d = json.load(open("$(L1B6_SRC)/design.json")); \
 	  d["top"] = "icecap_l1b6"; \
 	  d["files"] = ["$(L1B6_SRC)/" + f for f in d["files"]]; \
@@ -661,7 +661,7 @@ l1b6-sources:
 
 ifeq ($(PRODUCT),l1b6)
 L1B6_RTL_FILES = $(addprefix $(L1B6_SRC)/,$(RTL_FILES))
-synth_inputs += $(ECO_PATCHES) $(L1B6_PATCHES)
+synth_inputs += $(L1B6_PATCHES)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	$(MAKE) l1b6-sources
@@ -683,7 +683,7 @@ l1b_132-sources:
 	rm -rf $(G132_SRC)
 	mkdir -p $(G132_SRC)
 	cp -r rtl tb design.json $(G132_SRC)/
-	for patch in $(ECO_PATCHES) $(G132_PATCHES); do patch -s -d $(G132_SRC) -p1 < $$patch || exit 1; done
+	for patch in $(G132_PATCHES); do patch -s -d $(G132_SRC) -p1 < $$patch || exit 1; done
 	python3 -c 'import json; d = json.load(open("$(G132_SRC)/design.json")); \
 	  core = [c for c in d["clocks"] if c["port"] == "clk_core"]; assert len(core) == 1; \
 	  core[0]["period_ns"] = 7.56; core[0]["target_ns"] = 7.56; \
@@ -696,7 +696,7 @@ l1b_132-sources:
 
 ifeq ($(PRODUCT),l1b_132)
 G132_RTL_FILES = $(addprefix $(G132_SRC)/,$(RTL_FILES))
-synth_inputs += $(ECO_PATCHES) $(G132_PATCHES)
+synth_inputs += $(G132_PATCHES)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	$(MAKE) l1b_132-sources

@@ -372,6 +372,10 @@ module icecap_l1b_tb;
   task automatic assert_core_reset();
     do @(posedge clk_core); while (core_cycle != last_strobe);
     #(core_period * 0.4);
+    core_reset_fall();
+  endtask
+
+  task automatic core_reset_fall();
     rst_core_n = 0;
     skip_cycle = core_cycle;
     xtag_cycles.delete();
@@ -611,7 +615,7 @@ module icecap_l1b_tb;
     paddr = $urandom;
     pwdata = {$urandom};
     if (model.core_in_reset != in_reset) fail("stimulus: core reset changed during an unordered APB access");
-    model.apb_end(write, addr, data, rdata, err, from, to);
+    model.apb_end(write, addr, data, rdata, err, from, to, answer + 1);
     access_from = from;
     @(negedge pclk);
     if (pready !== 1'b0) fail($sformatf("APB %s 0x%02h: pready high for more than one cycle", kind, addr));
@@ -696,7 +700,7 @@ module icecap_l1b_tb;
         fail("ro_clk did not start within eight cycles after the readout reset");
         start_limit = -1.0;
       end
-      if (rate_checks && pulse_on && rst_rd_n && model != null
+      if (rate_checks && pulse_on && rst_rd_n && model != null && !model.rate_unknown
           && $realtime > readout_release_time + 1500.0 && $realtime > model.rate_changed_at + 1500.0) begin
         if (stable_class != model.rate)
           fail($sformatf("ro_clk runs at %s, RATE is %0d", stable_class == 1 ? "640 Mb/s" : "320 Mb/s", model.rate));
@@ -1104,7 +1108,198 @@ module icecap_l1b_tb;
     trigger_outstanding = 8;
     wait_delivered(15);
     core_release_phases();
+    core_reset_sweep();
     finish_run();
+  endtask
+
+  // core reset falling across an access
+
+  real core_edge = 0.0;
+  int sweep_accesses[3];
+  int sweep_on_link = 0;
+  int sweep_window[3];
+  int sweep_window_errors = 0;
+  int sweep_window_kept = 0;
+
+  always @(posedge clk_core) core_edge = $realtime;
+
+  // Kind 0 writes RATE, kind 1 writes CAP and kind 2 reads LATENCY or RATE.
+  // penable rises in cycle late + 2, so the access is answered at edge answer.
+  // With core_index 0 to 5 the fall is placed shift after that clk_core edge
+  // of the cycle, and with core_index -1 shift after the pclk edge that ends
+  // the cycle.
+  task automatic sweep_point(int kind, int late, int cycle, int core_index, real shift);
+    bit write;
+    logic [7:0] addr;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit err;
+    bit first_err;
+    int answer;
+    int ready_cycle;
+    int fourth_edge;
+    real from;
+    real to;
+    real fall;
+    real start;
+    real phase;
+    real offset;
+    bit window;
+
+    write = kind != 2;
+    case (kind)
+      0: addr = ADDR_RATE;
+      1: addr = ADDR_CAP;
+      default: addr = sweep_accesses[2] % 2 ? ADDR_RATE : ADDR_LATENCY;
+    endcase
+    data = kind == 0 ? 32'(!model.rate) : 3 + (cycle + core_index) % 4;
+    answer = late + 2 > 4 ? late + 2 : 4;
+    if (kind == 1) begin
+      quiet_triggers++;
+      repeat (CONFIG_GUARD_CYCLES + 3) @(posedge clk_core);
+    end
+
+    // the setup cycle begins two pclk edges later
+    @(posedge pclk);
+    from = $realtime + 2.0 * PCLK_PERIOD;
+    if (core_index < 0) begin
+      fall = from + cycle * PCLK_PERIOD + shift;
+    end else begin
+      start = from + (cycle - 1) * PCLK_PERIOD;
+      fall = core_edge + $ceil((start - core_edge) / core_period) * core_period + core_index * core_period + shift;
+      phase = fall - from - $floor((fall - from) / PCLK_PERIOD) * PCLK_PERIOD;
+      if (phase < 0.2 || phase > PCLK_PERIOD - 0.2) fall += 0.5;
+    end
+    if (fall < $realtime + 0.5) fall += core_period;
+    if (fall > from + (answer + 1) * PCLK_PERIOD - 0.5) fall -= core_period;
+    offset = fall - from;
+
+    fork
+      begin
+        #(fall - $realtime);
+        if (model.rx_open) sweep_on_link++;
+        core_reset_fall();
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        #1.0;
+        psel = 1;
+        penable = 0;
+        pwrite = write;
+        paddr = addr;
+        pwdata = write ? data : $urandom;
+        model.apb_begin(write, addr, from);
+        ready_cycle = 0;
+        for (int cycle_now = 1; cycle_now <= answer + 8; cycle_now++) begin
+          @(negedge pclk);
+          if (pready === 1'b1) begin
+            ready_cycle = cycle_now;
+            break;
+          end
+          @(posedge pclk);
+          #1.0;
+          penable = cycle_now + 1 >= late + 2;
+        end
+        rdata = prdata;
+        err = pslverr;
+        @(posedge pclk);
+        to = $realtime;
+        model.apb_end(write, addr, data, rdata, err, from, to, answer);
+        #1.0;
+        psel = 0;
+        penable = 0;
+        pwrite = 0;
+        paddr = $urandom;
+        pwdata = {$urandom};
+        @(negedge pclk);
+        if (pready !== 1'b0) fail($sformatf("APB access to 0x%02h: pready high for more than one cycle", addr));
+      end
+    join
+    sweep_accesses[kind]++;
+
+    // pready by the rule of its outcome. A fall before edge -1 is seen by edge
+    // 1, the third edge after it, so that access is answered in cycle 2.
+    if (ready_cycle == 0) begin
+      fail($sformatf("APB access to 0x%02h with the core reset %0.3f ns into it never completed", addr, offset));
+    end else if (!err && ready_cycle != answer + 1) begin
+      fail($sformatf("APB access to 0x%02h, core reset %0.3f ns into it: pready in cycle %0d without pslverr, expected %0d",
+                     addr, offset, ready_cycle, answer + 1));
+    end else if (err && offset < -PCLK_PERIOD && ready_cycle != 2) begin
+      fail($sformatf("APB access to 0x%02h, core reset %0.3f ns ahead of it: pready in cycle %0d, expected 2", addr,
+                     -offset, ready_cycle));
+    end else if (err) begin
+      fourth_edge = int'($floor(offset / PCLK_PERIOD)) + 4;
+      if (ready_cycle < 2 || ready_cycle > fourth_edge + 1)
+        fail($sformatf("APB access to 0x%02h, core reset %0.3f ns into it: pready with pslverr in cycle %0d, expected 2 to %0d",
+                       addr, offset, ready_cycle, fourth_edge + 1));
+    end
+    window = write && offset >= 1.5 * PCLK_PERIOD && offset < 4.0 * PCLK_PERIOD;
+    model.note($sformatf("sweep: access to 0x%02h, penable %0d late, core reset %0.3f ns into it, pslverr %0d in cycle %0d",
+                         addr, late, offset, err, ready_cycle));
+    if (window) sweep_window[kind]++;
+    if (window && err) sweep_window_errors++;
+    if (kind == 1) begin
+      repeat (3) @(posedge clk_core);
+      quiet_triggers--;
+    end
+
+    // an access in the first pclk cycle after the release, then the register read back
+    while ($realtime < fall + 4.0 * PCLK_PERIOD) @(posedge pclk);
+    repeat (20) @(posedge clk_core);
+    core_release_request = 1;
+    @(posedge rst_core_n);
+    @(posedge pclk);
+    #1.0;
+    apb_access(0, addr, '0, rdata, first_err, 1);
+    repeat (5) @(posedge pclk);
+    check_reg(addr);
+    if (window && err && kind == 0 && model.rate == data[0]) sweep_window_kept++;
+
+    // traffic again, with packets of the new crossings
+    write_reg(ADDR_LATENCY, 16);
+    write_reg(ADDR_CTRL, 32'h3);
+    wait_crossings(20);
+  endtask
+
+  // every pclk cycle from two ahead of the setup cycle to the one in which
+  // pready is high, near the clk_core edges at which the core can take the
+  // request, and on each side of edge 4 and of the start of the window
+  task automatic core_reset_sweep();
+    int answer;
+    real sides[2] = '{-0.3, 0.3};
+
+    write_reg(ADDR_CTRL, 32'h2);
+    write_reg(ADDR_LATENCY, 16);
+    write_reg(ADDR_CTRL, 32'h3);
+    fill_count = NBANKS;
+    trigger_outstanding = 4;
+    wait_crossings(20);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int late = 0; late <= 4; late += 4) begin
+        answer = late + 2 > 4 ? late + 2 : 4;
+        for (int cycle = -1; cycle <= answer + 1; cycle++) begin
+          if (kind == 0 && cycle >= 1 && cycle <= answer) begin
+            for (int index = 0; index < 6; index++) begin
+              foreach (sides[side]) sweep_point(kind, late, cycle, index, sides[side]);
+            end
+          end else begin
+            for (int index = (cycle + 2) % 2; index < 6; index += 2) sweep_point(kind, late, cycle, index, sides[index % 2]);
+          end
+        end
+        if (kind < 2) begin
+          foreach (sides[side]) begin
+            sweep_point(kind, late, 1, -1, 0.5 * PCLK_PERIOD + sides[side]);
+            sweep_point(kind, late, 4, -1, sides[side]);
+            if (answer > 4) sweep_point(kind, late, answer, -1, sides[side]);
+          end
+        end
+      end
+    end
+    $display("notes: core reset sweep: %0d RATE writes, %0d CAP writes, %0d reads, %0d falls with a packet on the link",
+             sweep_accesses[0], sweep_accesses[1], sweep_accesses[2], sweep_on_link);
+    $display("notes: core reset sweep: %0d RATE and %0d CAP writes with the fall in the window, %0d of them with pslverr, %0d RATE writes kept with pslverr",
+             sweep_window[0], sweep_window[1], sweep_window_errors, sweep_window_kept);
   endtask
 
   task automatic readout_reset_pulse(int cycles);

@@ -277,6 +277,7 @@ package l1b_model_pkg;
     int latency = 0;
     int cap = 0;
     bit rate = 0;
+    bit rate_unknown = 0;
     logic [31:0] ecc_pattern;
     int ecc_index = 0;
     real ecc_armed_at = 0.0;
@@ -300,6 +301,11 @@ package l1b_model_pkg;
     bit core_in_reset = 0;
     real core_reset_from = 0.0;
     real core_reset_to = 0.0;
+    bit before_trig_en = 0;
+    bit before_ro_en = 0;
+    int before_latency = 0;
+    int before_cap = 0;
+    int before_ecc_index = 0;
     bit readout_in_reset = 0;
     real readout_reset_from = 0.0;
     bit readout_flush_open = 0;
@@ -421,15 +427,25 @@ package l1b_model_pkg;
     // resets
 
     function void core_reset_assert(real now);
+      real byte_period;
       core_in_reset = 1;
       core_reset_from = now;
+      before_trig_en = trig_en;
+      before_ro_en = ro_en;
+      before_latency = latency;
+      before_cap = cap;
+      before_ecc_index = ecc_index;
       if (rx_open) rx_stale = 1;
       foreach (pending[i]) begin
         if (!pending[i].started) stale.push_back(pending[i]);
       end
       pending.delete();
-      stale_until = now + STALE_END_CYCLES * (rate ? 12.475 : 24.95);
-      stale_start_until = now + STALE_START_CYCLES * (rate ? 12.475 : 24.95);
+
+      // the link may still be switching, or about to switch, at the slow rate
+      byte_period = 24.95;
+      if (rate && !rate_unknown && now > rate_changed_at + 1500.0) byte_period = 12.475;
+      stale_until = now + STALE_END_CYCLES * byte_period;
+      stale_start_until = now + STALE_START_CYCLES * byte_period;
       link_rule_from = NEVER;
       core_state_reset(now);
       note("core reset asserted");
@@ -448,6 +464,7 @@ package l1b_model_pkg;
 
     function void apb_reset_assert(real now);
       rate = 0;
+      rate_unknown = 0;
       rate_changed_at = now;
     endfunction
 
@@ -870,7 +887,7 @@ package l1b_model_pkg;
     endfunction
 
     function void apb_end(bit write, logic [7:0] addr, logic [31:0] data, logic [31:0] rdata, bit err,
-                          real from, real to);
+                          real from, real to, int answer_edge = 4);
       logic [7:0] word;
       bit may_fail;
       bit expect_err;
@@ -882,7 +899,7 @@ package l1b_model_pkg;
       word = {addr[7:2], 2'b00};
       what = $sformatf("%s 0x%02h", write ? "write" : "read", addr);
       if (from < core_reset_from && to >= core_reset_from) begin
-        note($sformatf("APB %s across a core reset assertion, pslverr %0d", what, err));
+        reset_outcome(write, word, data, rdata, err, from, answer_edge, what);
         return;
       end
       if (core_in_reset || (from >= core_reset_from && from <= core_reset_to)) begin
@@ -922,6 +939,7 @@ package l1b_model_pkg;
           ADDR_RATE: begin
             rate_changed_at = to;
             rate = data[0];
+            rate_unknown = 0;
           end
           ADDR_ECC_TEST: begin
             ecc_pattern = data;
@@ -942,7 +960,15 @@ package l1b_model_pkg;
           ADDR_CTRL: expect_data = {30'b0, ro_en, trig_en};
           ADDR_LATENCY: expect_data = latency;
           ADDR_CAP: expect_data = cap;
-          ADDR_RATE: expect_data = {31'b0, rate};
+          ADDR_RATE: begin
+            expect_data = {31'b0, rate};
+            if (rate_unknown && !err) begin
+              note($sformatf("RATE reads %0d after a write that met a core reset", rdata[0]));
+              rate = rdata[0];
+              rate_unknown = 0;
+              expect_data = {31'b0, rate};
+            end
+          end
           ADDR_ECC_TEST: begin
             expect_data = ecc_pattern;
             if (ecc_used_at >= from - cycles(16)) check_data = 0;
@@ -973,6 +999,95 @@ package l1b_model_pkg;
         fail($sformatf("APB %s data 0x%08h: pslverr %0d, expected %0d", what, data, err, expect_err));
       else if (!err && check_data && rdata !== expect_data)
         fail($sformatf("APB %s: read 0x%08h, expected 0x%08h", what, rdata, expect_data));
+
+      // after a wrong RATE the link is judged by the rate read
+      if (!write && word == ADDR_RATE && !err && rdata[0] !== rate) rate = rdata[0];
+    endfunction
+
+    function bit refused_before_reset(bit write, logic [7:0] word, logic [31:0] data);
+      if (!write) return word > ADDR_TRIGGER_LATENCY;
+      case (word)
+        ADDR_CTRL, ADDR_RATE, ADDR_ECC_TEST, ADDR_STATUS_CLEAR: return 0;
+        ADDR_LATENCY: return before_trig_en || data < 8 || data > 500;
+        ADDR_CAP: return data > NBANKS;
+        ADDR_ECC_TEST_CLUSTER: return data > NBANKS - 1;
+        default: return 1;
+      endcase
+    endfunction
+
+    function bit value_before_reset(logic [7:0] word, output logic [31:0] value);
+      value = '0;
+      case (word)
+        ADDR_CTRL: value = {30'b0, before_ro_en, before_trig_en};
+        ADDR_LATENCY: value = before_latency;
+        ADDR_CAP: value = before_cap;
+        ADDR_RATE: begin
+          if (rate_unknown) return 0;
+          value = {31'b0, rate};
+        end
+        ADDR_ECC_TEST_CLUSTER: value = before_ecc_index;
+        ADDR_INFO: value = NBANKS;
+        ADDR_STATUS_CLEAR: value = '0;
+        default: return 0;
+      endcase
+      return 1;
+    endfunction
+
+    // An access that rst_core_n meets, by where the fall lies. Edge n ends
+    // cycle n of the access, and the core carries out a write no earlier than
+    // 2.5 pclk cycles before edge 4. Core registers are cleared by the reset
+    // whatever the outcome, so only RATE keeps a write. prdata is not defined
+    // when the fall meets the edge that samples penable, taken as within 0.5 ns.
+    function void reset_outcome(bit write, logic [7:0] word, logic [31:0] data, logic [31:0] rdata, bit err,
+                                real from, int answer_edge, string what);
+      real fall;
+      real answer_in;
+      real answered;
+      bit refused;
+      bit known;
+      logic [31:0] expect_data;
+      string where;
+
+      fall = core_reset_from;
+      answer_in = from + 4.0 * pclk_period;
+      answered = from + answer_edge * pclk_period;
+      refused = refused_before_reset(write, word, data);
+      known = value_before_reset(word, expect_data);
+      where = $sformatf("%0.3f ns after the setup cycle began", fall - from);
+
+      // fall in the cycle in which pready is high
+      if (fall >= answered) begin
+        if (err != refused)
+          fail($sformatf("APB %s data 0x%08h, core reset %s: pslverr %0d, expected %0d", what, data, where, err,
+                         refused));
+        else if (!write && !err && known && rdata !== expect_data)
+          fail($sformatf("APB %s, core reset %s: read 0x%08h, expected 0x%08h", what, where, rdata, expect_data));
+        if (write && !err && word == ADDR_RATE) begin
+          rate = data[0];
+          rate_unknown = 0;
+        end
+        return;
+      end
+
+      if (write && !refused && fall >= answer_in - 2.5 * pclk_period) begin
+        if (fall >= answer_in && err)
+          fail($sformatf("APB %s data 0x%08h, core reset %s: pslverr, although the answer was in", what, data,
+                         where));
+        if (word == ADDR_RATE) begin
+          rate_unknown = err;
+          if (!err) rate = data[0];
+          if (err) note($sformatf("APB %s with pslverr in the window, %s", what, where));
+        end
+        return;
+      end
+
+      if (!err) begin
+        fail($sformatf("APB %s data 0x%08h, core reset %s: completed without pslverr", what, data, where));
+        if (!write && known && rdata !== expect_data)
+          fail($sformatf("APB %s, core reset %s: read 0x%08h, expected 0x%08h", what, where, rdata, expect_data));
+      end else if (fall >= answer_in && fall < answered - 0.5 && rdata !== 32'h0) begin
+        fail($sformatf("APB %s, core reset %s: prdata 0x%08h with pslverr", what, where, rdata));
+      end
     endfunction
 
     function void check_trigger_latency(logic [31:0] value, real read_from);
