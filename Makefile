@@ -2,40 +2,26 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-# ECO=eco2 builds release 2.1, the ECO in the metal layers on release 2.0's routed database, in a
-# folder of its own. Release 2.0 is built from the sources as they are. PRODUCT=l1b6 builds the
-# six-bank derivative ICECAP-L1B6 (release 3.0) from release 2.1's sources, in a folder of its own.
-# PRODUCT=l1b_132 builds the 132 MHz speed grade ICECAP-L1B-132 (release 4.0) from release 2.1's
-# sources with its own changes, on release 2.0's outline, in a folder of its own.
-ECO ?=
+# The eight-bank block (release 2.2) is built from the sources as they are. PRODUCT=l1b6 builds the
+# six-bank derivative ICECAP-L1B6 (release 3.1) and PRODUCT=l1b_132 the 132 MHz speed grade
+# ICECAP-L1B-132 (release 4.1) from the same sources with their own patches, each in a folder of its
+# own.
 PRODUCT ?= l1b
 BASE := build/flow
 ifeq ($(PRODUCT),l1b6)
-ifneq ($(ECO),)
-$(error ECO applies to the eight-bank block only)
-endif
 BUILD := build/l1b6/flow
 DESIGN := icecap_l1b6
 CONFIG := signoff/icecap_l1b6.toml
 else ifeq ($(PRODUCT),l1b_132)
-ifneq ($(ECO),)
-$(error ECO applies to the eight-bank block only)
-endif
 BUILD := build/l1b_132/flow
 DESIGN := icecap_l1b
 CONFIG := signoff/icecap_l1b_132.toml
-else ifneq ($(PRODUCT),l1b)
-$(error PRODUCT is l1b, l1b6 or l1b_132)
-else ifeq ($(ECO),)
+else ifeq ($(PRODUCT),l1b)
 BUILD := $(BASE)
 DESIGN := icecap_l1b
 CONFIG := signoff/icecap_l1b.toml
-else ifeq ($(ECO),eco2)
-BUILD := build/eco2/flow
-DESIGN := icecap_l1b
-CONFIG := signoff/icecap_l1b_eco2.toml
 else
-$(error ECO is empty or eco2)
+$(error PRODUCT is l1b, l1b6 or l1b_132)
 endif
 STAMPS := $(BUILD)/stamps
 MODES := func_640 func_320 scan_shift
@@ -71,7 +57,7 @@ extract_inputs := $(common_inputs) flow/extract.tcl
 gds_inputs := flow/gds.py
 views_inputs := $(common_inputs) flow/views.tcl $(SDC)
 
-.PHONY: all ci ci-l1b ci-l1b6 ci-l1b_132 function function-eco2 function-l1b6 function-l1b_132 function-l1b_132-chip-clock synth floorplan pdn place cts route final views signoff early check-floorplan image clean FORCE
+.PHONY: all ci ci-l1b ci-l1b6 ci-l1b_132 function function-l1b6 function-l1b_132 function-l1b_132-chip-clock synth floorplan pdn place cts route final views signoff early check-floorplan image clean FORCE
 all: views
 
 # The eight-bank block's checks, the derivative's and the speed grade's run side by side, each with
@@ -84,9 +70,9 @@ ci:
 	wait
 	@cat build/ci_l1b.log build/ci_l1b6.log build/ci_l1b_132.log
 	@if [ -e build/ci.status ]; then echo "ci: failed: $$(tr '\n' ' ' < build/ci.status)"; rm build/ci.status; exit 1; fi
-	@echo "ci: 20 passed, 0 failed"
+	@echo "ci: 19 passed, 0 failed"
 
-ci-l1b: function function-eco2 prove-expected-tag prove-read-pointer-reset config-upset place early check-floorplan
+ci-l1b: function prove-expected-tag prove-read-pointer-reset config-upset place early check-floorplan
 
 ci-l1b6: function-l1b6 prove-ring-writer ring-sweep place early check-floorplan
 
@@ -97,10 +83,6 @@ ci-l1b_132: place early check-floorplan prove-head-select function-l1b_132 funct
 # lock, testbench, coverage and mutants need only the sources
 function:
 	$(SIGNOFF) run signoff/icecap_l1b.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
-
-# the patched sources of release 2.1
-function-eco2: eco-sources
-	$(SIGNOFF) run signoff/icecap_l1b_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_eco2
 
 # the six-bank derivative's sources
 function-l1b6: l1b6-sources
@@ -124,7 +106,7 @@ $(STAMPS)/%.sha: FORCE
 run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(2).log; exit 1; }
 
 synth: $(BUILD)/1_synth.v
-ifeq ($(ECO)$(filter l1b6 l1b_132,$(PRODUCT)),)
+ifeq ($(filter l1b6 l1b_132,$(PRODUCT)),)
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(BUILD)
 	$(call run,$(YOSYS) -c flow/synth.tcl,synth)
@@ -211,9 +193,8 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_slow.spef $(STAMPS)/
 route: $(BUILD)/5_4_eco.odb
 
 # final database, DEF, netlist and parasitics at both corners
-FINAL_INPUT := $(if $(ECO),6_2_route,5_4_eco)
-$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_INPUT).odb $(STAMPS)/final.sha
-	$(call run,INPUT=$(FINAL_INPUT) $(OPENROAD) flow/final.tcl,final)
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb $(STAMPS)/final.sha
+	$(call run,INPUT=5_4_eco $(OPENROAD) flow/final.tcl,final)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(STAMPS)/gds.sha
 	$(call run,klayout -zz -r flow/gds.py,gds)
@@ -271,16 +252,16 @@ views: final $(VIEWS) $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_slow.s
 # $(MAKE), so that 'make -n signoff' only prints it.
 PROJECT_CHECKS := check-floorplan scan-shift clock-skew reset-sim
 SIGNOFF_FLAGS ?=
-# Release 2.0 is built, then ECO 2 on it (release 2.1), beside the six-bank derivative (release
-# 3.0) and the 132 MHz speed grade (release 4.0), each build with its log in build/. The four
-# configurations are then signed off, each with the project's checks on its own final database.
-# Three coverage builds at once ran the compiler out of memory, so the derivative's run starts
-# SIGNOFF_STAGGER seconds after the first two and the grade's twice that, after the first two
-# have passed their coverage.
+# The eight-bank block (release 2.2), the six-bank derivative (release 3.1) and the 132 MHz speed
+# grade (release 4.1) are built side by side, each with its log in build/, then signed off, each
+# with the project's checks on its own final database. Three coverage builds at once ran the
+# compiler out of memory, so the derivative's run starts SIGNOFF_STAGGER seconds after the other
+# two. The grade's run reads the eight-bank block's final database for its frozen ports, pins and
+# outline.
 SIGNOFF_STAGGER ?= 480
 signoff:
-	rm -rf $(BASE) build/eco2 build/l1b6 build/l1b_132 build/checks build/signoff.status
-	{ { $(MAKE) views && $(MAKE) ECO=eco2 views; } > build/views_icecap_l1b.log 2>&1 \
+	rm -rf $(BASE) build/l1b6 build/l1b_132 build/checks build/signoff.status
+	{ $(MAKE) views > build/views_icecap_l1b.log 2>&1 \
 	    || echo "icecap_l1b views" >> build/signoff.status; } & \
 	{ $(MAKE) PRODUCT=l1b6 views > build/views_icecap_l1b6.log 2>&1 \
 	    || echo "icecap_l1b6 views" >> build/signoff.status; } & \
@@ -291,16 +272,13 @@ signoff:
 	@if [ -e build/signoff.status ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
 	{ $(SIGNOFF) run signoff/icecap_l1b.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b > build/signoff_icecap_l1b.log 2>&1 \
 	    || echo icecap_l1b >> build/signoff.status; } & \
-	{ $(SIGNOFF) run signoff/icecap_l1b_eco2.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b_eco2 > build/signoff_icecap_l1b_eco2.log 2>&1 \
-	    || echo icecap_l1b_eco2 >> build/signoff.status; } & \
+	{ $(SIGNOFF) run signoff/icecap_l1b_132.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b_132 > build/signoff_icecap_l1b_132.log 2>&1 \
+	    || echo icecap_l1b_132 >> build/signoff.status; } & \
 	{ sleep $(SIGNOFF_STAGGER); $(SIGNOFF) run signoff/icecap_l1b6.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b6 > build/signoff_icecap_l1b6.log 2>&1 \
 	    || echo icecap_l1b6 >> build/signoff.status; } & \
-	{ sleep $$((2 * $(SIGNOFF_STAGGER))); $(SIGNOFF) run signoff/icecap_l1b_132.toml $(SIGNOFF_FLAGS) --out build/signoff/icecap_l1b_132 > build/signoff_icecap_l1b_132.log 2>&1 \
-	    || echo icecap_l1b_132 >> build/signoff.status; } & \
 	wait
-	cat build/signoff_icecap_l1b.log build/signoff_icecap_l1b_eco2.log build/signoff_icecap_l1b6.log build/signoff_icecap_l1b_132.log
+	cat build/signoff_icecap_l1b.log build/signoff_icecap_l1b6.log build/signoff_icecap_l1b_132.log
 	$(MAKE) -k $(PROJECT_CHECKS) DATABASE=$(BASE)/6_final.odb || echo checks >> build/signoff.status
-	$(MAKE) -k ECO=eco2 $(PROJECT_CHECKS) DATABASE=build/eco2/flow/6_final.odb || echo eco2 checks >> build/signoff.status
 	$(MAKE) -k PRODUCT=l1b6 $(PROJECT_CHECKS) DATABASE=build/l1b6/flow/6_final.odb || echo l1b6 checks >> build/signoff.status
 	$(MAKE) -k PRODUCT=l1b_132 $(PROJECT_CHECKS) DATABASE=build/l1b_132/flow/6_final.odb || echo l1b_132 checks >> build/signoff.status
 	@if [ -e build/signoff.status ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
@@ -318,8 +296,7 @@ clean:
 
 # project checks beyond the sign-off command
 
-# The ECO has no clock-tree database of its own: release 2.1 keeps release 2.0's trees.
-CLOCK_TREE_DB := $(if $(ECO),,$(BUILD)/4_3_legs.odb)
+CLOCK_TREE_DB := $(BUILD)/4_3_legs.odb
 ROUTED_DB := $(BUILD)/6_final.odb
 FINAL_NETLIST := $(BUILD)/6_final.v
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
@@ -344,15 +321,14 @@ scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 
 # The limits are judged on the routed database with its extracted parasitics. The clock-tree
 # database gives an estimate with placement parasitics, printed only.
-CHECKS := build/checks$(if $(ECO),/$(ECO))$(if $(filter-out l1b,$(PRODUCT)),/$(PRODUCT))
+CHECKS := build/checks$(if $(filter-out l1b,$(PRODUCT)),/$(PRODUCT))
 clock-skew: $(CLOCK_TREE_DB) $(ROUTED_DB) $(subst CORNER,slow,$(ROUTED_SPEF)) $(subst CORNER,fast,$(ROUTED_SPEF))
-	$(if $(CLOCK_TREE_DB),WORK=$(CHECKS)/clock_skew_tree scripts/clock_skew.sh $(CLOCK_TREE_DB))
+	WORK=$(CHECKS)/clock_skew_tree scripts/clock_skew.sh $(CLOCK_TREE_DB)
 	WORK=$(CHECKS)/clock_skew_routed SPEF=$(ROUTED_SPEF) scripts/clock_skew.sh $(ROUTED_DB)
 
-# the RTL of the release (the patched copy for the ECO) and its final netlist
-reset-sim: SOURCES = $(if $(ECO),$(ECO_SRC)/design.json,$(if $(filter l1b6,$(PRODUCT)),$(L1B6_SRC)/design.json,$(if $(filter l1b_132,$(PRODUCT)),$(G132_SRC)/design.json,design.json)))
+# the RTL of the release (the patched copy for a product) and its final netlist
+reset-sim: SOURCES = $(if $(filter l1b6,$(PRODUCT)),$(L1B6_SRC)/design.json,$(if $(filter l1b_132,$(PRODUCT)),$(G132_SRC)/design.json,design.json))
 reset-sim: $(FINAL_NETLIST)
-	$(if $(ECO),$(MAKE) eco-sources)
 	$(if $(filter l1b6,$(PRODUCT)),$(MAKE) l1b6-sources)
 	$(if $(filter l1b_132,$(PRODUCT)),$(MAKE) l1b_132-sources)
 	WORK=$(CHECKS)/reset_sim_rtl DESIGN=$(SOURCES) scripts/reset_sim.sh
@@ -439,8 +415,7 @@ prove-ring-writer: l1b6-sources
 	tail -1 $(RING_PROOF)/sby.log | grep 'DONE (PASS, rc=0)$$'
 
 # The speed grade loads the queue head through select_pointer, a register loaded a cycle early from
-# release_next, where release 2.1 selects with next_read_pointer. Release 2.1's four units are
-# those of rtl/, since its patches do not touch them. This proves by induction that
+# release_next, where the eight-bank block selects with next_read_pointer, as in rtl/. This proves by induction that
 # slot_sequencer, trigger_match, read_gather and packet_builder of the two, wired as in the top and
 # fed the same inputs from the same power-up state, give the same outputs in every cycle. The
 # grade's copies are renamed and must differ from its sources in exactly the module name.
@@ -452,7 +427,6 @@ HEAD_UNITS := slot_sequencer trigger_match read_gather packet_builder
 prove-head-select: l1b_132-sources
 	rm -rf $(HEAD_PROOF)
 	mkdir -p $(HEAD_PROOF)
-	! grep -E '^\+\+\+ b/rtl/(icecap_l1b_pkg|clock_gate|$(subst $() ,|,$(HEAD_UNITS)))\.sv' $(ECO_PATCHES)
 	cmp rtl/icecap_l1b_pkg.sv $(G132_SRC)/rtl/icecap_l1b_pkg.sv
 	cmp rtl/clock_gate.sv $(G132_SRC)/rtl/clock_gate.sv
 	cp -r $(G132_SRC)/rtl $(HEAD_PROOF)/
@@ -493,7 +467,7 @@ ring-sweep: l1b6-sources
 	  grep -qx 'SWEEP PASS' $(RING_SWEEP)/$$bench.log || { grep MISMATCH $(RING_SWEEP)/$$bench.log | head -5; exit 1; }; \
 	done
 
-# The speed grade's work list: every endpoint under 0.9 ns of setup slack on release 2.0's routed
+# The speed grade's work list: every endpoint under 0.9 ns of setup slack on the eight-bank block's routed
 # database read at 8.316 ns, by class, with its slack when read at 7.56 ns. A report, not a check.
 WORK_LIST := build/checks/work_list
 .PHONY: work-list
@@ -538,10 +512,10 @@ electrical-margin:
 
 .PHONY: update-views pin-table rate-switch-timing rate-switch-logs liberty-arcs
 
-# LEF and Liberty views kept in views/ (release 2.1, the ECO's) and views/release_2_0/, which
-# every whole sign-off compares with the ones it built
+# LEF and Liberty views kept in views/ (the eight-bank block), views/icecap_l1b6/ and
+# views/icecap_l1b_132/, which every whole sign-off compares with the ones it built
 COMMITTED_VIEWS := $(addprefix $(BUILD)/views/,$(DESIGN).lef $(LIBERTY_VIEWS))
-VIEWS_DIR := $(if $(filter l1b6,$(PRODUCT)),views/icecap_l1b6,$(if $(filter l1b_132,$(PRODUCT)),views/release_4_0,$(if $(ECO),views,views/release_2_0)))
+VIEWS_DIR := $(if $(filter l1b6,$(PRODUCT)),views/icecap_l1b6,$(if $(filter l1b_132,$(PRODUCT)),views/icecap_l1b_132,views))
 update-views: $(COMMITTED_VIEWS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/
@@ -581,69 +555,8 @@ liberty-arcs: $(addprefix $(BUILD)/views/,$(LIBERTY_VIEWS))
 	done; \
 	test $$failed = 0
 
-# ECO 2 (release 2.1): the RTL and testbench changes are patches in eco/, applied to a copy of
-# rtl/, tb/ and design.json in build/eco2/src, so that rtl/ and tb/ stay at release 2.0
-ECO_SRC := build/eco2/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-.PHONY: eco-sources
-eco-sources:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
-	python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); \
-	  d["files"] = ["$(ECO_SRC)/" + f for f in d["files"]]; \
-	  d["bench"]["files"] = ["$(ECO_SRC)/" + f for f in d["bench"]["files"]]; \
-	  json.dump(d, open("$(ECO_SRC)/design.json", "w"), indent=2)'
-
-# ECO 2 on the routed database of release 2.0 (make ECO=eco2 ...): the patched copy is
-# synthesized for the equivalence check, the change is wired from spare cells (flow/eco2.tcl),
-# its nets are routed in a scratch design that holds every other wire (flow/eco2_route.tcl) and
-# copied back (flow/eco2_splice.tcl), and release 2.0's final stages and views follow. No cell is
-# added, removed, moved or resized.
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ifeq ($(ECO),eco2)
-synth_inputs += $(ECO_PATCHES)
-edit_inputs := $(common_inputs) flow/eco2.tcl flow/settings/eco2.tcl
-eco_route_inputs := flow/settings/common.tcl flow/settings/eco2.tcl flow/eco2_route.tcl flow/eco2_splice.tcl
-
-$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
-	$(MAKE) eco-sources
-	@mkdir -p $(BUILD)
-	$(call run,RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl,synth)
-	@cat $(BUILD)/reports/synth_units.txt
-
-$(BUILD)/6_1_edit.odb: $(BASE)/6_final.odb $(STAMPS)/edit.sha
-	@mkdir -p $(BUILD)/reports
-	$(call run,BASE=$(BASE) $(OPENROAD) flow/eco2.tcl,eco2)
-	@grep '^eco2' $(BUILD)/eco2.log
-
-$(BUILD)/6_2_route.odb: $(BUILD)/6_1_edit.odb $(STAMPS)/eco_route.sha
-	$(call run,$(OPENROAD) flow/eco2_route.tcl,eco2_route)
-	@grep '^eco2_route' $(BUILD)/eco2_route.log
-	$(call run,$(OPENROAD) flow/eco2_splice.tcl,eco2_splice)
-	@grep '^eco2_splice' $(BUILD)/eco2_splice.log
-
-# the patched sources and their netlist belong to the release, for the sign-off's checks
-views: eco-sources $(BUILD)/1_synth.v $(BUILD)/scan_chains.txt
-
-# the masks that the change touched, and a picture of the changed wires
-$(BUILD)/eco2.png: $(BASE)/6_final.gds $(BUILD)/6_final.gds flow/eco2_image.py
-	$(call run,BASE=$(BASE) klayout -zz -r flow/eco2_image.py,eco2_image)
-	@grep '^eco2_image' $(BUILD)/eco2_image.log
-
-# the chains are release 2.0's
-$(BUILD)/scan_chains.txt: $(BASE)/scan_chains.txt
-	cp $< $@
-endif
-
-# slack at the registers that the change drives, on either release's final database
-.PHONY: eco2-endpoints
-eco2-endpoints: $(ROUTED_DB)
-	CORNERS="slow fast" DATABASE=$(ROUTED_DB) $(OPENROAD) scripts/eco2_endpoints.tcl | grep '^eco2_endpoints'
-
-# The six-bank derivative ICECAP-L1B6 (make PRODUCT=l1b6 ...): release 2.1's sources, made as for
-# ECO 2, then the patches in l1b6/, which set six banks and name the top module icecap_l1b6. The
+# The six-bank derivative ICECAP-L1B6 (make PRODUCT=l1b6 ...): the sources with the patches in
+# l1b6/, which set six banks and name the top module icecap_l1b6. The
 # copy is in build/l1b6/src, so rtl/ and tb/ stay as they are.
 L1B6_SRC := build/l1b6/src
 L1B6_PATCHES := l1b6/rtl.patch l1b6/tb.patch
@@ -673,8 +586,8 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 views: l1b6-sources
 endif
 
-# The 132 MHz speed grade ICECAP-L1B-132 (make PRODUCT=l1b_132 ...): release 2.1's sources, made as
-# for ECO 2, then the grade's own changes in l1b_132/rtl.patch, with clk_core at 7.56 ns in its
+# The 132 MHz speed grade ICECAP-L1B-132 (make PRODUCT=l1b_132 ...): the sources with the grade's
+# own changes in l1b_132/rtl.patch, with clk_core at 7.56 ns in its
 # design.json, so that the bench runs at the grade's period. The copy is in build/l1b_132/src.
 G132_SRC := build/l1b_132/src
 G132_PATCHES := l1b_132/rtl.patch

@@ -1,3 +1,4 @@
+# Release 2.2: the eight-bank block, laid out from the sources.
 include = ["signoff/icecap_l1b.limits.toml", "signoff/icecap_l1b.common.toml", "signoff/icecap_l1b.modes.toml", "signoff/icecap_l1b.feed_points.toml"]
 design = "design.json"
 patience = 4
@@ -6,6 +7,15 @@ patience = 4
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
+
+# The kept write's flag reads the core's answer flag, which is held while the acknowledge is open,
+# as pslverr does.
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.*"]
+to = ["u_apb.write_taken_reg"]
+gated_by = ["u_apb.u_ack_sync.*"]
+reason = "the answer's error flag is held while the acknowledge is open and taken into write_taken once the synchronized acknowledge toggle changes"
 
 # The project's own checks, each seen to fail on a bad input from tests/cases planted in a copy
 # of the build. The commands are the scripts that the make targets run, called directly, so
@@ -23,6 +33,13 @@ name = "check_floorplan_emptied_spare_region"
 build = "DATABASE=build/flow/4_1_scan.odb CHECK_CASE=tests/cases/emptied_spare_region.tcl openroad -no_splash -exit scripts/plant_case.tcl"
 command = "openroad -no_splash -exit scripts/check_floorplan.tcl"
 says = "FAIL spare_regions"
+needs = ["build/flow/4_1_scan.odb"]
+
+[[fault]]
+name = "check_floorplan_open_spare_input"
+build = "DATABASE=build/flow/4_1_scan.odb CHECK_CASE=tests/cases/open_spare_input.tcl openroad -no_splash -exit scripts/plant_case.tcl"
+command = "openroad -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL spare_cells"
 needs = ["build/flow/4_1_scan.odb"]
 
 [[fault]]
@@ -53,24 +70,24 @@ command = "WORK=build/checks/reset_sim_rtl scripts/reset_sim.sh"
 says = "reset_sim: FAIL"
 
 
-# hand-off views of release 2.0, kept in views/release_2_0/ by make update-views
+# hand-off views of release 2.2, kept in views/ by make update-views
 
 [[rebuilt]]
-committed = "views/release_2_0/icecap_l1b.lef"
+committed = "views/icecap_l1b.lef"
 built = "build/flow/views/icecap_l1b.lef"
 
 [[rebuilt]]
-committed = "views/release_2_0/icecap_l1b_func_640_slow.lib"
+committed = "views/icecap_l1b_func_640_slow.lib"
 built = "build/flow/views/icecap_l1b_func_640_slow.lib"
 
 [[rebuilt]]
-committed = "views/release_2_0/icecap_l1b_func_640_fast.lib"
+committed = "views/icecap_l1b_func_640_fast.lib"
 built = "build/flow/views/icecap_l1b_func_640_fast.lib"
 
 [[rebuilt]]
-committed = "views/release_2_0/icecap_l1b_func_320_slow.lib"
+committed = "views/icecap_l1b_func_320_slow.lib"
 built = "build/flow/views/icecap_l1b_func_320_slow.lib"
 
 [[rebuilt]]
-committed = "views/release_2_0/icecap_l1b_func_320_fast.lib"
+committed = "views/icecap_l1b_func_320_fast.lib"
 built = "build/flow/views/icecap_l1b_func_320_fast.lib"

@@ -1,4 +1,4 @@
-# Release 3.0: ICECAP-L1B6, the six-bank derivative, built from release 2.1's sources with the
+# Release 3.1: ICECAP-L1B6, the six-bank derivative, built from the sources with the
 # patches in l1b6/ (make PRODUCT=l1b6), on its own outline and with its own limits.
 include = ["signoff/icecap_l1b6.limits.toml", "signoff/icecap_l1b.common.toml", "signoff/icecap_l1b.modes.toml", "signoff/icecap_l1b6.feed_points.toml"]
 design = "build/l1b6/src/design.json"
@@ -70,7 +70,7 @@ build = "make l1b6-sources"
 command = "WORK=build/checks/l1b6/reset_sim_rtl DESIGN=build/l1b6/src/design.json scripts/reset_sim.sh"
 says = "reset_sim: FAIL"
 
-# hand-off views of release 3.0, kept in views/icecap_l1b6/ by make PRODUCT=l1b6 update-views
+# hand-off views of release 3.1, kept in views/icecap_l1b6/ by make PRODUCT=l1b6 update-views
 
 [[rebuilt]]
 committed = "views/icecap_l1b6/icecap_l1b6.lef"

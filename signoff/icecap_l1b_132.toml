@@ -1,6 +1,6 @@
-# Release 4.0: ICECAP-L1B-132, the 132 MHz speed grade of the eight-bank block, built from release
-# 2.1's sources with the changes in l1b_132/ (make PRODUCT=l1b_132), on release 2.0's outline, pins
-# and macros, with clk_core at 7.56 ns and its own limits.
+# Release 4.1: ICECAP-L1B-132, the 132 MHz speed grade of the eight-bank block, built from the
+# sources with the changes in l1b_132/ (make PRODUCT=l1b_132), on the eight-bank block's outline,
+# pins and macros, with clk_core at 7.56 ns and its own limits.
 include = ["signoff/icecap_l1b_132.limits.toml", "signoff/icecap_l1b.common.toml", "signoff/icecap_l1b_132.modes.toml", "signoff/icecap_l1b.feed_points.toml"]
 design = "build/l1b_132/src/design.json"
 patience = 4
@@ -10,11 +10,11 @@ synth = "build/l1b_132/flow/1_synth.v"
 odb = "build/l1b_132/flow/6_final.odb"
 gds = "build/l1b_132/flow/6_final.gds"
 
-# A drop-in replacement for release 2.1: the same ports, pins, pin order and outline.
+# A drop-in replacement for the eight-bank block: the same ports, pins, pin order and outline.
 [frozen]
-start = "build/eco2/flow/6_final.odb"
+start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the speed grade takes release 2.1's place on the chip"
+reason = "the speed grade takes the eight-bank block's place on the chip"
 
 # The kept write's flag reads the core's answer flag, which is held while the acknowledge is open,
 # as pslverr does.
@@ -70,25 +70,25 @@ build = "make l1b_132-sources"
 command = "WORK=build/checks/l1b_132/reset_sim_rtl DESIGN=build/l1b_132/src/design.json scripts/reset_sim.sh"
 says = "reset_sim: FAIL"
 
-# hand-off views of release 4.0, with the cell name icecap_l1b, kept in views/release_4_0/ by
+# hand-off views of release 4.1, with the cell name icecap_l1b, kept in views/icecap_l1b_132/ by
 # make PRODUCT=l1b_132 update-views
 
 [[rebuilt]]
-committed = "views/release_4_0/icecap_l1b.lef"
+committed = "views/icecap_l1b_132/icecap_l1b.lef"
 built = "build/l1b_132/flow/views/icecap_l1b.lef"
 
 [[rebuilt]]
-committed = "views/release_4_0/icecap_l1b_func_640_slow.lib"
+committed = "views/icecap_l1b_132/icecap_l1b_func_640_slow.lib"
 built = "build/l1b_132/flow/views/icecap_l1b_func_640_slow.lib"
 
 [[rebuilt]]
-committed = "views/release_4_0/icecap_l1b_func_640_fast.lib"
+committed = "views/icecap_l1b_132/icecap_l1b_func_640_fast.lib"
 built = "build/l1b_132/flow/views/icecap_l1b_func_640_fast.lib"
 
 [[rebuilt]]
-committed = "views/release_4_0/icecap_l1b_func_320_slow.lib"
+committed = "views/icecap_l1b_132/icecap_l1b_func_320_slow.lib"
 built = "build/l1b_132/flow/views/icecap_l1b_func_320_slow.lib"
 
 [[rebuilt]]
-committed = "views/release_4_0/icecap_l1b_func_320_fast.lib"
+committed = "views/icecap_l1b_132/icecap_l1b_func_320_fast.lib"
 built = "build/l1b_132/flow/views/icecap_l1b_func_320_fast.lib"
