@@ -159,7 +159,10 @@ age comparison is needed. A trigger leaves the queue when its bank reads are iss
 reads reach the bank pins two cycles later, before the next write slot, in
 which a crossing decided after the release could first overwrite them. Until ``L`` crossings have been accepted after a core reset, the
 table is not read for the tail, and the write pointer's reset value (0) is
-used instead, since table entries from before the reset are unknown. A
+used instead, since table entries from before the reset are unknown. The
+flag that admits the table word is computed with the latency of the word's
+read address and is carried with the read, so the word and its flag always
+come from one latency, also across a ``LATENCY`` write. A
 trigger for a crossing from before the reset gives a no-data packet; its
 queue entry holds start 0, so it keeps everything written since the reset.
 
