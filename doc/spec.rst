@@ -153,9 +153,11 @@ The tail is the start of the oldest live crossing:
 - otherwise crossing ``k - L``, the oldest crossing that a trigger can still
   select, whose table entry is read one crossing ahead.
 
-Since the latency can only be written while triggers are disabled, the
-queue's oldest trigger never selects a crossing younger than ``k - L``, so no
-age comparison is needed. A trigger leaves the queue when its bank reads are issued. The
+A ``LATENCY`` write is taken only while triggers are disabled and no trigger
+is in flight. A trigger is in flight from its L1 accept until one cycle after
+its packet is built. Every queued trigger has therefore been taken at the
+latency in force, the queue's oldest never selects a crossing younger than
+``k - L``, and no age comparison is needed. A trigger leaves the queue when its bank reads are issued. The
 reads reach the bank pins two cycles later, before the next write slot, in
 which a crossing decided after the release could first overwrite them. Until ``L`` crossings have been accepted after a core reset, the
 table is not read for the tail, and the write pointer's reset value (0) is

@@ -21,6 +21,7 @@ module config_regs
   output logic                    ecc_test_pending,
   input  logic                    ecc_test_used,
   output logic [SLOT_BITS-1:0]    ecc_test_cluster,
+  input  logic                    triggers_busy,
   input  logic                    ev_dropped,
   input  logic                    ev_lost_trigger,
   input  logic                    ev_truncated,
@@ -248,7 +249,7 @@ module config_regs
   end
 
   // refused writes
-  assign value_refused = (command_addr == REG_LATENCY && (ctrl_vote[0] || command_wdata < LATENCY_MIN || command_wdata > LATENCY_MAX))
+  assign value_refused = (command_addr == REG_LATENCY && (ctrl_vote[0] || triggers_busy || command_wdata < LATENCY_MIN || command_wdata > LATENCY_MAX))
                       || (command_addr == REG_CAP && command_wdata > 32'(NBANKS))
                       || (command_addr == REG_ECC_TEST_CLUSTER && command_wdata > 32'(NBANKS - 1));
   assign access_error = !mapped || (command_write && (!writable || value_refused));

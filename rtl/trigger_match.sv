@@ -16,6 +16,7 @@ module trigger_match
   input  logic                     cfg_trig_en,
   input  logic [LATENCY_BITS-1:0]  cfg_latency,
   input  logic [COUNT_BITS-1:0]    cfg_cap,
+  output logic                     triggers_busy,
 
   output logic                     table_read,
   output logic [ROW_BITS-1:0]      table_read_address,
@@ -380,6 +381,19 @@ module trigger_match
       ring_tail = trail_word[TABLE_START_LSB +: START_BITS];
     end else begin
       ring_tail = '0;
+    end
+  end
+
+  // trigger in flight
+  // The flag covers an L1 accept on its way into the queue, a queued entry,
+  // the head and a packet being built. It is judged one cycle ahead of the
+  // configuration answer that reads it, and each of these follows from one
+  // of them in the cycle before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      triggers_busy <= 1'b0;
+    end else begin
+      triggers_busy <= (crossing_l1a && cfg_trig_en) || request || occupancy != '0 || holding;
     end
   end
 
