@@ -281,8 +281,13 @@ The ECC test pattern is inverted into one candidate word in ring_writer,
 after SEC-DED encoding and ahead of the rotation to the bank lanes. It goes
 into that word whether or not the crossing is then stored, which keeps the
 drop decision off the data path, and counts as used only when the crossing
-is stored. In release 1.0 the word is that of cluster 0, which always lies in
-an even bank. From release 1.1 it is the word of the cluster chosen by
+is stored. ring_writer reports the use one cycle after the word takes the
+pattern, and a pattern written at the edge that applies the waiting one is
+kept through that report and waits for a later crossing. Reporting the use in
+the cycle of the apply instead would bring the drop decision, which starts
+at the table read, to the pattern's clock gate. In release 1.0 the word is
+that of cluster 0, which always lies in an even bank. From release 1.1 it is
+the word of the cluster chosen by
 ``ECC_TEST_CLUSTER``, so the pattern can reach every bank. The index is a
 test register like the pattern, held in one copy without voting and cleared
 by the core reset. The registers and the rules for applying the pattern are

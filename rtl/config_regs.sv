@@ -79,6 +79,7 @@ module config_regs
   logic                    copies_differ;
   logic                    config_clock;
   logic                    ecc_test_write;
+  logic                    ecc_test_loaded;
   logic                    ecc_test_clock;
 
   logic [1:0]              ctrl_a;
@@ -360,12 +361,22 @@ module config_regs
     end
   end
 
-  // ecc test pattern, a write in the cycle of its use replaces it
+  // ecc test pattern
+  // ecc_test_used comes a cycle after the word takes the pattern, so a
+  // pattern loaded at that edge is kept and waits for a later crossing.
   assign ecc_test_write = write_ok && command_addr == REG_ECC_TEST;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_test_loaded <= 1'b0;
+    end else begin
+      ecc_test_loaded <= ecc_test_write;
+    end
+  end
 
   clock_gate u_ecc_test_gate (
     .clk         (clk),
-    .enable      (!rst_n || ecc_test_write || ecc_test_used),
+    .enable      (!rst_n || ecc_test_write || (ecc_test_used && !ecc_test_loaded)),
     .test_enable (scan_en),
     .gclk        (ecc_test_clock)
   );
