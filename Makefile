@@ -358,6 +358,13 @@ reset-sim: $(FINAL_NETLIST)
 	WORK=$(CHECKS)/reset_sim_rtl DESIGN=$(SOURCES) scripts/reset_sim.sh
 	WORK=$(CHECKS)/reset_sim_final DESIGN=$(SOURCES) scripts/reset_sim.sh $(FINAL_NETLIST)
 
+# Paths from presetn, or from a register that it resets, to the data or clock-gate enable of a
+# clk_core register that it does not reset, other than through a synchronizer, in the synthesized
+# netlist. The sign-off's crossing check does not judge reset-domain crossings.
+.PHONY: presetn-paths
+presetn-paths: $(BUILD)/1_synth.v
+	scripts/presetn_paths.py $(BUILD)/1_synth.v
+
 # Mutant 103 of release 1.1's sign-off run (bank 3's expected tag loaded in the cycles when read
 # is low) survives the bench. This proves that a slice with that change gives the same outputs as
 # the original behind read_gather. The load condition is now the enable of the expected tag's

@@ -711,6 +711,9 @@ from ``clk_rd640`` after the third rising edge of ``clk_rd640`` that follows
 the fall, and its first rising edge from ``clk_rd320`` comes no later than the
 sixth rising edge of ``clk_rd320`` after the fall.
 
+``presetn`` must be held low for at least two ``clk_core`` cycles, because
+the core sees it through a synchronizer on ``clk_core``.
+
 The first access after a reset ends:
 
 .. list-table::

@@ -482,7 +482,13 @@ synchronously and bypassed by ``scan_mode``. The rate copies in the
 configuration are reset only by ``presetn``, released through a reset
 synchronizer on clk_core, so a core or readout reset keeps the link rate and
 an APB reset returns it to 320 Mb/s, the rate that every module position can
-receive. The interface description lists what each reset clears and what the
+receive. Everywhere else ``presetn`` reaches the core through a two-stage
+synchronizer on clk_core, whose output starts the settle cycle of the APB
+handshake. Its assertion therefore never meets a write edge of a core
+register that it does not reset. The request synchronizer follows the
+request toggle through either reset and has no reset, and neither have the
+request fields of the APB slave, which the core reads only after the toggle
+changes. The interface description lists what each reset clears and what the
 ports do during and after it.
 
 Scan

@@ -480,6 +480,7 @@ module icecap_l1b
     .clk                   (core_clock),
     .rst_n                 (core_reset_n),
     .rate_rst_n            (rate_reset_n),
+    .apb_rst_n             (presetn),
     .scan_en               (scan_en),
     .req_toggle            (req_toggle),
     .req_addr              (req_addr),

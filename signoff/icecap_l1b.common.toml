@@ -36,6 +36,12 @@ reason = "registers are word aligned and the interface ignores paddr[1:0]"
 # resets
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_cfg.u_apb_sync.*"]
+reason = "presetn reaches the core's request and write path only through this two-stage synchronizer on clk_core, so that its assertion never meets a write edge of a register that it does not reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_rd_n", "presetn"]
 reason = "each reset input is asserted asynchronously and released through its own two-stage reset synchronizer"
