@@ -430,6 +430,7 @@ module head_select_harness
 
   assign match_same = u_grade_trig.next_select == u_release_trig.next_select
                    && u_grade_trig.ahead_select == u_release_trig.ahead_select
+                   && u_grade_trig.ahead_valid == u_release_trig.ahead_valid
                    && u_grade_trig.bcr_distance == u_release_trig.bcr_distance
                    && u_grade_trig.select_index == u_release_trig.select_index
                    && u_grade_trig.trail_valid == u_release_trig.trail_valid
@@ -450,7 +451,8 @@ module head_select_harness
                    && u_grade_trig.aged == u_release_trig.aged
                    && u_grade_trig.head_load == u_release_trig.head_load
                    && u_grade_trig.head == u_release_trig.head
-                   && u_grade_trig.head_valid == u_release_trig.head_valid;
+                   && u_grade_trig.head_valid == u_release_trig.head_valid
+                   && u_grade_trig.triggers_busy == u_release_trig.triggers_busy;
 
   assign gather_same = u_grade_gather.pending == u_release_gather.pending
                     && u_grade_gather.start_row == u_release_gather.start_row
