@@ -70,9 +70,9 @@ ci:
 	wait
 	@cat build/ci_l1b.log build/ci_l1b6.log build/ci_l1b_132.log
 	@if [ -e build/ci.status ]; then echo "ci: failed: $$(tr '\n' ' ' < build/ci.status)"; rm build/ci.status; exit 1; fi
-	@echo "ci: 19 passed, 0 failed"
+	@echo "ci: 20 passed, 0 failed"
 
-ci-l1b: function prove-expected-tag prove-read-pointer-reset config-upset place early check-floorplan
+ci-l1b: function prove-expected-tag prove-read-pointer-reset config-upset place early check-floorplan presetn-paths
 
 ci-l1b6: function-l1b6 prove-ring-writer ring-sweep place early check-floorplan
 
@@ -250,7 +250,7 @@ views: final $(VIEWS) $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_slow.s
 # Every result is rebuilt from the sources. The project's own checks run whatever the sign-off
 # command found, and the target fails if any of them failed. No line of the sign-off run names
 # $(MAKE), so that 'make -n signoff' only prints it.
-PROJECT_CHECKS := check-floorplan scan-shift clock-skew reset-sim
+PROJECT_CHECKS := check-floorplan scan-shift clock-skew reset-sim presetn-paths
 SIGNOFF_FLAGS ?=
 # The eight-bank block (release 2.2), the six-bank derivative (release 3.1) and the 132 MHz speed
 # grade (release 4.1) are built side by side, each with its log in build/, then signed off, each

@@ -70,6 +70,13 @@ command = "WORK=build/checks/reset_sim_rtl scripts/reset_sim.sh"
 says = "reset_sim: FAIL"
 
 
+[[fault]]
+name = "presetn_paths_async_settle"
+patch = "tests/cases/presetn_async_settle.patch"
+build = "make synth"
+command = "scripts/presetn_paths.py build/flow/1_synth.v"
+says = "presetn_paths: FAIL"
+
 # hand-off views of release 2.2, kept in views/ by make update-views
 
 [[rebuilt]]
