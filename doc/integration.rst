@@ -67,26 +67,34 @@ them, need the analysis to be run again with their crossings.
 
 The requirements allow a static drop of 3% per rail, and the drops of the
 chip's grid and of the block add. The block's own share, from the feed points
-down to its cells at the workload's power, is:
+down to its cells at the workload power of each release's sign-off run, is:
 
-.. list-table:: Static drop of the block from its feed points (run ``signoff_release``, 32.1 mW on the workload run in func_640 at typical)
+.. list-table:: Static drop of the block from its feed points (sign-off check ``ir``, workload run in func_640 at typical)
    :header-rows: 1
 
-   * - Rail
-     - Worst drop
-     - Share of the supply
-     - Share of the 3% budget
-   * - VDD
-     - 0.87 mV
-     - 0.07%
-     - about 2.4%
-   * - VSS
-     - 0.69 mV
-     - 0.06%
-     - about 1.9%
+   * - Release
+     - Run
+     - Workload power
+     - Worst drop, VDD
+     - Worst drop, VSS
+   * - 2.1
+     - ``release_2_1``
+     - 22.5 mW
+     - 0.755 mV (0.063%)
+     - 0.76 mV (0.063%)
+   * - 3.0 (``icecap_l1b6``)
+     - ``release_3_0``
+     - 19.5 mW
+     - 0.744 mV (0.062%)
+     - 0.744 mV (0.062%)
+   * - 4.0
+     - ``release_4_0``
+     - 24.4 mW
+     - 0.060%
+     - 0.060%
 
-The rest of the 3% is left for the chip's grid from its pads to the feed
-points.
+Each is about 2% of the 3% budget. The rest is left for the chip's grid from
+its pads to the feed points.
 
 Clocks
 ------
@@ -140,49 +148,14 @@ not from its clock pins. The chip must therefore balance each neighbour's
 clock to the block's insertion delay, which the Liberty views give as the
 clock tree paths of each clock pin (late and early):
 
-.. list-table:: Clock insertion delay from each clock pin to the registers (ns), from the Liberty views and the block's own timing of the routed database
-   :header-rows: 1
+.. include:: insertion_delay.rst
 
-   * - Clock
-     - Corner
-     - Liberty, earliest to latest sink
-     - Block timing, earliest (early) to latest (late)
-   * - ``clk_core``
-     - slow
-     - 1.641 to 2.087
-     - 1.750 to 2.403
-   * - ``clk_core``
-     - fast
-     - 0.711 to 0.930
-     - 0.733 to 1.040
-   * - ``clk_rd640``
-     - slow
-     - 1.750 to 1.792
-     - 1.805 to 2.039
-   * - ``clk_rd640``
-     - fast
-     - 0.721 to 0.784
-     - 0.727 to 0.869
-   * - ``clk_rd320``
-     - slow
-     - 1.935 to 2.005
-     - 1.961 to 2.240
-   * - ``clk_rd320``
-     - fast
-     - 0.785 to 0.879
-     - 0.782 to 0.962
-   * - ``pclk``
-     - slow
-     - 0.587 to 0.602
-     - 0.659 to 0.744
-   * - ``pclk``
-     - fast
-     - 0.253 to 0.265
-     - 0.270 to 0.310
-
-The figures come from ``make liberty-arcs`` on the routed database of the
-release's sign-off run. The block timing includes the 5% derate and the SDC's
-driving cells, which the views leave out.
+The table is written by ``scripts/integration_tables.py`` from the Liberty
+views kept for each release (``python3 scripts/integration_tables.py``). The
+script stops, and writes nothing, if a view is missing or a line of a clock
+tree timing group cannot be read. The views leave out the 5% derate and the
+SDC's driving cells, so the block's own timing of the routed database gives
+somewhat later arrivals, as run record ``views`` shows for release 1.0.
 
 ``ro_clk`` is the readout clock forwarded to the serializer: the selected
 readout clock after the rate switch, the readout test mux and the readout
@@ -190,33 +163,35 @@ tree, taken from a leaf next to the ``ro_*`` pins. The path from the switch to
 the pin is duty-balanced, and the narrowest phase of ``ro_clk`` at the pin
 must stay above 6.2 ns. ``ro_data`` and ``ro_k`` change after a rising edge of
 ``ro_clk`` and are taken by the serializer at the next rising edge. During a
-rate change ``ro_clk`` stays low for a few cycles of the two clocks (within
-about 110 ns) and then runs at the new rate. The narrowest phase at the pin,
-from the routed database:
+rate change ``ro_clk`` has no rising edge for at most 112.3 ns (from 640 to
+320 Mb/s, 74.9 ns the other way), and it runs at the new rate no later than
+158.0 ns after the clk_core edge that carries out the ``RATE`` write. The
+interface description derives both bounds (Link). The narrowest phase at the
+pin, from the routed database of each release:
 
-.. list-table:: ``ro_clk`` at its pin (ns), ``make rate-switch-timing``
+.. list-table:: Narrowest ``ro_clk`` phase at its pin (ns)
    :header-rows: 1
 
    * - Mode
      - Corner
-     - High phase
-     - Low phase
+     - Release 2.1 (run ``release_2_1``)
+     - Release 3.0 (run ``release_3_0``)
+     - Release 4.0 (run ``release_4_0``)
    * - func_640
      - slow
-     - 6.210
-     - 6.262
+     - 6.234
+     - 6.224
+     - 6.215
    * - func_640
      - fast
-     - 6.243
-     - 6.232
-   * - func_320
-     - slow
-     - 12.422
-     - 12.522
-   * - func_320
-     - fast
-     - 12.469
-     - 12.481
+     - 6.226
+     - 6.216
+     - 6.233
+
+The figures of releases 2.1 and 3.0 come from ``make rate-switch-timing``
+and those of release 4.0 from the routed timing of the flow. func_320 was
+recorded only on release 2.0's database (run ``release_2_0``), with 12.438 ns
+at slow and 12.472 ns at fast.
 
 ``fc_phase`` is a clk_core output at the east edge, high in the cycles in which
 the next ``clu_strobe`` is expected. The fast-command decoder uses it to place
