@@ -164,8 +164,8 @@ the pin is duty-balanced, and the narrowest phase of ``ro_clk`` at the pin
 must stay above 6.2 ns. ``ro_data`` and ``ro_k`` change after a rising edge of
 ``ro_clk`` and are taken by the serializer at the next rising edge. During a
 rate change ``ro_clk`` has no rising edge for at most 112.3 ns (from 640 to
-320 Mb/s, 74.9 ns the other way), and it runs at the new rate no later than
-158.0 ns after the clk_core edge that carries out the ``RATE`` write. The
+320 Mb/s, 74.9 ns the other way), and it runs at the new rate within
+158.0 ns of the clk_core edge that carries out the ``RATE`` write. The
 interface description derives both bounds (Link). The narrowest phase at the
 pin, from the routed database of each release:
 
@@ -215,7 +215,7 @@ need no relation to each other, and each may be applied alone.
      - Seen at the ports while asserted
    * - ``rst_core_n``
      - Core logic, trigger queue, counters and the configuration other than ``RATE``. The readout FIFO is flushed and the link rate is kept.
-     - Cluster bus and fast commands are ignored, ``xtag`` and ``fc_phase`` are 0 and APB accesses that start complete with ``pslverr``. The link finishes its word, then sends idles.
+     - Cluster bus and fast commands are ignored, ``xtag`` and ``fc_phase`` are 0 and APB accesses that start complete with ``pslverr``. The link stops at a word boundary, within the time that the interface description gives (Resets), then sends idles.
    * - ``rst_rd_n``
      - Readout logic and the rate switch. The readout FIFO is flushed.
      - ``ro_clk`` is stopped low, ``ro_data`` and ``ro_k`` are 0. After the release ``ro_clk`` starts within eight readout clock cycles.

@@ -207,9 +207,10 @@ first accepted strobe.
    reported for a trigger is that of the selected crossing, counted from the
    last BCR that came before it, so triggers on both sides of a BCR report
    the numbers those crossings had when they were written. The block keeps
-   one BCR pending at a time for this purpose: if a second BCR comes less
-   than ``L`` crossings after the first, crossings between the two are
-   reported as if the first had not come. BCRs one orbit (3,564 crossings)
+   one BCR pending at a time for this purpose: if a second BCR comes while
+   the first is less than ``L`` crossings old, ``L`` being the latency in
+   force at each crossing in between, crossings between the two are reported
+   as if the first had not come. BCRs one orbit (3,564 crossings)
    apart are handled for every latency.
 ``fc_ecr``
    Sets the next event number to 0. It clears nothing else: queued triggers
@@ -276,7 +277,7 @@ bits.
    * - 29
      - dropped: the crossing was not stored
    * - 28
-     - no data: the crossing is not in the ring
+     - no data: the crossing is not in the ring; bits 30, 29 and 27 and the count are then 0
    * - 27
      - capped: ``count`` was reduced by the cap
    * - 26:23
@@ -338,13 +339,25 @@ clusters). It is started only when all its words are in the readout FIFO.
 Idles fill the time between packets, and when the next packet is complete in
 the FIFO at most one idle comes between it and the previous one. While
 ``CTRL.ro_en`` is 0 the link sends idles, and a packet in progress is
-finished first.
+finished first. The readout takes the next packet's header out of the FIFO
+once the words of the packet before it are fetched, while ``ro_en`` is 1,
+and keeps it while ``ro_en`` is 0, so up to 257 words of packets wait behind
+a stopped link.
 
 The link rate is set by ``RATE``. ``ro_clk`` is then ``clk_rd640`` or
 ``clk_rd320`` passed through a glitch-free switch. During a change the clock
-stops for a few cycles of the two clocks and then runs at the new rate. No
-high or low phase of ``ro_clk`` is shorter than the high or low phase of
-``clk_rd640``, and no byte is lost, repeated or reordered by the change.
+stops and then runs at the new rate. The new rate reaches the switch one
+``clk_core`` cycle after the edge that carries out the ``RATE`` write (the
+write edge). The running side takes it through two stages of its own clock,
+passes its last rising edge at its third edge and hands the token over at
+its fourth. The other side takes the token through two stages of its own
+clock and passes its fourth edge after it. Counting a whole cycle for each
+first stage, ``ro_clk`` has no rising edge for at most 12.475 + 4 x 24.95 =
+112.3 ns from 640 to 320 Mb/s and 24.95 + 4 x 12.475 = 74.9 ns from 320 to
+640 Mb/s, and in both directions it runs at the new rate within 8.316 + 4 x
+(12.475 + 24.95) = 158.0 ns of the write edge. No high or low phase of
+``ro_clk`` is shorter than the high or low phase of ``clk_rd640``, and no
+byte is lost, repeated or reordered by the change.
 
 Registers
 ---------
@@ -352,6 +365,7 @@ Registers
 The registers are 32 bits wide on APB. ``paddr[1:0]`` is ignored. An access
 to an address that is not listed, and a write to a read-only register,
 completes with ``pslverr`` and has no effect. Reads of unused bits return 0.
+A write to ``CTRL`` or ``RATE`` ignores the bits above the defined ones.
 The configuration registers are held in three copies with majority voting,
 and a copy that disagrees is corrected in the next cycle. The test registers
 ``ECC_TEST`` and ``ECC_TEST_CLUSTER`` are held in one copy.
@@ -546,7 +560,7 @@ Register accesses that meet:
    * - ``CAP`` write while triggers are queued
      - Queued triggers keep the cap of their arrival; later triggers use the new one.
    * - ``RATE`` write while the switch is still changing
-     - The switch ends on the last rate written. The order in which it passes through the rates is free, and every pulse meets the limit above. A switch ends within about 110 ns, less than one APB access, so over APB this case does not arise.
+     - The switch ends on the last rate written. The order in which it passes through the rates is free, and every pulse meets the limit above. A switch ends within 158.0 ns of its write edge (Link), before the next access can carry out a write, so over APB this case does not arise.
    * - ``ECC_TEST`` write in the cycle a word is written
      - The order is free: the pattern applies either to that word or to the next one.
    * - ``ECC_TEST`` write while a pattern waits, taken in the cycle in which the waiting pattern is applied
@@ -602,10 +616,12 @@ cycle 5. Accesses with ``penable`` out of the APB3 order end as follows:
    * - ``psel`` low before ``pready`` (outside APB3)
      - The slave keeps the access open and ignores ``psel`` until the access ends. The next access that the master starts is answered in its access phase with the open access's outcome, and its own request is never sent, so it has no effect even when it completes without ``pslverr``. A master must not drop ``psel`` before ``pready``.
 
-The slave acts on a core reset at the third rising edge of ``pclk`` after
-``rst_core_n`` falls, or at the fourth when the fall meets an edge. The core
-takes a request at a ``clk_core`` edge in cycle 2 and carries out a write at
-the next ``clk_core`` edge (the write edge), which is the fourth ``clk_core``
+The slave acts on a core reset that it sees at the third rising edge of
+``pclk`` after ``rst_core_n`` falls, or at the fourth when the fall meets an
+edge. It sees a reset whose pulse, counted to the second rising edge of
+``clk_core`` after ``rst_core_n`` rises, spans a rising edge of ``pclk``.
+The core takes a request at a ``clk_core`` edge in cycle 2 and carries out a
+write at the next ``clk_core`` edge (the write edge), which is the fourth ``clk_core``
 edge after edge 1, or the fifth when a synchronizer resolves late (25 to
 42 ns after edge 1 with the clocks of the port table). Its answer is in from
 edge 4 on. The outcome of an access, by the time at which
@@ -634,14 +650,22 @@ edge 4 on. The outcome of an access, by the time at which
      - the access has completed normally
      - the access has completed normally
 
-An access that ends with ``pslverr`` because of the core reset has ``pready``
-high no later than the cycle after the fourth rising edge of ``pclk`` after
-``rst_core_n`` falls, whatever ``penable`` is, and no earlier than cycle 2. A
-write that has taken effect on a core register is undone by the reset, which
-clears the register, and a waiting ``ECC_TEST`` pattern is discarded. Only
-``RATE``, which the core reset does not clear, keeps such a write. If the
-fall meets the edge that samples ``penable`` for a read that waits for it,
-``prdata`` is not defined.
+An access that ends with ``pslverr`` because of a core reset that the slave
+sees has ``pready`` high no later than the cycle after the fourth rising edge
+of ``pclk`` after ``rst_core_n`` falls, whatever ``penable`` is, and no
+earlier than cycle 2. A write that has taken effect on a core register is
+undone by the reset, which clears the register, and a waiting ``ECC_TEST``
+pattern is discarded. Only ``RATE``, which the core reset does not clear,
+keeps such a write. If the fall meets the edge that samples ``penable`` for a
+read that waits for it, ``prdata`` is not defined.
+
+A core reset whose pulse spans no rising edge of ``pclk`` is not seen by the
+slave. The access then ends in the cycle after the first edge from edge 4 on
+that samples ``penable`` high, with the outcome of the table above, or
+normally if its request reaches the core after the reset has ended. Such a
+reset clears the core's answer and the core answers again in its first cycle
+after the reset, so ``pready`` can come one edge that samples ``penable``
+high later.
 
 In an access whose ``penable`` follows the APB3 order the answer is taken at
 edge 4, so the row for a late ``penable`` does not arise, and such accesses
@@ -687,7 +711,7 @@ second rising edge of its own clock after the reset input rises. While
    * - ``rst_core_n``
      - core logic, queue, counters, the configuration other than ``RATE``; flushes the readout FIFO
      - ``RATE``, the readout domain
-     - cluster bus and fast commands ignored, ``xtag`` 0, ``fc_phase`` 0; APB accesses to every register that start complete with ``pslverr``, and a write that the core answered before the reset completes as given under APB; the link finishes the word in progress, then sends idles
+     - cluster bus and fast commands ignored, ``xtag`` 0, ``fc_phase`` 0; APB accesses to every register that start complete with ``pslverr``, and a write that the core answered before the reset completes as given under APB. The readout side acts on the reset at the third rising edge of the readout clock after ``rst_core_n`` falls, or at the fourth when the fall meets an edge. Until then the link goes on, and may start a packet that is whole in the FIFO, with its event number from before the reset. The link then ends the word that it is sending and at most one more word of its packet, and sends idles
    * - ``rst_rd_n``
      - readout logic, the clock switch; flushes the readout FIFO
      - core logic, queue, configuration
@@ -723,4 +747,4 @@ The first access after a reset ends:
    * - ``rst_core_n``, cluster bus
      - Cycle *n* after the rise is the one that ends with the *n*-th rising edge of ``clk_core`` after ``rst_core_n`` rises. A strobe in the first or second cycle is ignored, with the bus and fast commands of its cycle. The first strobe from the third cycle on is accepted as the first crossing after the reset.
    * - ``rst_rd_n``
-     - ``ro_clk`` starts within eight cycles of the selected readout clock after ``rst_rd_n`` rises. The first two bytes are 0x00 with ``ro_k`` 0, the reset value of the output registers, and idles follow until a packet is complete in the FIFO.
+     - ``ro_clk`` starts within eight cycles of the selected readout clock after ``rst_rd_n`` rises. A ``RATE`` change under way at the release can delay the start by one switch. The serializer takes 0x00 with ``ro_k`` 0, the reset value of the output registers, at the first three rising edges of ``ro_clk``, since the readout logic leaves reset at its second rising edge, and idles follow until a packet is complete in the FIFO. The packet of the oldest trigger queued before the release starts within 34 cycles of ``clk_rd640`` or 28 of ``clk_rd320`` after ``rst_rd_n`` rises. From the second rising edge of ``ro_clk``, at most 6 cycles of ``clk_rd640`` or 8 of ``clk_rd320`` after the rise, the flush handshake takes up to 8 readout and 6 ``clk_core`` cycles, the builder writes a packet of eight clusters within 18 ``clk_core`` cycles more, and the link starts it within 4 readout cycles of the last write.
