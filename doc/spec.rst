@@ -156,6 +156,9 @@ The tail is the start of the oldest live crossing:
 Since the latency can only be written while triggers are disabled, the
 queue's oldest trigger never selects a crossing younger than ``k - L``, so no
 age comparison is needed. A trigger leaves the queue when its bank reads are issued. The
+reads are issued by read_gather only once the trigger's packet has started,
+so a trigger whose packet waits for FIFO room stays in the queue, counts
+among its 16 entries and holds the tail. The
 reads reach the bank pins two cycles later, before the next write slot, in
 which a crossing decided after the release could first overwrite them. Until ``L`` crossings have been accepted after a core reset, the
 table is not read for the tail, and the write pointer's reset value (0) is
@@ -371,12 +374,17 @@ there would reach the banks in W. A read issued in cycle *x* passes the hub in
 *x* + 1, reaches the bank pins in *x* + 2, is registered in *x* + 3, decoded in
 *x* + 4, back at the hub in *x* + 5 and staged for the builder in *x* + 6.
 
-Without contention the trigger path takes five cycles from the edge that
+Without contention (queue empty, room in the FIFO for the packet, no FIFO
+flush under way) the trigger path takes five cycles from the edge that
 samples ``fc_l1a``: the request is registered with the strobe (cycle 0), the
 queue entry is built from the table word already read and pushed (1), the
 head is loaded (2), the builder checks the FIFO room and registers the header
 (3), and the FIFO takes it at the fifth edge. ``TRIGGER_LATENCY`` then reads 5
 against the budget of 12. The cluster words follow from the 14th edge on.
+A flush holds the builder for the whole of a readout reset and for up to 8
+readout and 6 ``clk_core`` cycles after the readout logic leaves it, so a
+trigger taken in that time reads more. One taken as ``rst_rd_n`` rises reads
+up to 29 at 640 Mb/s and 56 at 320 Mb/s.
 
 Readout
 -------
