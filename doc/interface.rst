@@ -747,4 +747,4 @@ The first access after a reset ends:
    * - ``rst_core_n``, cluster bus
      - Cycle *n* after the rise is the one that ends with the *n*-th rising edge of ``clk_core`` after ``rst_core_n`` rises. A strobe in the first or second cycle is ignored, with the bus and fast commands of its cycle. The first strobe from the third cycle on is accepted as the first crossing after the reset.
    * - ``rst_rd_n``
-     - ``ro_clk`` starts within eight cycles of the selected readout clock after ``rst_rd_n`` rises. A ``RATE`` change under way at the release can delay the start by one switch. The serializer takes 0x00 with ``ro_k`` 0, the reset value of the output registers, at the first three rising edges of ``ro_clk``, since the readout logic leaves reset at its second rising edge, and idles follow until a packet is complete in the FIFO. The packet of the oldest trigger queued before the release starts within 34 cycles of ``clk_rd640`` or 28 of ``clk_rd320`` after ``rst_rd_n`` rises. From the second rising edge of ``ro_clk``, at most 6 cycles of ``clk_rd640`` or 8 of ``clk_rd320`` after the rise, the flush handshake takes up to 8 readout and 6 ``clk_core`` cycles, the builder writes a packet of eight clusters within 18 ``clk_core`` cycles more, and the link starts it within 4 readout cycles of the last write.
+     - ``ro_clk`` starts within eight cycles of the selected readout clock after ``rst_rd_n`` rises. A ``RATE`` change under way at the release can delay the start by one switch. The serializer takes 0x00 with ``ro_k`` 0, the reset value of the output registers, at the first three rising edges of ``ro_clk``, since the readout logic leaves reset at its second rising edge, and idles follow until a packet is complete in the FIFO. With ``ro_en`` at 1, the packet of the oldest trigger queued before the release starts within 34 cycles of ``clk_rd640`` or 28 of ``clk_rd320`` after ``rst_rd_n`` rises. From the second rising edge of ``ro_clk``, at most 6 cycles of ``clk_rd640`` or 8 of ``clk_rd320`` after the rise, the flush handshake takes up to 8 readout and 6 ``clk_core`` cycles, the builder writes a packet of eight clusters within 18 ``clk_core`` cycles more, and the link starts it within 4 readout cycles of the last write.
