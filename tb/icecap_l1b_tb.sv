@@ -438,6 +438,7 @@ module icecap_l1b_tb;
   endfunction
 
   real access_from = 0.0;
+  bit apb_placed = 0;
 
   task automatic apb_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata, output bit err, input bit aligned = 0);
@@ -450,7 +451,7 @@ module icecap_l1b_tb;
 
     word = {addr[7:2], 2'b00};
     guard_triggers = write && (word == ADDR_CTRL || word == ADDR_LATENCY || word == ADDR_CAP);
-    guard_clusters = write && (word == ADDR_ECC_TEST || word == ADDR_ECC_TEST_CLUSTER);
+    guard_clusters = write && (word == ADDR_ECC_TEST || word == ADDR_ECC_TEST_CLUSTER) && !apb_placed;
     if (guard_triggers) quiet_triggers++;
     if (guard_clusters) quiet_clusters++;
     if (guard_triggers || guard_clusters) repeat (CONFIG_GUARD_CYCLES + 3) @(posedge clk_core);
@@ -739,6 +740,19 @@ module icecap_l1b_tb;
     repeat (40) @(posedge clk_core);
   endtask
 
+  // a LATENCY write is refused while a trigger is in flight
+  task automatic wait_triggers_gone(real limit_ns = 300000.0);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (model.trigger_maybe_in_flight($realtime) && $realtime < deadline) @(posedge clk_core);
+    if (model.trigger_maybe_in_flight($realtime)) fail("triggers still in flight before a LATENCY write");
+  endtask
+
+  task automatic write_latency(int value);
+    wait_triggers_gone();
+    write_reg(ADDR_LATENCY, value);
+  endtask
+
   // Packets of NBANKS clusters fill the FIFO while the link is off. Where the
   // next full packet could still fit within the model's margin, header-only
   // packets (CAP 0) top it up, so that later triggers surely wait in the queue.
@@ -807,7 +821,7 @@ module icecap_l1b_tb;
 
   task automatic configure(int latency, int cap, bit fast, bit trig_en);
     write_reg(ADDR_CTRL, 32'h2);
-    if (latency != model.latency) write_reg(ADDR_LATENCY, latency);
+    if (latency != model.latency) write_latency(latency);
     if (cap != model.cap) write_reg(ADDR_CAP, cap);
     if (fast != model.rate) write_reg(ADDR_RATE, fast);
     send_bcr();
@@ -966,6 +980,7 @@ module icecap_l1b_tb;
     send_trigger();
     wait_crossings(60);
     wait_drained();
+    latency_after_reset();
 
     $display("FIGURE trigger_latency_cycles %0d", model.latency_max_seen);
     if (model.latency_max_seen < 0) fail("no uncontended TRIGGER_LATENCY was read");
@@ -1269,7 +1284,7 @@ module icecap_l1b_tb;
     real sides[2] = '{-0.3, 0.3};
 
     write_reg(ADDR_CTRL, 32'h2);
-    write_reg(ADDR_LATENCY, 16);
+    write_latency(16);
     write_reg(ADDR_CTRL, 32'h3);
     fill_count = NBANKS;
     trigger_outstanding = 4;
@@ -1605,7 +1620,7 @@ module icecap_l1b_tb;
     plan_at[flipped] = plan;
     wait_crossings(50);
     write_reg(ADDR_CTRL, 32'h2);
-    write_reg(ADDR_LATENCY, 150);
+    write_latency(150);
     write_reg(ADDR_CTRL, 32'h3);
     plan = crossing_plan(0);
     plan.l1a = 1;
@@ -1614,7 +1629,7 @@ module icecap_l1b_tb;
 
     // every bit of the word in every even bank, where cluster 0 of a crossing lands
     write_reg(ADDR_CTRL, 32'h2);
-    write_reg(ADDR_LATENCY, 20);
+    write_latency(20);
     write_reg(ADDR_CTRL, 32'h3);
     bit_banks.delete();
     for (int pass = 0; pass < PAIRS; pass++) begin
@@ -1628,6 +1643,7 @@ module icecap_l1b_tb;
     wait_crossings(30);
     wait_drained();
     ecc_patterns();
+    ecc_follow();
     finish_run();
   endtask
 
@@ -2116,6 +2132,7 @@ module icecap_l1b_tb;
     trigger_every = 3;
     trigger_budget = 20;
     wait_crossings(70);
+    latency_in_flight();
     finish_run();
   endtask
 
@@ -2279,6 +2296,285 @@ module icecap_l1b_tb;
     end
   endtask
 
+  // LATENCY written while triggers are in flight
+
+  task automatic retry_latency(int value);
+    logic [31:0] rdata;
+    bit err;
+    int tries;
+    tries = 0;
+    do begin
+      apb_access(1, ADDR_LATENCY, value, rdata, err);
+      tries++;
+      if (err) wait_crossings(20);
+    end while (err && tries < 400);
+    if (err) fail($sformatf("LATENCY %0d still refused after %0d writes", value, tries));
+    $display("notes: LATENCY %0d taken at write %0d", value, tries);
+  endtask
+
+  task automatic trigger_when_decided();
+    while (model.trigger_fate($realtime) == UNDECIDED) wait_crossings(1);
+    send_trigger();
+    wait_crossings(1);
+  endtask
+
+  // Packets of NBANKS clusters fill the FIFO with the link stopped and the
+  // rest of the triggers stay queued. The first write of the new latency must
+  // be refused, then the trigger after the taken write reads an old crossing.
+  task automatic latency_in_flight();
+    int queued;
+    logic [31:0] rdata;
+    bit err;
+
+    stop_triggers();
+    fill_adaptive = 1;
+    for (int round = 0; round < 4; round++) begin
+      queued = round == 0 ? 2 : $urandom_range(11, 2);
+      write_reg(ADDR_CTRL, 32'h2);
+      write_latency(24);
+      if (model.cap != NBANKS) write_reg(ADDR_CAP, NBANKS);
+      if (model.rate != round % 2) write_reg(ADDR_RATE, round % 2);
+      wait_drained();
+      wait_link_idle();
+      write_reg(ADDR_CTRL, 32'h1);
+      fill_count = NBANKS;
+      wait_crossings(round == 0 ? 520 : 60);
+      for (int i = 0; i < 28 + queued; i++) begin
+        trigger_when_decided();
+        wait_crossings($urandom_range(4, 1));
+      end
+      wait_crossings(4);
+      write_reg(ADDR_CTRL, 32'h0);
+      apb_access(1, ADDR_LATENCY, 369, rdata, err);
+      check_reg(ADDR_LATENCY);
+      write_reg(ADDR_CTRL, 32'h2);
+      retry_latency(369);
+      write_reg(ADDR_CTRL, round % 2 ? 32'h1 : 32'h3);
+      send_trigger();
+      wait_crossings($urandom_range(40, 4));
+      send_trigger();
+      wait_crossings(round == 0 ? 600 : 100);
+      write_reg(ADDR_CTRL, 32'h3);
+      wait_drained();
+      check_reg(ADDR_TAG_MISMATCH);
+      check_reg(ADDR_DROPPED);
+    end
+
+    // the same with the link running and the queue full
+    for (int round = 0; round < 2; round++) begin
+      write_reg(ADDR_CTRL, 32'h2);
+      write_latency(13);
+      if (model.rate != 0) write_reg(ADDR_RATE, 0);
+      write_reg(ADDR_CTRL, 32'h3);
+      fill_count = NBANKS;
+      wait_crossings(20);
+      trigger_every = 1;
+      trigger_budget = round == 0 ? 80 : $urandom_range(90, 30);
+      while (trigger_budget != 0) @(posedge clk_core);
+      stop_triggers();
+      wait_crossings(4);
+      write_reg(ADDR_CTRL, 32'h2);
+      retry_latency(round == 0 ? 491 : $urandom_range(480, 300));
+      write_reg(ADDR_CTRL, 32'h3);
+      send_trigger();
+      wait_crossings(20);
+      wait_drained();
+      check_reg(ADDR_TAG_MISMATCH);
+    end
+    fill_adaptive = 0;
+  endtask
+
+  // LATENCY lowered within the first latency after a core reset
+
+  int table_start[int];
+
+  task automatic reset_for_plans();
+    assert_core_reset();
+    plans.delete();
+    plan_at.delete();
+  endtask
+
+  task automatic release_for_plans();
+    repeat (40) @(posedge clk_core);
+    release_core_reset();
+    repeat (8) @(posedge pclk);
+  endtask
+
+  // counts whose pairs add up to total over a number of crossings
+  task automatic steer(int total, int count);
+    int left;
+    int low;
+    int high;
+    int pair;
+    plan_t plan;
+    left = total;
+    for (int i = 0; i < count; i++) begin
+      low = left - NBANKS * (count - 1 - i);
+      if (low < 0) low = 0;
+      high = left < NBANKS ? left : NBANKS;
+      pair = 2 * $urandom_range(high / 2, (low + 1) / 2);
+      plan = crossing_plan(pair > 0 && $urandom_range(1, 0) ? pair - 1 : pair);
+      plan.overflow = $urandom_range(19, 0) == 0;
+      plans.push_back(plan);
+      left -= pair;
+    end
+  endtask
+
+  // Before the second reset the crossings at and after target - 2 are full,
+  // and after it the crossings from target - 14 to target + 18 are full and
+  // start room entries before the starts that the table held at ring index
+  // + 12. A tail taken from such a stale entry leaves less room than a full
+  // crossing needs, wherever in that span the write is taken.
+  task automatic latency_after_reset();
+    int target;
+    int room;
+    int lowered;
+    int goal;
+    int first;
+    plan_t plan;
+
+    stop_triggers();
+    fill_count = 0;
+    fill_adaptive = 1;
+    if (model.rate != 1) write_reg(ADDR_RATE, 1);
+    for (int round = 0; round < 12; round++) begin
+      target = round == 0 ? 218 : $urandom_range(460, 90);
+      room = round == 0 ? 2 : 2 * $urandom_range(NBANKS / 2, 1);
+      lowered = round == 0 ? 32 : $urandom_range(target - 50 < 120 ? target - 50 : 120, 32);
+
+      // table contents
+      wait_drained();
+      reset_for_plans();
+      steer(2 * $urandom_range(5 * (target - 2) / 2, target / 2), target - 2);
+      for (int i = 0; i < 33; i++) plans.push_back(crossing_plan(NBANKS));
+      release_for_plans();
+      while (model.crossings < target + 31) @(posedge clk_core);
+      table_start.delete();
+      foreach (model.history[i]) table_start[i % 512] = model.history[i].start;
+      goal = wrap(table_start[target - 2] - room, RING_ENTRIES);
+      if (goal > NBANKS * (target - 14)) fail($sformatf("stimulus: start %0d cannot be reached", goal));
+
+      // the same starts less room, then the write
+      reset_for_plans();
+      steer(goal, target - 14);
+      for (int i = 0; i < 33; i++) plans.push_back(crossing_plan(NBANKS));
+      release_for_plans();
+      fill_count = -1;
+      while (model.crossings < target - 9) @(posedge clk_core);
+      write_reg(ADDR_LATENCY, lowered);
+      write_reg(ADDR_CTRL, 32'h3);
+      first = model.crossings + 2;
+      for (int index = target - 4; index <= target + 6; index++) begin
+        if (index + lowered < first) continue;
+        plan = crossing_plan();
+        plan.l1a = 1;
+        plan_at[index + lowered] = plan;
+      end
+      while (model.crossings < target + 8 + lowered) @(posedge clk_core);
+      write_reg(ADDR_CTRL, 32'h2);
+      fill_count = 0;
+      wait_drained();
+      check_reg(ADDR_DROPPED);
+      check_reg(ADDR_TRUNCATED);
+    end
+    fill_adaptive = 0;
+  endtask
+
+  // ECC_TEST written while a pattern waits, with the write edge placed
+  // against the edge that ends slot R1 of the first crossing with clusters
+
+  real pclk_edge = 0.0;
+
+  always @(posedge pclk) pclk_edge = $realtime;
+
+  // The write edge is the fourth clk_core edge after edge 1 of the access.
+  // Edge 1 is kept 1.5 ns from every clk_core edge, so that no synchronizer
+  // resolves late.
+  task automatic place_ecc_write(int offset, output int crossing, output real start, output real write_edge);
+    real period;
+    real strobe_edge;
+    real apply_edge;
+    real edge_one;
+    real after;
+    int cycles_ahead;
+    bit found;
+
+    period = 2.0 * $rtoi(core_period * 500.0 + 0.5) / 1000.0;
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    found = 0;
+    for (int ahead = 40; ahead < 1500 && !found; ahead++) begin
+      cycles_ahead = next_strobe - core_cycle + 3 * ahead;
+      strobe_edge = core_edge + cycles_ahead * period;
+      apply_edge = strobe_edge + 3.0 * period;
+      for (int m = 0; m < 8 && !found; m++) begin
+        start = pclk_edge + PCLK_PERIOD * $rtoi((apply_edge - pclk_edge - 100.0) / PCLK_PERIOD + 0.5) + m * PCLK_PERIOD - 2 * PCLK_PERIOD;
+        edge_one = start + PCLK_PERIOD;
+        after = $ceil((edge_one - core_edge) / period);
+        if (core_edge + after * period - edge_one < 1.5 || edge_one - (core_edge + (after - 1) * period) < 1.5) continue;
+        write_edge = core_edge + (after + 3) * period;
+        if (write_edge > apply_edge + offset * period - 0.01 && write_edge < apply_edge + offset * period + 0.01) begin
+          crossing = model.crossings + ahead;
+          found = 1;
+        end
+      end
+    end
+    if (!found) fail($sformatf("stimulus: no APB start places the write edge %0d cycles from the apply edge", offset));
+  endtask
+
+  task automatic ecc_follow();
+    int offsets[$] = '{0, -1, 1, 0, -2, 2, 0, -3, 3, 0};
+    int crossing;
+    int index;
+    real start;
+    real write_edge;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] rdata;
+    bit err;
+    plan_t plan;
+
+    stop_triggers();
+    fill_count = 0;
+    write_reg(ADDR_CTRL, 32'h2);
+    write_latency(20);
+    if (model.cap != NBANKS) write_reg(ADDR_CAP, NBANKS);
+    write_reg(ADDR_CTRL, 32'h3);
+    foreach (offsets[n]) begin
+      index = n == 0 ? 0 : $urandom_range(NBANKS - 1, 0);
+      first = n == 0 ? 32'h1014_0000 : 32'h1 << $urandom_range(31, 0) | 32'h1 << $urandom_range(31, 0);
+      second = n == 0 ? 32'h0080_2000 : 32'h1 << $urandom_range(31, 0) | 32'h1 << $urandom_range(31, 0);
+      wait_crossings(10);
+      write_reg(ADDR_ECC_TEST_CLUSTER, index);
+      write_reg(ADDR_ECC_TEST, first);
+      check_reg(ADDR_ECC_TEST);
+
+      // first crossing with clusters, and a later one for the pattern that follows
+      place_ecc_write(offsets[n], crossing, start, write_edge);
+      plan_at[crossing] = crossing_plan(NBANKS);
+      plan_at[crossing + 30] = crossing_plan(NBANKS);
+      plan = crossing_plan();
+      plan.l1a = 1;
+      plan_at[crossing + model.latency] = plan;
+      plan_at[crossing + 30 + model.latency] = plan;
+      do @(posedge pclk); while ($realtime < start - 1.0);
+      #1.0;
+      model.timed_ecc_write(second, write_edge);
+      apb_placed = 1;
+      apb_access(1, ADDR_ECC_TEST, second, rdata, err, 1);
+      apb_placed = 0;
+      check_reg(ADDR_ECC_TEST);
+      if (model.crossings >= crossing + 30) fail("stimulus: ECC_TEST read after the second crossing with clusters");
+      while (model.crossings < crossing + 36) @(posedge clk_core);
+      check_reg(ADDR_ECC_TEST);
+      while (model.crossings < crossing + 32 + model.latency) @(posedge clk_core);
+      wait_drained();
+    end
+    check_reg(ADDR_ECC_CORRECTED);
+    check_reg(ADDR_ECC_UNCORRECTABLE);
+    check_reg(ADDR_TAG_MISMATCH);
+  endtask
+
   // watchdog and run selection
 
   initial begin
@@ -2320,6 +2616,18 @@ module icecap_l1b_tb;
       "queue": run_queue();
       "orbit": run_orbit();
       "ring_full": run_ring_full();
+      "latency_in_flight": begin
+        latency_in_flight();
+        finish_run();
+      end
+      "latency_after_reset": begin
+        latency_after_reset();
+        finish_run();
+      end
+      "ecc_follow": begin
+        ecc_follow();
+        finish_run();
+      end
       default: begin
         fail($sformatf("unknown run %s", test));
         report();

@@ -28,6 +28,7 @@ package l1b_model_pkg;
   localparam int QUEUED_CYCLES = 6;
   localparam int CONFIG_GUARD_CYCLES = 12;
   localparam int FLUSH_CYCLES = 400;
+  localparam int PACKET_DONE_CYCLES = 24;
 
   // trigger path without contention, in core cycles
   localparam int UNCONTENDED_LATENCY = 5;
@@ -284,6 +285,11 @@ package l1b_model_pkg;
     real ecc_used_at = 0.0;
     int ecc_used_entry = -1;
     int ecc_used_crossing = -1;
+    bit ecc_armed_exact = 0;
+    bit timed_ecc_open = 0;
+    bit timed_ecc_done = 0;
+    logic [31:0] timed_ecc_pattern;
+    real timed_ecc_edge = 0.0;
     int previous_latency = 0;
     real latency_changed_at = 0.0;
     real ro_en_changed_at = 0.0;
@@ -411,6 +417,9 @@ package l1b_model_pkg;
       ecc_used_at = -NEVER;
       ecc_used_entry = -1;
       ecc_used_crossing = -1;
+      ecc_armed_exact = 0;
+      timed_ecc_open = 0;
+      timed_ecc_done = 0;
       crossings = 0;
       number = 0;
       reported = 0;
@@ -598,6 +607,41 @@ package l1b_model_pkg;
       return lower_words + item.size > FIFO_MAYBE_WORDS;
     endfunction
 
+    // a trigger is in flight until its packet is whole in the fifo
+    function bit trigger_surely_in_flight();
+      foreach (pending[i]) begin
+        if (!pending[i].started && !pending[i].maybe_flushed && !pending[i].possibly_released) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit trigger_maybe_in_flight(real from);
+      foreach (pending[i]) begin
+        if (pending[i].started) continue;
+        if (!pending[i].maybe_flushed && pending[i].surely_released
+            && pending[i].surely_time + cycles(PACKET_DONE_CYCLES) <= from) continue;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // An ECC_TEST write whose write edge the bench has placed. It is taken
+    // before a crossing whose pattern is applied at a later edge, else after.
+    function void timed_ecc_write(logic [31:0] pattern, real write_edge);
+      timed_ecc_open = 1;
+      timed_ecc_done = 0;
+      timed_ecc_pattern = pattern;
+      timed_ecc_edge = write_edge;
+    endfunction
+
+    function void take_timed_ecc();
+      ecc_pattern = timed_ecc_pattern;
+      ecc_armed_at = timed_ecc_edge;
+      ecc_armed_exact = 1;
+      timed_ecc_done = 1;
+      note($sformatf("ecc pattern %08h taken at %0.3f ns", timed_ecc_pattern, timed_ecc_edge));
+    endfunction
+
     function int default_tail(int index, int lag);
       if (index < lag) return 0;
       return history[index - lag].start;
@@ -679,6 +723,7 @@ package l1b_model_pkg;
       int stored;
       int pair;
       int decision;
+      real apply_edge;
 
       index = crossings;
       item = new();
@@ -709,7 +754,7 @@ package l1b_model_pkg;
       item.truncated = overflow || clusters.size() > NBANKS;
       item.start = write_pointer;
       if (stored > 0) last_cluster_time = strobe_time;
-      if (stored > 0 && access_open && access_write
+      if (stored > 0 && access_open && access_write && !timed_ecc_open
           && (access_addr == ADDR_ECC_TEST || access_addr == ADDR_ECC_TEST_CLUSTER))
         fail($sformatf("stimulus: clusters during a write of 0x%02h", access_addr));
       decision = decide(stored, strobe_time);
@@ -732,7 +777,9 @@ package l1b_model_pkg;
           ring_flip[entry] = '0;
         end
         // the pattern waits for a crossing stored with more clusters than the index
-        if (stored > ecc_index && ecc_pattern != 0 && ecc_armed_at < strobe_time) begin
+        apply_edge = strobe_time + cycles(3) - core_period / 2.0;
+        if (timed_ecc_open && !timed_ecc_done && timed_ecc_edge < apply_edge) take_timed_ecc();
+        if (stored > ecc_index && ecc_pattern != 0 && ecc_armed_at < (ecc_armed_exact ? apply_edge : strobe_time)) begin
           ecc_used_entry = wrap(write_pointer + ecc_index, RING_ENTRIES);
           ecc_used_crossing = index;
           ring_flip[ecc_used_entry] = ecc_pattern;
@@ -741,6 +788,7 @@ package l1b_model_pkg;
           note($sformatf("ecc pattern %08h applied to cluster %0d of crossing %0d in bank %0d",
                          ring_flip[ecc_used_entry], ecc_index, index, ecc_used_entry % NBANKS));
         end
+        if (timed_ecc_open && !timed_ecc_done && stored > ecc_index) take_timed_ecc();
         write_pointer = wrap(write_pointer + pair, RING_ENTRIES);
         if (item.truncated) void'(counters[TRUNCATED].add(strobe_time, strobe_time + cycles(16), 1));
       end else begin
@@ -881,7 +929,7 @@ package l1b_model_pkg;
       if (write && (access_addr == ADDR_CTRL || access_addr == ADDR_CAP || access_addr == ADDR_LATENCY)
           && last_trigger_time > now - cycles(CONFIG_GUARD_CYCLES))
         fail("stimulus: configuration write too close to a trigger");
-      if (write && (access_addr == ADDR_ECC_TEST || access_addr == ADDR_ECC_TEST_CLUSTER)
+      if (write && (access_addr == ADDR_ECC_TEST || access_addr == ADDR_ECC_TEST_CLUSTER) && !timed_ecc_open
           && last_cluster_time > now - cycles(CONFIG_GUARD_CYCLES))
         fail($sformatf("stimulus: write of 0x%02h too close to a stored cluster", access_addr));
     endfunction
@@ -925,11 +973,20 @@ package l1b_model_pkg;
           ADDR_LATENCY: begin
             if (trig_en || data < 8 || data > 500) begin
               expect_err = 1;
-            end else if (data != latency) begin
-              previous_latency = latency;
-              latency = data;
-              latency_changed_at = to;
-              if (window_open) numbers_uncertain = 1;
+            end else begin
+              // refused while a trigger is in flight, and either way while one may be
+              if (trigger_surely_in_flight()) expect_err = 1;
+              else if (trigger_maybe_in_flight(from)) expect_err = err;
+              if (expect_err && !err)
+                fail($sformatf("APB %s data 0x%08h taken with a trigger in flight", what, data));
+              if (!err && data != latency) begin
+                previous_latency = latency;
+                latency = data;
+                latency_changed_at = to;
+                if (window_open) numbers_uncertain = 1;
+              end
+              if (err) note($sformatf("LATENCY %0d refused with a trigger in flight", data));
+              expect_err = err;
             end
           end
           ADDR_CAP: begin
@@ -942,8 +999,14 @@ package l1b_model_pkg;
             rate_unknown = 0;
           end
           ADDR_ECC_TEST: begin
-            ecc_pattern = data;
-            ecc_armed_at = to;
+            if (!timed_ecc_open) begin
+              ecc_pattern = data;
+              ecc_armed_at = to;
+              ecc_armed_exact = 0;
+            end else if (!timed_ecc_done) begin
+              take_timed_ecc();
+            end
+            timed_ecc_open = 0;
           end
           ADDR_ECC_TEST_CLUSTER: begin
             if (data > NBANKS - 1) expect_err = 1;
