@@ -2339,7 +2339,7 @@ module icecap_l1b_tb;
       write_reg(ADDR_CTRL, 32'h1);
       fill_count = NBANKS;
       wait_crossings(round == 0 ? 520 : 60);
-      for (int i = 0; i < 28 + queued; i++) begin
+      for (int i = 0; i < FIFO_SURE_WORDS / (NBANKS + 1) + queued; i++) begin
         trigger_when_decided();
         wait_crossings($urandom_range(4, 1));
       end
