@@ -374,7 +374,7 @@ and a copy that disagrees is corrected in the next cycle. The test registers
      - ``LATENCY``
      - RW
      - 500
-     - bits 8:0, trigger latency in crossings, 8 to 500
+     - bits 8:0, trigger latency in crossings, 8 to 500. Written only while triggers are disabled and none is in flight (below)
    * - 0x08
      - ``CAP``
      - RW
@@ -539,9 +539,11 @@ Register accesses that meet:
      - Outcome
    * - ``LATENCY`` write while ``CTRL.trig_en`` is 1
      - ``pslverr``; the latency is unchanged. Clear ``trig_en`` first.
+   * - ``LATENCY`` write while a trigger is in flight
+     - ``pslverr``; the latency is unchanged. A trigger is in flight from its L1 accept until one ``clk_core`` cycle after its packet is built, and every queued trigger is in flight. With ``ro_en`` 0 and the FIFO full, queued triggers stay in flight until ``ro_en`` is set again. Software clears ``trig_en``, waits for the queue to drain and repeats a refused write.
    * - ``LATENCY`` write of a value outside 8 to 500, ``CAP`` above ``NBANKS``
      - ``pslverr``; the register is unchanged. The whole 32-bit value is checked, so 0x3E8 is refused rather than cut to nine bits.
-   * - ``LATENCY`` write while triggers are disabled
+   * - ``LATENCY`` write while triggers are disabled and none is in flight
      - Taken. The ring keeps crossings for the new latency from the next crossing on. Crossing numbers reported for crossings before a BCR that is less than one latency old at the write are not defined, so a BCR should pass after the write before triggers are enabled.
    * - ``CAP`` write while triggers are queued
      - Queued triggers keep the cap of their arrival; later triggers use the new one.
@@ -708,6 +710,9 @@ waiting for a clock edge. From 640 Mb/s, ``ro_clk`` then has no rising edge
 from ``clk_rd640`` after the third rising edge of ``clk_rd640`` that follows
 the fall, and its first rising edge from ``clk_rd320`` comes no later than the
 sixth rising edge of ``clk_rd320`` after the fall.
+
+``presetn`` must be held low for at least two ``clk_core`` cycles, because
+the core sees it through a synchronizer on ``clk_core``.
 
 The first access after a reset ends:
 

@@ -153,13 +153,18 @@ The tail is the start of the oldest live crossing:
 - otherwise crossing ``k - L``, the oldest crossing that a trigger can still
   select, whose table entry is read one crossing ahead.
 
-Since the latency can only be written while triggers are disabled, the
-queue's oldest trigger never selects a crossing younger than ``k - L``, so no
-age comparison is needed. A trigger leaves the queue when its bank reads are issued. The
+A ``LATENCY`` write is taken only while triggers are disabled and no trigger
+is in flight. A trigger is in flight from its L1 accept until one cycle after
+its packet is built. Every queued trigger has therefore been taken at the
+latency in force, the queue's oldest never selects a crossing younger than
+``k - L``, and no age comparison is needed. A trigger leaves the queue when its bank reads are issued. The
 reads reach the bank pins two cycles later, before the next write slot, in
 which a crossing decided after the release could first overwrite them. Until ``L`` crossings have been accepted after a core reset, the
 table is not read for the tail, and the write pointer's reset value (0) is
-used instead, since table entries from before the reset are unknown. A
+used instead, since table entries from before the reset are unknown. The
+flag that admits the table word is computed with the latency of the word's
+read address and is carried with the read, so the word and its flag always
+come from one latency, also across a ``LATENCY`` write. A
 trigger for a crossing from before the reset gives a no-data packet; its
 queue entry holds start 0, so it keeps everything written since the reset.
 
@@ -276,8 +281,13 @@ The ECC test pattern is inverted into one candidate word in ring_writer,
 after SEC-DED encoding and ahead of the rotation to the bank lanes. It goes
 into that word whether or not the crossing is then stored, which keeps the
 drop decision off the data path, and counts as used only when the crossing
-is stored. In release 1.0 the word is that of cluster 0, which always lies in
-an even bank. From release 1.1 it is the word of the cluster chosen by
+is stored. ring_writer reports the use one cycle after the word takes the
+pattern, and a pattern written at the edge that applies the waiting one is
+kept through that report and waits for a later crossing. Reporting the use in
+the cycle of the apply instead would bring the drop decision, which starts
+at the table read, to the pattern's clock gate. In release 1.0 the word is
+that of cluster 0, which always lies in an even bank. From release 1.1 it is
+the word of the cluster chosen by
 ``ECC_TEST_CLUSTER``, so the pattern can reach every bank. The index is a
 test register like the pattern, held in one copy without voting and cleared
 by the core reset. The registers and the rules for applying the pattern are
@@ -472,7 +482,13 @@ synchronously and bypassed by ``scan_mode``. The rate copies in the
 configuration are reset only by ``presetn``, released through a reset
 synchronizer on clk_core, so a core or readout reset keeps the link rate and
 an APB reset returns it to 320 Mb/s, the rate that every module position can
-receive. The interface description lists what each reset clears and what the
+receive. Everywhere else ``presetn`` reaches the core through a two-stage
+synchronizer on clk_core, whose output starts the settle cycle of the APB
+handshake. Its assertion therefore never meets a write edge of a core
+register that it does not reset. The request synchronizer follows the
+request toggle through either reset and has no reset, and neither have the
+request fields of the APB slave, which the core reads only after the toggle
+changes. The interface description lists what each reset clears and what the
 ports do during and after it.
 
 Scan

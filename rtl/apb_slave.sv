@@ -67,13 +67,21 @@ module apb_slave (
   // a request left open by a reset is answered later, a new one waits for it
   assign outstanding = req_toggle != ack_seen;
 
+  // The request fields have no reset, so that presetn falling as the core
+  // takes them cannot leave a mix of old and reset bits. They load only with
+  // the toggle, never in reset, so they hold while a request is open.
+  always_ff @(posedge pclk) begin
+    if (rst_n && state == APB_IDLE && psel && core_ready && !outstanding) begin
+      req_addr <= paddr;
+      req_write <= pwrite;
+      req_wdata <= pwdata;
+    end
+  end
+
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= APB_IDLE;
       req_toggle <= 1'b0;
-      req_addr <= '0;
-      req_write <= 1'b0;
-      req_wdata <= '0;
       prdata <= '0;
       pready <= 1'b0;
       pslverr <= 1'b0;
@@ -89,9 +97,6 @@ module apb_slave (
             state <= APB_DONE;
           end else if (psel && !outstanding) begin
             req_toggle <= ~req_toggle;
-            req_addr <= paddr;
-            req_write <= pwrite;
-            req_wdata <= pwdata;
             state <= APB_WAIT;
           end
         end

@@ -4,6 +4,7 @@ module config_regs
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    rate_rst_n,
+  input  logic                    apb_rst_n,
   input  logic                    scan_en,
   input  logic                    req_toggle,
   input  logic [7:0]              req_addr,
@@ -21,6 +22,7 @@ module config_regs
   output logic                    ecc_test_pending,
   input  logic                    ecc_test_used,
   output logic [SLOT_BITS-1:0]    ecc_test_cluster,
+  input  logic                    triggers_busy,
   input  logic                    ev_dropped,
   input  logic                    ev_lost_trigger,
   input  logic                    ev_truncated,
@@ -57,6 +59,7 @@ module config_regs
   localparam logic [31:0] LATENCY_MAX = 32'd500;
 
   logic                    req_seen;
+  logic                    apb_ready;
   logic                    core_settle;
   logic                    apb_settle;
   logic                    settling;
@@ -77,7 +80,11 @@ module config_regs
   logic                    config_write;
   logic                    copies_differ;
   logic                    config_clock;
+  logic                    rate_write;
+  logic                    rates_differ;
+  logic                    rate_clock;
   logic                    ecc_test_write;
+  logic                    ecc_test_loaded;
   logic                    ecc_test_clock;
 
   logic [1:0]              ctrl_a;
@@ -111,13 +118,24 @@ module config_regs
   logic [7:0]              last_trigger_latency;
 
   // request from the APB slave
-  // The synchronizer is reset with the APB side, so that it follows
-  // req_toggle through a core reset.
+  // The synchronizer has no reset, so that it follows req_toggle through
+  // either reset.
   sync_cell u_req_sync (
     .clk(clk),
-    .rst_n(rate_rst_n),
+    .rst_n(1'b1),
     .d(req_toggle),
     .q(req_seen)
+  );
+
+  // APB reset on clk_core
+  // presetn reaches the write path only through this synchronizer, so that
+  // its assertion never meets a write edge. presetn must therefore stay low
+  // for at least two clk_core cycles.
+  sync_cell u_apb_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(apb_rst_n),
+    .q(apb_ready)
   );
 
   // A core or APB reset leaves the toggles unpaired. The first cycle after
@@ -131,15 +149,11 @@ module config_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rate_rst_n) begin
-    if (!rate_rst_n) begin
-      apb_settle <= 1'b1;
-    end else begin
-      apb_settle <= 1'b0;
-    end
+  always_ff @(posedge clk) begin
+    apb_settle <= !apb_ready;
   end
 
-  assign settling = core_settle | apb_settle;
+  assign settling = core_settle | apb_settle | !apb_ready;
 
   // request fields, held by the slave while the request is open
   assign command_take = !settling && !command_valid && req_seen != ack_toggle;
@@ -248,7 +262,7 @@ module config_regs
   end
 
   // refused writes
-  assign value_refused = (command_addr == REG_LATENCY && (ctrl_vote[0] || command_wdata < LATENCY_MIN || command_wdata > LATENCY_MAX))
+  assign value_refused = (command_addr == REG_LATENCY && (ctrl_vote[0] || triggers_busy || command_wdata < LATENCY_MIN || command_wdata > LATENCY_MAX))
                       || (command_addr == REG_CAP && command_wdata > 32'(NBANKS))
                       || (command_addr == REG_ECC_TEST_CLUSTER && command_wdata > 32'(NBANKS - 1));
   assign access_error = !mapped || (command_write && (!writable || value_refused));
@@ -269,17 +283,27 @@ module config_regs
   // The copies are clocked on a write or while any of them disagrees. With
   // all three equal, each would only reload its own value, so the vote still
   // corrects an upset copy on the next edge.
-  assign config_write = write_ok && (command_addr == REG_CTRL || command_addr == REG_LATENCY || command_addr == REG_CAP || command_addr == REG_RATE);
+  // The rate copies have a gate of their own, so that their reset by presetn
+  // never reaches the gate of the other copies.
+  assign config_write = write_ok && (command_addr == REG_CTRL || command_addr == REG_LATENCY || command_addr == REG_CAP);
   assign copies_differ = ctrl_a != ctrl_b || ctrl_b != ctrl_c
                       || latency_a != latency_b || latency_b != latency_c
-                      || cap_a != cap_b || cap_b != cap_c
-                      || rate_a != rate_b || rate_b != rate_c;
+                      || cap_a != cap_b || cap_b != cap_c;
+  assign rate_write = write_ok && command_addr == REG_RATE;
+  assign rates_differ = rate_a != rate_b || rate_b != rate_c;
 
   clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (!rst_n || !rate_rst_n || config_write || copies_differ),
+    .enable      (!rst_n || config_write || copies_differ),
     .test_enable (scan_en),
     .gclk        (config_clock)
+  );
+
+  clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (!rate_rst_n || rate_write || rates_differ),
+    .test_enable (scan_en),
+    .gclk        (rate_clock)
   );
 
   // keep stops synthesis from merging the equal copies
@@ -324,7 +348,7 @@ module config_regs
 
   // the rate keeps its value through a core reset
   (* keep *)
-  always_ff @(posedge config_clock or negedge rate_rst_n) begin
+  always_ff @(posedge rate_clock or negedge rate_rst_n) begin
     if (!rate_rst_n) begin
       rate_a <= 1'b0;
       rate_b <= 1'b0;
@@ -359,12 +383,22 @@ module config_regs
     end
   end
 
-  // ecc test pattern, a write in the cycle of its use replaces it
+  // ecc test pattern
+  // ecc_test_used comes a cycle after the word takes the pattern, so a
+  // pattern loaded at that edge is kept and waits for a later crossing.
   assign ecc_test_write = write_ok && command_addr == REG_ECC_TEST;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_test_loaded <= 1'b0;
+    end else begin
+      ecc_test_loaded <= ecc_test_write;
+    end
+  end
 
   clock_gate u_ecc_test_gate (
     .clk         (clk),
-    .enable      (!rst_n || ecc_test_write || ecc_test_used),
+    .enable      (!rst_n || ecc_test_write || (ecc_test_used && !ecc_test_loaded)),
     .test_enable (scan_en),
     .gclk        (ecc_test_clock)
   );

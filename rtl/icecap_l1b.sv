@@ -63,6 +63,7 @@ module icecap_l1b
   logic                                   ecc_test_pending;
   logic                                   ecc_test_used;
   logic [SLOT_BITS-1:0]                   ecc_test_cluster;
+  logic                                   triggers_busy;
   logic                                   ev_dropped;
   logic                                   ev_lost_trigger;
   logic                                   ev_truncated;
@@ -345,6 +346,7 @@ module icecap_l1b
     .cfg_trig_en        (cfg_trig_en),
     .cfg_latency        (cfg_latency),
     .cfg_cap            (cfg_cap),
+    .triggers_busy      (triggers_busy),
     .table_read         (table_read),
     .table_read_address (table_read_address),
     .trail_word         (trail_word),
@@ -478,6 +480,7 @@ module icecap_l1b
     .clk                   (core_clock),
     .rst_n                 (core_reset_n),
     .rate_rst_n            (rate_reset_n),
+    .apb_rst_n             (presetn),
     .scan_en               (scan_en),
     .req_toggle            (req_toggle),
     .req_addr              (req_addr),
@@ -495,6 +498,7 @@ module icecap_l1b
     .ecc_test_pending      (ecc_test_pending),
     .ecc_test_used         (ecc_test_used),
     .ecc_test_cluster      (ecc_test_cluster),
+    .triggers_busy         (triggers_busy),
     .ev_dropped            (ev_dropped),
     .ev_lost_trigger       (ev_lost_trigger),
     .ev_truncated          (ev_truncated),

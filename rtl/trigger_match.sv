@@ -16,6 +16,7 @@ module trigger_match
   input  logic                     cfg_trig_en,
   input  logic [LATENCY_BITS-1:0]  cfg_latency,
   input  logic [COUNT_BITS-1:0]    cfg_cap,
+  output logic                     triggers_busy,
 
   output logic                     table_read,
   output logic [ROW_BITS-1:0]      table_read_address,
@@ -54,6 +55,7 @@ module trigger_match
   logic [ROW_BITS-1:0]         ahead_select;
   logic [INDEX_BITS-1:0]       select_index;
   logic [HISTORY_BITS-1:0]     history;
+  logic                        ahead_valid;
   logic                        trail_valid;
   logic                        bcr_seen;
   logic [INDEX_BITS-1:0]       bcr_index;
@@ -106,11 +108,15 @@ module trigger_match
   always_ff @(posedge select_clock) begin
     next_select <= ring_index + 1'b1 - INDEX_BITS'(cfg_latency);
     ahead_select <= ring_index[ROW_BITS-1:0] + ROW_BITS'(2) - cfg_latency;
+    ahead_valid <= history >= cfg_latency;
     bcr_distance <= ring_index + 1'b1 - bcr_index;
   end
 
   // The table word of the crossing that the next crossing selects is read
   // one crossing ahead, so it is ready for both the trigger and the tail.
+  // Its validity is judged with the same latency as its address and goes
+  // with it, because a latency write between the two would pair an entry
+  // from before a core reset with a valid flag.
   assign table_read = crossing;
   assign table_read_address = ahead_select;
 
@@ -132,7 +138,7 @@ module trigger_match
       bcr_seen <= 1'b0;
     end else begin
       select_index <= next_select;
-      trail_valid <= history >= cfg_latency;
+      trail_valid <= ahead_valid;
       if (history != '1) begin
         history <= history + 1'b1;
       end
@@ -375,6 +381,19 @@ module trigger_match
       ring_tail = trail_word[TABLE_START_LSB +: START_BITS];
     end else begin
       ring_tail = '0;
+    end
+  end
+
+  // trigger in flight
+  // The flag covers an L1 accept on its way into the queue, a queued entry,
+  // the head and a packet being built. It is judged one cycle ahead of the
+  // configuration answer that reads it, and each of these follows from one
+  // of them in the cycle before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      triggers_busy <= 1'b0;
+    end else begin
+      triggers_busy <= (crossing_l1a && cfg_trig_en) || request || occupancy != '0 || holding;
     end
   end
 
