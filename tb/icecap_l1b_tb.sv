@@ -2312,6 +2312,15 @@ module icecap_l1b_tb;
     $display("notes: LATENCY %0d taken at write %0d", value, tries);
   endtask
 
+  function automatic int held_triggers();
+    int count;
+    count = 0;
+    foreach (model.pending[i]) begin
+      if (!model.pending[i].started && !model.pending[i].maybe_flushed && !model.pending[i].possibly_released) count++;
+    end
+    return count;
+  endfunction
+
   task automatic trigger_when_decided();
     while (model.trigger_fate($realtime) == UNDECIDED) wait_crossings(1);
     send_trigger();
@@ -2340,6 +2349,12 @@ module icecap_l1b_tb;
       fill_count = NBANKS;
       wait_crossings(round == 0 ? 520 : 60);
       for (int i = 0; i < FIFO_SURE_WORDS / (NBANKS + 1) + queued; i++) begin
+        trigger_when_decided();
+        wait_crossings($urandom_range(4, 1));
+      end
+
+      // short packets of crossings sent empty can leave room in the FIFO
+      while (held_triggers() < 2 && model.outstanding() < QUEUE_DEPTH + FIFO_SURE_WORDS / 2) begin
         trigger_when_decided();
         wait_crossings($urandom_range(4, 1));
       end
