@@ -980,10 +980,10 @@ module icecap_l1b_tb;
     send_trigger();
     wait_crossings(60);
     wait_drained();
-    latency_after_reset();
 
     $display("FIGURE trigger_latency_cycles %0d", model.latency_max_seen);
     if (model.latency_max_seen < 0) fail("no uncontended TRIGGER_LATENCY was read");
+    latency_after_reset();
     stop_triggers();
     wait_drained();
     wait_link_idle();
