@@ -56,6 +56,7 @@ module trigger_match
   logic [INDEX_BITS-1:0]       select_index;
   logic [HISTORY_BITS-1:0]     history;
   logic                        ahead_valid;
+  logic                        read_valid;
   logic                        trail_valid;
   logic                        bcr_seen;
   logic [INDEX_BITS-1:0]       bcr_index;
@@ -108,15 +109,16 @@ module trigger_match
   always_ff @(posedge select_clock) begin
     next_select <= ring_index + 1'b1 - INDEX_BITS'(cfg_latency);
     ahead_select <= ring_index[ROW_BITS-1:0] + ROW_BITS'(2) - cfg_latency;
-    ahead_valid <= history >= cfg_latency;
+    ahead_valid <= (HISTORY_BITS + 1)'(history) + 1'b1 >= (HISTORY_BITS + 1)'(cfg_latency);
     bcr_distance <= ring_index + 1'b1 - bcr_index;
   end
 
   // The table word of the crossing that the next crossing selects is read
   // one crossing ahead, so it is ready for both the trigger and the tail.
-  // Its validity is judged with the same latency as its address and goes
-  // with it, because a latency write between the two would pair an entry
-  // from before a core reset with a valid flag.
+  // Its validity is judged with the same latency as its address, for the
+  // crossing that uses the word, and goes with the read, because a latency
+  // write between the two would pair an entry from before a core reset with
+  // a valid flag.
   assign table_read = crossing;
   assign table_read_address = ahead_select;
 
@@ -133,12 +135,14 @@ module trigger_match
   always_ff @(posedge crossing_clock or negedge rst_n) begin
     if (!rst_n) begin
       select_index <= '0;
+      read_valid <= 1'b0;
       trail_valid <= 1'b0;
       history <= '0;
       bcr_seen <= 1'b0;
     end else begin
       select_index <= next_select;
-      trail_valid <= ahead_valid;
+      read_valid <= ahead_valid;
+      trail_valid <= read_valid;
       if (history != '1) begin
         history <= history + 1'b1;
       end

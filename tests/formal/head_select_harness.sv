@@ -431,6 +431,7 @@ module head_select_harness
   assign match_same = u_grade_trig.next_select == u_release_trig.next_select
                    && u_grade_trig.ahead_select == u_release_trig.ahead_select
                    && u_grade_trig.ahead_valid == u_release_trig.ahead_valid
+                   && u_grade_trig.read_valid == u_release_trig.read_valid
                    && u_grade_trig.bcr_distance == u_release_trig.bcr_distance
                    && u_grade_trig.select_index == u_release_trig.select_index
                    && u_grade_trig.trail_valid == u_release_trig.trail_valid
