@@ -98,10 +98,10 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst
   }
 
   # A delay cell of the hold repair has no larger size. Where one drives a wire beyond a limit,
-  # a buffer beside it takes over the wire.
+  # a buffer beside it takes over the wire. An SRAM output over a limit is left to repair_design.
   set buffered 0
   foreach name $over_limit {
-    if {[next_size $name] ne ""} continue
+    if {[next_size $name] ne "" || [[[sta::sta_to_db_inst [get_cells $name]] getMaster] isBlock]} continue
     set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
     insert_buffer -buffer_cell $drive_buffer -net [get_full_name [get_nets -of_objects $output]] -load_pins $loads \
@@ -111,7 +111,9 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst
     incr buffered
   }
   puts "eco $mode: $resized drivers near a limit sized up, $buffered delay cells over a limit buffered"
-  repair_timing -setup -setup_margin $setup_margin
+  # Buffer removal crashed the resizer (signal 11 in stitchTrees) on a routed eight-bank
+  # database, so the routed repair only sizes and buffers.
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
 
   # Unchanged cells stay where they are, and only new or resized ones are legalized.
