@@ -23,6 +23,7 @@ module config_sweep_tb;
     .clk                   (clk),
     .rst_n                 (rst_n),
     .rate_rst_n            (rst_n),
+    .apb_rst_n             (rst_n),
     .scan_en               (1'b0),
     .req_toggle            (req_toggle),
     .req_addr              (req_addr),
@@ -48,7 +49,8 @@ module config_sweep_tb;
     .ev_tag_mismatch       ('0),
     .ev_flush_loss         (1'b0),
     .trigger_latency_valid (1'b0),
-    .trigger_latency       ('0)
+    .trigger_latency       ('0),
+    .triggers_busy         (1'b0)
   );
 
   always #1 clk = !clk;
