@@ -71,11 +71,34 @@ proc next_size {inst_name} {
   return [lindex $best 1]
 }
 
+# Nets whose extracted parasitics do not join every load, which the router's own check passes.
+# One spare tie net of the eight-bank block came out so, and its wire is routed again.
+proc split_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set nets {}
+  set partial 0
+  foreach line [split $text \n] {
+    if {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
+      set partial 1
+    } elseif {[regexp {^Found } $line]} {
+      set partial 0
+    } elseif {$partial && [regexp {^ (\S+)$} $line -> pin]} {
+      lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+set split [split_nets]
+puts "eco $mode: [llength $split] nets with parasitics that miss a load"
 set near_limit [drivers_near_limit $electrical_fraction]
 set over_limit [drivers_near_limit 1.0]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco $mode: $electrical slew and capacitance misses, [llength $near_limit] drivers above [expr {round($electrical_fraction * 100)}]% of a limit"
-if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst_slack_cmd min] < 0 || $electrical || [llength $near_limit]} {
+if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst_slack_cmd min] < 0 || $electrical || [llength $near_limit]
+    || [llength $split]} {
   set before [net_terms]
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -137,7 +160,7 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst
   # wires of every net whose pins changed or moved are routed again
   set rerouted 0
   dict for {name pins} [net_terms] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && $name ni $split} continue
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
