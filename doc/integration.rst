@@ -204,7 +204,9 @@ Resets and modes
 
 Each clock domain has its own reset, asserted asynchronously and released on
 the second rising edge of its own clock after the input rises. The resets
-need no relation to each other, and each may be applied alone.
+need no relation to each other, and each may be applied alone. ``presetn``
+must stay low for at least two ``clk_core`` cycles, because the core's
+configuration sees it through a synchronizer on ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +237,10 @@ first window is cleared by the reset, so it makes no difference there, but
 ``RATE`` keeps its value, and in the second window any register keeps the
 write. Software that sees ``pslverr`` on a write while the core may have been
 reset must read the register back before it retries or reports the error,
-and must read ``ECC_TEST`` before it writes a pattern again. The read is
+and must read ``ECC_TEST`` before it writes a pattern again. A ``LATENCY`` write
+is refused with ``pslverr`` while a trigger is in flight, so software clears
+``trig_en``, lets the link drain the queue (``ro_en`` at 1) and repeats the
+write until it is taken. The read is
 answered once the core is out of reset. The windows follow from the core
 side's answer being cleared by the reset and from the slave's two-cycle view
 of the reset, which a change in the metal layers cannot mend. Release 2.1
@@ -348,17 +353,12 @@ it.
 Views
 -----
 
-``make ECO=eco2 views`` builds the views of release 2.1 from its routed
-database into ``build/eco2/flow/views/``, and ``make views`` those of release
-2.0 into ``build/flow/views/``. The LEF and the Liberty files are also kept,
-release 2.1's in ``views/`` (``make ECO=eco2 update-views``) and release
-2.0's in ``views/release_2_0/`` (``make update-views``), and every whole
-sign-off run compares the kept ones with those just built. GDS, netlist and
-SPEF are build results only. Releases 2.0 and 2.1 keep the ports, pins, pin
-order and outline of releases 1.0 and 1.1, so their LEF is the same file as
-theirs. Release 2.1's Liberty views differ from release 2.0's only in timing
-figures: those of the APB ports, and of a few ports whose paths run beside
-the rerouted wires (five ``clu_data`` bits, ``xtag[1:0]``, ``scan_in[1:0]``).
+``make views`` builds the views of the eight-bank block (release 2.2) from
+its routed database into ``build/flow/views/``. The LEF and the Liberty files
+are also kept in ``views/`` (``make update-views``), and every whole sign-off
+run compares the kept ones with those just built. GDS, netlist and SPEF are
+build results only. Release 2.2 keeps the ports, pins, pin order and outline
+of releases 1.0 to 2.1, so its LEF is the same file as theirs.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +404,7 @@ each view with the block's own timing. There is no model of scan_shift.
 Six-bank derivative
 -------------------
 
-ICECAP-L1B6 (release 3.0) is the block for the outer modules, delivered as
+ICECAP-L1B6 (release 3.1) is the block for the outer modules, delivered as
 the hard block ``icecap_l1b6`` of 3,269.76 x 548.10 um. Its ports, pin
 order, pin layers and pitches, clocks, resets, modes and port budgets are
 those of ``icecap_l1b``, so the notes above apply to it. What differs is the
@@ -432,22 +432,22 @@ points assumed for the derivative's static drop are in
 132 MHz speed grade
 -------------------
 
-ICECAP-L1B-132 (release 4.0) replaces release 2.1 where the chip runs
+ICECAP-L1B-132 (release 4.1) replaces release 2.2 where the chip runs
 clk_core at 7.56 ns (132.28 MHz). It is delivered as the same hard block,
-``icecap_l1b``: the LEF macro has release 2.1's outline, pins, pin layers,
+``icecap_l1b``: the LEF macro has release 2.2's outline, pins, pin layers,
 pin order and obstructions, the ports and their cycle behaviour are release
-2.1's, and the supply straps and feed points are those of the eight-bank
+2.2's, and the supply straps and feed points are those of the eight-bank
 block. A chip can therefore put either release in the same place and swap
 the views without a change to its floorplan or its routing to the block.
 
 What differs is the timing. The Liberty views of the grade are written with
 clk_core at 7.56 ns and the crossings bounded at 7.5 ns, with every other
-clock, uncertainty and port budget as for release 2.1, so the chip's budgets
+clock, uncertainty and port budget as for release 2.2, so the chip's budgets
 toward the block do not change in ns. The chip's own clk_core tree must
 deliver the faster clock with the same uncertainty (0.25 ns for setup). The
 views are built into ``build/l1b_132/flow/views/`` by ``make PRODUCT=l1b_132
-views``, with the file names of release 2.1, and ``make PRODUCT=l1b_132
-update-views`` keeps the LEF and Liberty files in ``views/release_4_0/``,
+views``, with the file names of release 2.2, and ``make PRODUCT=l1b_132
+update-views`` keeps the LEF and Liberty files in ``views/icecap_l1b_132/``,
 which every whole sign-off compares with those just built. Since both
 releases carry the cell name ``icecap_l1b``, they cannot stand in one
 library. The static drop is judged with the eight-bank block's feed points

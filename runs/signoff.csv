@@ -53,21 +53,3 @@ icecap_l1b_132,setup_slack_ns,0.177899
 icecap_l1b_132,synth_cells,16426
 icecap_l1b_132,timed_endpoints,26307
 icecap_l1b_132,wire_length_um,1.9149e+06
-icecap_l1b_eco2,bench_narrowest_rd_pulse_ns,6.237
-icecap_l1b_eco2,bench_switches_to_320,27
-icecap_l1b_eco2,bench_switches_to_640,27
-icecap_l1b_eco2,bench_trigger_latency_cycles,5
-icecap_l1b_eco2,bench_trigger_rate_khz,1083.2
-icecap_l1b_eco2,cell_area_um2,522763
-icecap_l1b_eco2,core_area_um2,2.07231e+06
-icecap_l1b_eco2,die_area_um2,2.16569e+06
-icecap_l1b_eco2,excepted_endpoints,496
-icecap_l1b_eco2,exceptions,19
-icecap_l1b_eco2,hold_slack_ns,0.079061
-icecap_l1b_eco2,max_delays_ns,8
-icecap_l1b_eco2,period_ns,8.316
-icecap_l1b_eco2,power_mw,22.5215
-icecap_l1b_eco2,setup_slack_ns,0.558877
-icecap_l1b_eco2,synth_cells,16440
-icecap_l1b_eco2,timed_endpoints,26274
-icecap_l1b_eco2,wire_length_um,1.93413e+06

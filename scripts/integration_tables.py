@@ -6,9 +6,9 @@ import sys
 
 # delivered releases: name, view folder, cell
 RELEASES = [
-    ("2.1", "views", "icecap_l1b"),
-    ("3.0", "views/icecap_l1b6", "icecap_l1b6"),
-    ("4.0", "views/release_4_0", "icecap_l1b"),
+    ("2.2", "views", "icecap_l1b"),
+    ("3.1", "views/icecap_l1b6", "icecap_l1b6"),
+    ("4.1", "views/icecap_l1b_132", "icecap_l1b"),
 ]
 
 CLOCKS = ["clk_core", "clk_rd640", "clk_rd320", "pclk"]

@@ -1,0 +1,177 @@
+Repairs record
+==============
+
+Releases 2.2, 3.1 and 4.1 are the eight-bank block, the six-bank derivative
+and the 132 MHz speed grade with four faults of the RTL mended. The faults
+were in the sources of releases 2.1, 3.0 and 4.0, and in release 2.0 where it
+shares them. Each release is laid out again from the sources through the
+whole flow, since the mends add registers and move logic across units, which
+the spare cells of release 2.0 cannot carry in the metal layers. ECO 2 is now
+part of the sources, so the eight-bank block is built in one pass.
+
+Faults, mends and tests
+-----------------------
+
+Each test is part of an existing bench run, because the sign-off takes at
+most twelve runs. Each part also runs alone under its own name. The lines
+before the mend are from the bench on the sources of commit 4d4b66a (release
+2.1's sources with ECO 2 folded in) at 8.316 ns. The same parts fail at
+7.56 ns and at six banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Mend
+     - Test (run, part)
+     - Before the mend
+   * - ``LATENCY`` raised while triggers are queued; the new triggers'
+       crossings are overwritten
+     - A ``LATENCY`` write is refused with ``pslverr`` while a trigger is in
+       flight, from its L1 accept until one cycle after its packet is built
+       (``triggers_busy`` in trigger_match, read by config_regs)
+     - ``queue``, ``latency_in_flight``
+     - ``APB write 0x04 data 0x00000171 taken with a trigger in flight``,
+       and the packet of the trigger for crossing 1973 with words of another
+       crossing (``word 1: seen 0x40004433, expected 0x000041e3``)
+   * - ``LATENCY`` write after a core reset; the tail's flag and word from
+       two latencies
+     - The flag is computed beside ``ahead_select`` for the crossing that
+       uses the word, carried with the table read (``read_valid``) and moved
+       into ``trail_valid`` at that crossing
+     - ``latency``, ``latency_after_reset``
+     - ``event 3 (trigger at crossing 249 for crossing 217, 9 words): header
+       count 0, expected 8`` (crossing 217 dropped)
+   * - ``ECC_TEST`` written as the waiting pattern is applied is lost
+     - config_regs keeps a pattern loaded at the edge that applies the
+       waiting one (``ecc_test_loaded``), so the use reported a cycle later
+       does not clear it
+     - ``ecc``, ``ecc_follow``
+     - ``APB read 0x10: read 0x00000000, expected 0x00802000``, and crossing
+       569's cluster word without the pattern (``seen 0x000010cc, expected
+       0x400030cc``)
+   * - ``presetn``'s asynchronous assertion reaches the write path of core
+       registers that it does not reset
+     - ``presetn`` passes a two-stage synchronizer on ``clk_core``
+       (``u_cfg.u_apb_sync``) before the settle, the request synchronizer and
+       the configuration gate see it; the request fields of the APB slave
+       have no reset; the rate copies keep their asynchronous reset on a
+       gate of their own
+     - ``make presetn-paths`` on the synthesized netlist
+     - ``presetn_paths: FAIL, 279 paths`` (the settle flag into every
+       configuration copy, the ECC test pattern, the status counters and the
+       command, answer and configuration gates; the request synchronizer into
+       the command; the request fields into the command registers)
+
+The fault 1 part fills the FIFO with 28 packets of ``NBANKS`` + 1 words and
+queues 2 to 11 more triggers, then writes ``LATENCY`` 369 with triggers off,
+expects ``pslverr`` and the old latency on read-back, lets the link drain the
+queue, writes again until the write is taken and checks the packet of a
+trigger that selects a crossing older than every queued one. A second case
+keeps the link running with a trigger in each of about 80 crossings before
+``LATENCY`` 491. The model accepts either outcome in the few cycles in which
+a trigger may or may not count as in flight, and follows the design there.
+
+The fault 2 part fills the pointer table so that entries from before a core
+reset stand 2 to 8 entries ahead of the write pointer over about 33
+crossings, then lowers the latency from 500 to 32 after the reset at many
+crossing numbers. A stale tail anywhere in that span drops a full crossing,
+so the part fails on the first sweep point of the unmended sources.
+
+The fault 3 part writes a pattern while crossings carry no cluster, then
+writes a second one with its write edge swept over the cycles around the edge
+that ends slot R1 of the first crossing with a cluster. The model places the
+write edge from the APB timing of the interface description. The four sweep
+points aimed at that edge failed before the mend, and the points one to three
+cycles either side passed.
+
+``make presetn-paths`` (``scripts/presetn_paths.py``) walks the synthesized
+netlist from ``presetn`` and from every register that it resets, directly or
+through ``u_rst_rate``, to the data and clock-gate enable pins of the
+``clk_core`` registers that it does not reset, stopping at registers and at
+the first stage of a synchronizer. The sign-off's crossing check does not
+judge reset-domain crossings. One path is allowed, with its reason in the
+script: the rate copies into the answer register on a ``RATE`` read, an answer
+that ``presetn`` cancels and the next answer reloads before the slave takes
+it. The planted case ``tests/cases/presetn_async_settle.patch`` (the settle
+flag set by the rate reset again) gives ``presetn_paths: FAIL, 234 paths``.
+
+The first mend of fault 2 took the flag from the cycle before the crossing
+that loads ``trail_valid``, where ``ahead_select`` is computed for the next
+read. The word that a crossing uses in slot R1 was read at the crossing
+before, with the address of the cycle before that read, so a ``LATENCY``
+write between the two still paired an old word with a valid flag. The bench
+part failed on it (``event 5 (trigger at crossing 251 for crossing 219, 9
+words): header count 0, expected 8``), and the flag now travels with the
+read. With a constant latency the flag equals the old ``history >= L`` at
+every crossing.
+
+The mend of fault 1 is the interface's alternative: software waits for the
+queue to drain before it changes the latency. Keeping every queued trigger's
+crossing in the tail would need an age comparison over the whole queue in
+trigger_match, whose queue-head select is the grade's tightest class. The
+``presetn`` synchronizer makes a new rule: ``presetn`` must be low for at
+least two ``clk_core`` cycles.
+
+Layout runs
+-----------
+
+The flow was first run on release 2.1's sources as they stand after ECO 2 is
+folded in (run ``r22_fresh``, commit 4d4b66a), to see how a new layout of the
+eight-bank block compares with release 2.0's: 521,120 um2 of cells against
+the 522,778 um2 goal, +0.653 ns of setup at slow and +0.081 ns of hold at fast
+in the flow's routed timing.
+
+The first layouts of the mended sources (run ``repairs_trial``, with the first
+mend of fault 2) met timing for the derivative (+0.546 ns setup at slow) and
+the grade (+0.058 ns, bank 7's read). The eight-bank block's detailed route
+left the queue-head select at -0.824 ns (weak gates driving 0.15 pF of routed
+wire), and the routed ECO that was to mend it crashed:
+
+.. code-block:: text
+
+   Signal 11 received
+    3# rsz::Resizer::stitchTrees(...)
+    4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+    6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+The same stage run again without buffer removal closed at +0.459 ns, so the
+routed ECO no longer removes buffers.
+
+The builds of the final sources (run ``repairs_build``, working build of
+0277a3d and the flow changes after it) failed in four places before they
+passed, each mended by one setting or script change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - What failed
+     - Cause
+     - Change
+   * - derivative
+     - routed ECO in scan_shift stopped (``get_property ... is not an
+       object``)
+     - an SRAM output over a capacitance limit was taken for a delay cell,
+       and the buffer meant for one delay cell was asked for its 32 output nets
+     - SRAM outputs are left to ``repair_design``
+   * - eight banks
+     - scan_clk skew 0.600 ns at slow (``u_gather.bank_read[1]_reg`` at
+       3.615 ns, ``u_apb.req_wdata[2]_reg`` at 4.215 ns)
+     - the leg to the core test mux was buffered by the repair stage after
+       the legs were balanced, so the core tree came 0.31 ns earlier than
+       estimated
+     - the leg is buffered at the tree stage (``leg_wire_length`` 500 um), as
+       for the derivative and the grade
+   * - derivative
+     - scan_clk skew 0.608 ns at slow, the readout registers latest
+       (``u_tx.shift_q[30]_reg`` at 4.803 ns), with 0.177 ns of hold at the
+       ``ro_clk`` pin in shift
+     - the readout tree aimed 0.25 ns later in shift came out 0.37 ns later
+       once routed
+     - the readout tree is aimed 0.15 ns later
+   * - eight banks
+     - sign-off ``parasitics``: ``spare_column_2_0_low_2`` with partial
+       parasitics, while the router's check passed
+     - the extraction joined only three of the tie net's nine pins
+     - the routed ECO routes again every net whose parasitics miss a load
