@@ -174,24 +174,34 @@ pin, from the routed database of each release:
 
    * - Mode
      - Corner
-     - Release 2.1 (run ``release_2_1``)
-     - Release 3.0 (run ``release_3_0``)
-     - Release 4.0 (run ``release_4_0``)
+     - Release 2.2
+     - Release 3.1
+     - Release 4.1
    * - func_640
      - slow
-     - 6.234
-     - 6.224
-     - 6.215
+     - 6.210
+     - 6.194
+     - 6.233
    * - func_640
      - fast
-     - 6.226
-     - 6.216
-     - 6.233
+     - 6.232
+     - 6.206
+     - 6.225
+   * - func_320
+     - slow
+     - 12.419
+     - 12.471
+     - 12.427
+   * - func_320
+     - fast
+     - 12.467
+     - 12.463
+     - 12.467
 
-The figures of releases 2.1 and 3.0 come from ``make rate-switch-timing``
-and those of release 4.0 from the routed timing of the flow. func_320 was
-recorded only on release 2.0's database (run ``release_2_0``), with 12.438 ns
-at slow and 12.472 ns at fast.
+The figures come from ``make rate-switch-timing`` on the routed databases of
+run ``repairs_build``, whose layouts the release run ``repairs_signoff``
+rebuilt. Release 3.1's low phase at slow, 6.194 ns, is 6 ps under the limit
+and stands as a listed miss.
 
 ``fc_phase`` is a clk_core output at the east edge, high in the cycles in which
 the next ``clu_strobe`` is expected. The fast-command decoder uses it to place

@@ -139,8 +139,8 @@ The same stage run again without buffer removal closed at +0.459 ns, so the
 routed ECO no longer removes buffers.
 
 The builds of the final sources (run ``repairs_build``, working build of
-0277a3d and the flow changes after it) failed in four places before they
-passed, each mended by one setting or script change:
+0277a3d and the flow changes after it) failed in four places. Three were
+mended by one setting or script change each:
 
 .. list-table::
    :header-rows: 1
@@ -173,5 +173,82 @@ passed, each mended by one setting or script change:
    * - eight banks
      - sign-off ``parasitics``: ``spare_column_2_0_low_2`` with partial
        parasitics, while the router's check passed
-     - the extraction joined only three of the tie net's nine pins
-     - the routed ECO routes again every net whose parasitics miss a load
+     - the extraction joined only three of the tie net's nine pins, while
+       the routing check and LVS on the same GDS find it whole
+     - the routed ECO routes again every net whose parasitics miss a load;
+       the router gave the same wires, so the net stands as a listed miss
+       (below)
+
+The fourth failure, the spare tie net, is not mended. Moving the tie cell
+four sites west and routing the net again in a trial on the same database
+gave a net whose extraction joined every pin, but that trial legalized other
+cells as well and broke their wires, and there was no time to make it a
+stage of the flow.
+
+Release sign-off
+----------------
+
+A clean clone of commit 2cd766c beside the locked files ran ``make signoff
+SIGNOFF_FLAGS=--record`` (run ``repairs_signoff``). Before the sign-off step
+began the clone was moved to d4cb12c, which adds the three releases' views
+copied from run ``repairs_build`` and pending rows, and during it to commits
+that add only pending rows. The three builds came out byte for byte as those
+of run ``repairs_build`` (same DEF files, same views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict of the run
+     - Checks that failed or stayed open
+   * - ``icecap_l1b`` (release 2.2)
+     - SIGNOFF FAIL, 29 passed
+     - ``gatesim`` (final netlist, run ``latency``), ``parasitics`` (open)
+   * - ``icecap_l1b6`` (release 3.1)
+     - SIGNOFF FAIL, 29 passed
+     - ``gatesim`` (final netlist, run ``latency``), ``electrical``
+   * - ``icecap_l1b_132`` (release 4.1)
+     - SIGNOFF FAIL, 27 passed
+     - ``electrical``; ``bench``, ``coverage``, ``mutants``, ``gatesim``
+       (open, the two listed runs at 7.56 ns)
+
+The command reads the pending list when it starts, and the rows for
+``gatesim`` and ``electrical`` were added while it ran, after those checks had
+failed. The same checks run again with ``--only`` on the same build, with the
+list as committed (run ``repairs_signoff_pending``), end OPEN. Goals (8 of 8
+each), faults (8, 7 and 6 entries), rebuilt, frozen (the grade against the
+eight-bank block's database), equiv, rtl, crossings, drc, lvs, slack and ir
+passed. The project's checks (``check-floorplan``, ``scan-shift``,
+``clock-skew``, ``reset-sim``, ``presetn-paths``) passed on all three final
+databases. The grade's coverage build was killed for want of memory in this
+run, beside three sign-off runs and a CI run; its pending row names the
+bench runs that stop it.
+
+Misses
+------
+
+- Bench run ``latency`` fails on the final netlists of releases 2.2 and 3.1
+  from every start (``pslverr 0 prdata 0x00000040 while pready is 0``). Its
+  last part raises ``scan_en`` with ``scan_mode`` 0, and the eight-bank and
+  six-bank flows take the flops' scan enable from ``scan_en`` alone, so the
+  chains shift on the functional clocks. In the new chain order a 1 reaches
+  ``prdata[6]``. The grade gates the enable with ``scan_mode`` and passes.
+- One SRAM output of the derivative (bank 4, ``A_DOUT[11]``, 67.66 fF) and
+  one of the grade (the table, ``A_DOUT[11]``, 64.56 fF) drive more than the
+  macro's 64 fF at slow, counting antenna diodes. The routed ECO's repair
+  keeps 10 fF in hand by the flow's extraction and did not see them over.
+- The derivative's narrowest ``ro_clk`` phase at the pin is 6.194 ns at slow
+  (low phase), 6 ps under the limit.
+- The eight-bank block's spare tie net ``spare_column_2_0_low_2`` (above).
+
+Each needs a new layout from the scan or tree stage, which did not fit in
+this round.
+
+Not run
+-------
+
+- Coverage and mutants of the grade at 7.56 ns, which the two listed bench
+  runs stop (and in this run the compiler was killed for memory).
+- No proof that mutant 7 (``apb_settle`` loaded with 0) changes no output.
+- ``presetn`` during an access has no bench run; fault 4 is shown on the
+  netlist only.

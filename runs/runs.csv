@@ -64,3 +64,6 @@ release_4_0_bars,signoff,0.178,0,0.059,0,0,520671,signoff run --release on the b
 ci_cac65ec,ci,,,,,,,.ci/run on a clean clone of cac65ec with an empty HOME on a new machine: ci: 20 passed 0 failed in 13.1 min (788 s)
 release_4_0_clean,signoff,0.178,0,0.059,0,0,520671,clean clone of cac65ec with make signoff --record not moved during the run (102 min): SIGNOFF PASS for icecap_l1b (31 passed) icecap_l1b_eco2 (32) and icecap_l1b6 (31); icecap_l1b_132 SIGNOFF OPEN with 28 passed and bench coverage mutants and gatesim open on the two listed bench runs; goals 8 15 8 8; faults 6 7 7 6; frozen passed; project checks pass on all four; runs/signoff.csv equal to the committed record; release 2.0 2.1 and 3.0 DEFs equal those of release_3_0; the grade's views equal views/release_4_0
 release_4_0_clean_bars,signoff,0.178,0,0.059,0,0,520671,signoff run --release on the build of release_4_0_clean (runs started 0 0 8 and 16 min apart; 31 min): SIGNOFF PASS for icecap_l1b (32 passed) icecap_l1b_eco2 (33) and icecap_l1b6 (32) with record 20 of 20 each; icecap_l1b_132 SIGNOFF FAIL with 29 passed and bench coverage mutants and gatesim failed on the two listed bench runs
+r22_fresh,route,0.653,0,0.081,0,,521120,flow on the sources of 4d4b66a (release 2.1's with ECO 2 folded in) before the repairs: eight-bank block routed from synthesis; cell area against the 522778 um2 goal
+repairs_trial,route,-0.824,-1.58,0.080,0,,,first mended sources (first mend of fault 2): derivative +0.546 ns and grade +0.058 ns at slow after the routed ECO; eight-bank block -0.824 ns on the queue-head select after detailed routing and its routed ECO crashed in buffer removal (signal 11); that stage without buffer removal closed at +0.459 ns
+repairs_build,route,0.092,0,0.006,0,,,working build of the final sources (0277a3d and the flow changes to 2cd766c): four failures met and mended (derivative ECO stopped on an SRAM output; eight-bank scan_clk skew 0.600 ns; derivative scan_clk skew 0.608 ns; eight-bank tie net split in extraction, routed again by the ECO with the same wires and listed); final setup at slow +0.566 / +0.501 / +0.092 ns and flow hold at fast +0.006 / +0.037 / +0.020 ns (eight banks / six banks / grade); views committed from it

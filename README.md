@@ -9,12 +9,13 @@ one packet through a 256x32 two-port FIFO to the serializer, at 640 or
 320 Mb/s. Configuration is on APB3. The block is one flat design with ten SRAM
 macros, three modes (func_640, func_320, scan_shift) and one routed database.
 
-![routed layout of release 2.1, spare cells in magenta](runs/routed.png)
+![routed layout of release 2.2, spare cells in magenta](runs/routed.png)
 
-A six-bank derivative, ICECAP-L1B6 (release 3.0), is built and signed off
-from the same sources beside it (section Release 3.0), and so is a 132 MHz
-speed grade of the eight-bank block, ICECAP-L1B-132 (release 4.0, section
-Release 4.0).
+The current releases are 2.2 (the eight-bank block), 3.1 (ICECAP-L1B6, the
+six-bank derivative) and 4.1 (ICECAP-L1B-132, the 132 MHz speed grade of the
+eight-bank block), each laid out from the same sources and signed off beside
+the others (section Repairs). Earlier releases are rebuilt from their own
+commits (section Earlier releases).
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 packet format in [doc/interface.rst](doc/interface.rst), and the review
@@ -25,37 +26,30 @@ The integration notes, with the pin order offered to the neighbours, are in
 
 ## Targets and results
 
-Figures of release 2.1 (commit fc22469, ECO 2 on release 2.0's routed
-database), from its whole sign-off (run `release_2_1`, `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone, [runs/eco_2.rst](runs/eco_2.rst))
-and the project's checks on the same database. Every figure below equals
-release 2.0's (run `release_2_0`, commit c341a16) except where the table
-says otherwise. The six-bank derivative's figures are in section Release
-3.0, and the speed grade's in section Release 4.0. The power recovery of
-release 2.0 is recorded in
-[runs/power_recovery.rst](runs/power_recovery.rst), and every run in
+Figures of release 2.2 from its whole sign-off (run `repairs_signoff`, `make
+signoff SIGNOFF_FLAGS=--record` on a clean clone, [runs/repairs.rst](runs/repairs.rst))
+and the project's checks on the same database. The derivative's and the
+grade's figures are in section Repairs, and every run is in
 [runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| Power, workload run, func_640, typical | <= 27.3 mW | 22.52 mW (32.6 mW before the recovery) | `release_2_1` (`power`, `goals`) |
-| Standard-cell area | <= 522,778 um2 | 522,763 um2 | `release_2_1` (`placement`, `goals`) |
-| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.559 ns func_640 and func_320; scan_shift +9.452 ns | `release_2_1` (`slack`) |
-| Hold, every mode, slow and fast | slack >= 0 | +0.079 ns at fast in every mode; +0.218 ns at slow | `release_2_1` (`slack`) |
-| Skew per domain, each mode, routed | <= 0.6 ns | clk_core 0.429, readout 0.011, pclk 0.027, scan_clk 0.465 at slow; 0.238, 0.008, 0.015, 0.248 at fast | `release_2_1` (`make clock-skew`) |
-| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | 2.934 / 1.136 ns at slow | `release_2_1` (`make clock-skew`) |
-| Clock-pin slew at typical | <= 150 ps | 113.9 ps at most (a trigger-queue register behind its gate), 0 of 3,843 pins over | `release_2_1` (`clocks`) |
-| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; 6.234 ns slow, 6.226 ns fast at the routed pin | `release_2_1` (bench `+test=rate_switch`); `make ECO=eco2 rate-switch-timing` on its build |
-| Rate switches under readout | >= 20 each way | 27 to 320, 27 to 640 | `release_2_1` (bench `+test=rate_switch`) |
-| Trigger rate, 8-cluster packets at 320 Mb/s | >= 1,000 kHz | 1,083.2 kHz | `release_2_1` (bench `+test=workload`) |
-| Trigger to first FIFO word | <= 12 cycles | 5 cycles | `release_2_1` (bench `+test=latency`) |
-| Outline | die <= 2,166,000 um2 | 3,603.4 x 601.0 um (2,165,691 um2) | `release_2_1` (`goals`) |
-| Starting utilization | 52% | 52.3% at the floorplan with the outline of release 1.0, 57.9% after scan (release 2.0), 62.8% routed, with the macros | `release_2_1` (`check-floorplan`) |
-| Static IR drop per rail | <= 3% | 0.063% VDD (0.755 mV), 0.063% VSS (0.76 mV) at 22.5 mW | `release_2_1` (`ir`, with the chip's feed points) |
-| Size | about 31,000 instances planned | 28,159 cells and 10 SRAM macros placed and routed at NBANKS = 8, with 342 spare and tie cells, 9 of the spares in use; 16,381 cells in the synthesis of release 2.1's RTL (16,372 for release 2.0), buffers and ties aside | `release_2_1` (`size`, `placement`) |
-| DRC, LVS | clean | 0 DRC violations (862 rules); LVS matched | `release_2_1` (`drc`, `lvs`) |
-| Coverage | 90% lines and branches | 100% lines (837 of 837), 100% branches (278 of 278) of release 2.1's RTL | `release_2_1` (`coverage`) |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30 (3 proved equivalent, 2 set aside), 20 of 20 (5 proved equivalent) | `release_2_1` (`mutants`) |
+| Power, workload run, func_640, typical | <= 27.3 mW | 22.34 mW | `repairs_signoff` (`power`, `goals`) |
+| Standard-cell area | <= 522,778 um2 | 522,014 um2 | `repairs_signoff` (`placement`, `goals`) |
+| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.566 ns func_640 and func_320 ns | `repairs_signoff` (`slack`) |
+| Hold, every mode, slow and fast | slack >= 0 | +0.031 ns at fast (flow timing +0.081 ns in func, +0.006 ns in shift at the `ro_clk` pin) ns | `repairs_signoff` (`slack`) |
+| Skew per domain, each mode, routed | <= 0.6 ns | clk_core 0.452, readout 0.012, scan_clk 0.452 at slow; 0.224, 0.011, 0.224 at fast | `repairs_signoff` (`make clock-skew`) |
+| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | 2.675 / 1.260 ns at slow | `repairs_signoff` (`make clock-skew`) |
+| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; 6.210 ns slow, 6.232 ns fast at the routed pin | `repairs_signoff` (bench `+test=rate_switch`); `make rate-switch-timing` on run `repairs_build`, whose layout it rebuilt |
+| Rate switches under readout | >= 20 each way | 27 to 320, 27 to 640 | `repairs_signoff` (bench `+test=rate_switch`) |
+| Trigger rate, 8-cluster packets at 320 Mb/s | >= 1,000 kHz | 1,083.2 kHz | `repairs_signoff` (bench `+test=workload`) |
+| Trigger to first FIFO word | <= 12 cycles | 5 cycles | `repairs_signoff` (bench `+test=latency`) |
+| Outline | die <= 2,166,000 um2 | 3,603.4 x 601.0 um (2,165,691 um2), LEF equal to release 2.1's | `repairs_signoff` (`goals`, `rebuilt`) |
+| Static IR drop per rail | <= 3% | 0.061% VDD (0.728 mV), 0.063% VSS (0.757 mV) at 22.3 mW | `repairs_signoff` (`ir`, with the chip's feed points) |
+| Size | about 31,000 instances planned | 16,412 cells in the synthesis (the sign-off's count), ten SRAM macros; 1,576 hold cells, 434 in the shift class | `repairs_signoff` (`size`, `placement`) |
+| DRC, LVS | clean | 0 DRC violations (862 rules); LVS matched | `repairs_signoff` (`drc`, `lvs`) |
+| Coverage | 90% lines and branches | 100% lines (846 of 846), 100% branches (282 of 282) | `repairs_signoff` (`coverage`) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (3 proved equivalent, 2 set aside; survivor `apb_settle`, under Status), 20 of 20 (5 proved equivalent) | `repairs_signoff` (`mutants`) |
 
 Skew is the spread of the register and macro clock arrivals of one domain
 (`make clock-skew`); the readout domain is the registers behind the rate
@@ -68,23 +62,23 @@ The test command is
     make ci
 
 It runs the sign-off checks of the RTL and testbench (`signoff run
-signoff/icecap_l1b.toml --only lock,design,bench,coverage,mutants`), the same
-on release 2.1's patched sources (`make function-eco2`), the proof that bank
-3's expected tag loaded on the inverted enable changes no output (`make
-prove-expected-tag`; that mutant survived releases 1.0 and 1.1), the proof
-that mutant 11 changes no output (`make prove-read-pointer-reset`), the
+signoff/icecap_l1b.toml --only lock,design,bench,coverage,mutants`), the proof
+that bank 3's expected tag loaded on the inverted enable changes no output
+(`make prove-expected-tag`; that mutant survived releases 1.0 and 1.1), the
+proof that mutant 11 changes no output (`make prove-read-pointer-reset`), the
 upsets of the triplicated configuration (`make config-upset`), the flow
 through placement and scan stitching, `signoff run --early` on the scan
-database and the floorplan check. Beside these it runs the same for the
-six-bank derivative (`make PRODUCT=l1b6 ci-l1b6`: its testbench, coverage
-and mutants, `make prove-ring-writer`, `make ring-sweep`, its flow through
-scan stitching, `--early` and the floorplan check) and for the speed grade
-(`make PRODUCT=l1b_132 ci-l1b_132`: its flow through scan stitching,
-`--early`, the floorplan check, `make prove-head-select`, its testbench,
-coverage and mutants at 7.56 ns, which end SIGNOFF OPEN on the two listed
-bench misses, and coverage and mutants of its sources with the bench at
-8.316 ns), each side with its log in `build/`. `.ci/run` calls it on a clean
-clone with an empty HOME.
+database, the floorplan check and the check that `presetn` reaches the core's
+write path only through its synchronizer (`make presetn-paths`). Beside these
+it runs the same for the six-bank derivative (`make PRODUCT=l1b6 ci-l1b6`: its
+testbench, coverage and mutants, `make prove-ring-writer`, `make ring-sweep`,
+its flow through scan stitching, `--early` and the floorplan check) and for
+the speed grade (`make PRODUCT=l1b_132 ci-l1b_132`: its flow through scan
+stitching, `--early`, the floorplan check, `make prove-head-select`, its
+testbench, coverage and mutants at 7.56 ns, which end SIGNOFF OPEN on the two
+listed bench misses, and coverage and mutants of its sources with the bench
+at 8.316 ns), each side with its log in `build/`. `.ci/run` calls it on a
+clean clone with an empty HOME.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
 `final` (GDS) and `views` (hand-off netlist, SPEF, SDC, LEF and Liberty) run
@@ -92,22 +86,21 @@ the flow stage by stage, each from the checkpoint of the one before; a stage
 runs again when the content of one of its inputs changes. The stage
 `flow/spare.tcl` places spare cells for changes in the metal layers between
 placement and scan stitching (the specification's Spare cells section,
-[runs/spare_cells.rst](runs/spare_cells.rst)). `make signoff` rebuilds
-release 2.0 from the sources and release 2.1 on it, beside the six-bank
-derivative (release 3.0) and the speed grade (release 4.0), runs the whole
-sign-off of the four (`signoff/icecap_l1b.toml`,
-`signoff/icecap_l1b_eco2.toml`, `signoff/icecap_l1b6.toml` and
-`signoff/icecap_l1b_132.toml`), staggered so that at most two coverage builds
-overlap, and then the project's own checks (`check-floorplan`, `scan-shift`,
-`clock-skew`, `reset-sim`) on each final database. `PRODUCT=l1b6` or
-`PRODUCT=l1b_132` on any flow or check target runs it on the derivative or
-the grade. The sign-off's `faults`
-check plants a bad input from tests/cases for each of these checks in a copy
-of the build and sees it fail (`scripts/plant_case.tcl` puts a case into a
-built database). Results go to `build/`, which may be a link to a cache
-folder. `make clock-skew` judges skew and insertion on the routed database
-with its extracted parasitics and prints the clock-tree database's figures as
-an estimate.
+[runs/spare_cells.rst](runs/spare_cells.rst)). `make signoff` lays out the
+eight-bank block (release 2.2), the six-bank derivative (release 3.1) and the
+speed grade (release 4.1) from the sources side by side, runs the whole
+sign-off of the three (`signoff/icecap_l1b.toml`, `signoff/icecap_l1b6.toml`
+and `signoff/icecap_l1b_132.toml`), staggered so that at most two coverage
+builds overlap, and then the project's own checks (`check-floorplan`,
+`scan-shift`, `clock-skew`, `reset-sim`, `presetn-paths`) on each final
+database. `PRODUCT=l1b6` or `PRODUCT=l1b_132` on any flow or check target runs
+it on the derivative or the grade. The sign-off's `faults` check plants a bad
+input from tests/cases for each of these checks in a copy of the build and
+sees it fail (`scripts/plant_case.tcl` puts a case into a built database).
+Results go to `build/`, which may be a link to a cache folder. `make
+clock-skew` judges skew and insertion on the routed database with its
+extracted parasitics and prints the clock-tree database's figures as an
+estimate.
 
 Reports for closure and hand-off: `make delay-cells` (hold cells by class and
 by the repair session that added them), `make power-breakdown` (power by
@@ -116,32 +109,46 @@ final netlist), `make electrical-margin` (pins above 80% of a slew or
 capacitance limit), `scripts/clock_slew.tcl` (clock-pin slew at typical),
 `make rate-switch-timing`, `make liberty-arcs`, `make pin-table` (writes
 doc/pin_table.rst), `make update-views` (copies the LEF and Liberty views
-into views/) and `make work-list` (the speed grade's work list from release
-2.0's routed database).
+into views/), `make work-list` (the speed grade's work list from the
+eight-bank block's routed database) and `scripts/integration_tables.py`
+(writes the insertion-delay table of the integration notes from the views).
 
 Required tools: `signoff` (the sign-off command; only its SIGNOFF PASS signs
 the design off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
 Icarus Verilog, KLayout, GNU make and Python 3, and the IHP SG13G2 kit in
 `$PDK_ROOT`. The proofs need SymbiYosys with Yosys-ABC and Yices, and `make
-eco-sources`, `make l1b6-sources` and `make l1b_132-sources` need `patch`.
+l1b6-sources` and `make l1b_132-sources` need `patch`.
 
 ## Status
 
-Release 4.0, the 132 MHz speed grade ICECAP-L1B-132 (commit f61bf19), is
-**not signed off**: its sign-off ends SIGNOFF OPEN on two runs of the locked
-testbench that fail at 7.56 ns and the checks that they stop (section Release
-4.0 below, [tb/pending](tb/pending)). Its layout meets every limit of the
-grade. Releases 2.0, 2.1 and 3.0 were rebuilt beside it from the same sources
-with their layouts unchanged and signed off again (run `release_4_0`).
-Release 3.0, the six-bank derivative ICECAP-L1B6 (commit e02d6e2), was signed
-off in run `release_3_0_bars`, and release 2.1 (commit fc22469) together with
-release 2.0, on which it is made (run `release_2_1`). The pending list,
-[tb/pending](tb/pending), holds only the grade's rows.
+Releases 2.2, 3.1 and 4.1 carry four repairs of the RTL (section Repairs
+below): a `LATENCY` write is refused while a trigger is in flight, the ring
+tail's validity comes from the same latency as its table word, an
+`ECC_TEST` pattern written as the waiting one is applied is kept, and
+`presetn` reaches the core's write path only through a synchronizer on
+`clk_core`. Each is laid out from the sources, and the four tests pass on
+each. **None of the three is signed off**: the whole sign-off from a clean
+clone (run `repairs_signoff`) left misses of the layouts open, each listed in
+the pending list with its figure and cause and named below, and the grade's
+two bench runs at 7.56 ns stay open as before. The run ended SIGNOFF FAIL
+for all three, because rows of the pending list were added while it ran;
+with the list as committed, the checks concerned, run again on the same build,
+end OPEN (run `repairs_signoff_pending`). Open for release 2.2: bench run
+`latency` on the final netlist (its `scan_en` part) and one spare tie net
+that the extraction splits. Open for release 3.1: the same bench run, one SRAM
+output at 67.66 fF against 64 fF and the narrowest `ro_clk` phase, 6.194 ns at
+slow against 6.2 ns. Open for release 4.1: one SRAM output at 64.56 fF and the
+two bench runs. Every other check passed, goals and faults included, and the
+project's checks passed on all three databases. The pending list,
+[tb/pending](tb/pending), holds the grade's rows as before, the eight-bank
+block's spare tie net that the extraction splits and the derivative's
+`ro_clk` phase at slow.
 
 Closed:
 
 - RTL of every unit, reference model and self-checking testbench (twelve
-  runs), with coverage and mutants in CI. The model decodes each ring word by
+  runs, with a part for each of the repairs), with coverage and mutants in
+  CI. The model decodes each ring word by
   its syndrome, so it predicts any `ECC_TEST` pattern, and `ECC_TEST_CLUSTER`
   aims the pattern at any cluster, so the decoders and tag checks of every
   bank are exercised from the ports (bench run `ecc_banks`).
@@ -162,22 +169,21 @@ Closed:
   `scan_mode` in functional use; the shift simulation passes on the final
   netlist (`make scan-shift`), and the four-state reset simulation finds every
   output known after each reset (`make reset-sim`).
-- ECO 2 (release 2.1) in the metal layers on release 2.0's routed database,
-  with nine spare cells: an APB write that the core has answered keeps its
-  answer through a core reset. The masks from Via3 up and the base layers are
-  unchanged.
+- ECO 2's change (an APB write that the core has answered keeps its answer
+  through a core reset), made for release 2.1 in the metal layers on release
+  2.0's database, is part of the sources from release 2.2 on.
 - The project's checks fail on a planted bad input in every whole sign-off
-  (`faults`, six entries for release 2.0, seven for release 2.1, seven for
-  release 3.0, six for release 4.0).
-- Hand-off views for both link rates in [views/](views/) (release 3.0's in
-  views/icecap_l1b6/, release 4.0's in views/release_4_0/), compared with the rebuilt ones by the whole sign-off; integration notes and pin order in
+  (`faults`, eight entries for release 2.2, seven for release 3.1, six for release 4.1).
+- Hand-off views for both link rates in [views/](views/) (release 3.1's in
+  views/icecap_l1b6/, release 4.1's in views/icecap_l1b_132/), compared with
+  the rebuilt ones by the whole sign-off; integration notes and pin order in
   [doc/integration.rst](doc/integration.rst).
 
 Not agreed yet: the pin order with the four neighbours (see the integration
-notes). Thin margins: the standard-cell area is 522,763 um2 against its
-goal of 522,778 um2 (15 um2 in hand), clk_core's insertion at slow is 2.934 ns
-against 3.0 ns, and the narrowest `ro_clk` phase at the routed pin is 6.226 ns
-at fast against 6.2 ns.
+notes). Thin margins of release 2.2: the narrowest `ro_clk` phase at the
+routed pin is 6.210 ns at slow against 6.2 ns, and hold at the `ro_clk` pin
+in shift is +0.006 ns at fast in the flow's timing (the sign-off's worst hold
+is +0.031 ns).
 
 Weaknesses found and not mended:
 
@@ -207,17 +213,27 @@ Weaknesses found and not mended:
   access open, and the slave answers it in the access phase of the next
   access, whose own request is not sent. The interface now specifies it, and
   no bench run tests it.
-- An `ECC_TEST` write taken in the cycle in which the waiting pattern is used
-  (review finding 6 of ECO 1) is specified with the order free to software,
-  and covered by no bench run, since the ports do not show the core cycle in
-  which an APB write is taken.
 - `presetn` during an access (review finding 10 of release 2.1) is specified
-  and has no bench run.
-- The derivative's narrowest routed `ro_clk` phase is 6.216 ns at fast
-  (16 ps in hand), and its hold at the `ro_clk` pin in shift (+0.056 ns at
-  fast) rests on the readout tree's later place in shift, which the legs
-  stage sets at slow only.
-- In releases 2.0, 2.1 and 3.0 the flops' scan enable is `scan_en` alone, so
+  and has no bench run. That its assertion reaches the core's write path only
+  through the synchronizer is checked on the synthesized netlist (`make
+  presetn-paths`), not in simulation.
+- Mutant 7 of the whole sign-off (`apb_settle` loaded with 0, so the settle
+  after an APB reset ends one `clk_core` cycle earlier) survives the bench.
+  By reading, not by proof: the APB slave leaves its own reset at the second
+  rising edge of `pclk` after `presetn` rises, at least 50 ns later, while the
+  settle ends at the third `clk_core` edge, so no request can arrive in that
+  cycle.
+- A `LATENCY` write is refused while a trigger is in flight, and with the
+  link stopped (`ro_en` 0) and the FIFO full the queue does not drain, so
+  software must set `ro_en` before it changes the latency.
+- The derivative's narrowest routed `ro_clk` phase is 6.194 ns at slow,
+  6 ps under the 6.2 ns limit ([tb/pending](tb/pending)), and its hold at the
+  `ro_clk` pin in shift (+0.121 ns at fast) rests on the readout tree's later
+  place in shift, which the legs stage sets at slow only.
+- The eight-bank block's spare tie net `spare_column_2_0_low_2` is extracted
+  with three of its nine pins joined, while the routing check and LVS find it
+  whole ([tb/pending](tb/pending)).
+- In releases 2.2 and 3.1, as in 2.0, 2.1 and 3.0, the flops' scan enable is `scan_en` alone, so
   with `scan_en` raised and `scan_mode` low the chains shift on the
   functional clocks. The testbench does that in run `latency`, which passes
   on their layout netlists. By a reading of release 2.1's chain order, not
@@ -232,7 +248,80 @@ RTL freeze: the RTL was frozen at commit 7dd45a4. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message; each clock gate of release 2.0 names the power table that gave it.
 
-## Release 4.0
+## Repairs (releases 2.2, 3.1 and 4.1)
+
+Four faults of the RTL were in the sources of releases 2.1, 3.0 and 4.0, and
+in release 2.0 where it shares them. Each mend is in the sources that all
+three products are made from, with the specification's and the interface
+description's sentences on its mechanism. The record, with the failing lines
+before each mend, is [runs/repairs.rst](runs/repairs.rst).
+
+| Fault | Mend | Test |
+|---|---|---|
+| A `LATENCY` raise with triggers still queued left a trigger of the old latency as the ring tail, so the crossings of new triggers were overwritten | A `LATENCY` write is refused with `pslverr` while a trigger is in flight, from its L1 accept until one cycle after its packet is built (interface description, Registers) | bench run `queue` (part `latency_in_flight`) |
+| A `LATENCY` write after a core reset paired a table word from before the reset with a valid flag for one crossing, which dropped a crossing that fitted | The tail's validity is computed with the latency of the word's read address and carried with the read (specification, Ring tail and drop rule) | bench run `latency` (part `latency_after_reset`) |
+| An `ECC_TEST` pattern written in the cycle in which the waiting one was applied was cleared unused | config_regs keeps a pattern loaded at the edge that applies the waiting one | bench run `ecc` (part `ecc_follow`) |
+| `presetn`'s asynchronous assertion reached the data of configuration registers that it does not reset, so a voted register could keep a mix of old and new bits | `presetn` passes a two-stage synchronizer on `clk_core` before the settle, the request synchronizer and the configuration gate see it; the APB request fields have no reset; the rate copies keep their asynchronous reset. `presetn` must now be low for at least two `clk_core` cycles | `make presetn-paths` on the synthesized netlist: 279 paths before the mend, none after |
+
+Each test fails on the sources before the mend and passes after it, on the
+RTL and, in the whole sign-off, on both netlists (`gatesim`), at eight banks,
+at six banks and on the grade's sources at 8.316 ns. At 7.56 ns the grade's
+bench fails only the two listed runs, as before.
+
+The three products are laid out from synthesis to GDS. ECO 2 is now part of
+the sources, so the eight-bank block is built in one pass and its LEF is the
+same file as release 2.1's. Two settings follow from the first routed builds
+of the repaired sources (run `repairs_build`): the eight-bank block buffers
+its scan_clk leg before the legs are balanced, as the derivative and the
+grade do (scan_clk skew 0.600 ns at slow without it), and the derivative aims
+its readout tree 0.15 ns later in shift instead of 0.25 ns (0.608 ns of
+scan_clk skew with the readout registers latest). The routed ECO now skips
+buffer removal, which crashed the resizer on one eight-bank build, and leaves
+an SRAM output over a limit to `repair_design`, where it had stopped on the
+derivative.
+
+Figures of each release before and after the repairs. Those of releases 2.1,
+3.0 and 4.0 are from runs `release_2_1`, `release_3_0` and `release_4_0`, and
+those of releases 2.2, 3.1 and 4.1 from run `repairs_signoff` (commit
+2cd766c) and the project's scripts on its databases, which are those of run
+`repairs_build` byte for byte.
+
+| Figure | 2.1 | 2.2 | 3.0 | 3.1 | 4.0 | 4.1 |
+|---|---|---|---|---|---|---|
+| Setup at slow (sign-off) | +0.559 | +0.566 | +0.527 | +0.501 | +0.178 | +0.092 |
+| Hold, every mode and corner (sign-off) | +0.079 | +0.031 | +0.044 | +0.037 | +0.059 | +0.064 |
+| clk_core skew slow / fast, insertion (ns) | 0.429 / 0.238 / 2.934 | 0.452 / 0.224 / 2.675 | 0.460 / 0.200 / 2.751 | 0.559 / 0.241 / 2.841 | 0.478 / 0.185 / 2.754 | 0.394 / 0.216 / 2.838 |
+| scan_clk skew at slow (ns) | 0.465 | 0.452 | 0.470 | 0.559 | 0.478 | 0.394 |
+| Narrowest routed `ro_clk` phase, slow / fast (ns) | 6.234 / 6.226 | 6.210 / 6.232 | 6.224 / 6.216 | **6.194** / 6.206 | 6.215 / 6.233 | 6.233 / 6.225 |
+| Power, workload run (mW, bound) | 22.52 (27.3) | 22.34 (27.3) | 19.51 (20.5) | 19.49 (20.5) | 24.37 (26.3) | 24.49 (26.3) |
+| Standard-cell area (um2, bound) | 522,763 (522,778) | 522,014 (522,778) | 464,022 (485,000) | 462,478 (485,000) | 520,671 (549,000) | 521,010 (549,000) |
+| Synthesized cells (sign-off's count) | 16,440 | 16,412 | 14,148 | 14,298 | 16,426 | 16,500 |
+| Hold cells (shift class) | 1,677 (473) | 1,576 (434) | 1,615 (415) | 1,623 (452) | 1,462 (410) | 1,448 (361) |
+| Static drop, worst rail | 0.063% | 0.063% | 0.062% | 0.059% | 0.060% | 0.053% |
+| SRAM outputs over 64 fF at slow | none | none | none | **1** (67.66 fF) | none | **1** (64.56 fF) |
+| Mutants, all / control | 30 / 20 | 29 / 20 | 30 / 20 | 29 / 20 | 30 / 20 (bench at 8.316 ns) | 29 / 20 (bench at 8.316 ns, working build of 0277a3d) |
+
+The hold cells of releases 2.2, 3.1 and 4.1 come from `make delay-cells` on
+the final databases, the `ro_clk` phases from `make rate-switch-timing` and the
+skew from `make clock-skew`. In bold are the misses, listed in
+[tb/pending](tb/pending) with their causes, together with the eight-bank
+block's spare tie net that the extraction splits and the `scan_en` part of
+bench run `latency`, which fails on the final netlists of releases 2.2 and
+3.1 because their scan enable is `scan_en` alone.
+
+## Earlier releases
+
+Releases 2.0, 2.1, 3.0 and 4.0 were built from the sources before the
+repairs. They are rebuilt and signed off at commit 9185027 (`git checkout
+9185027`, then `make signoff SIGNOFF_FLAGS=--record`), where release 2.1 is
+still ECO 2 on release 2.0's routed database. ECO 2's patches and scripts
+(`eco/`, `flow/eco2.tcl`, `flow/eco2_route.tcl`, `flow/eco2_splice.tcl`,
+`flow/eco2_image.py`, `flow/settings/eco2.tcl`, `scripts/eco2_endpoints.tcl`
+and `signoff/icecap_l1b_eco2.toml`) stay in the tree for that commit and are
+no longer part of the build or CI, since the sources now hold ECO 2's change.
+The sections below describe each release as it was built there.
+
+### Release 4.0
 
 Release 4.0 is ICECAP-L1B-132, the eight-bank block closed with clk_core at
 7.56 ns (132.28 MHz), 10% above the chip's clock, as a drop-in replacement
@@ -343,7 +432,7 @@ Open for the grade:
   against a buffer delay of about 0.1 ns and the reads have more than 4 ns.
 - The chains were not reordered after the tree, as release 2.0 planned.
 
-## Release 3.0
+### Release 3.0
 
 Release 3.0 is ICECAP-L1B6, the six-bank derivative for the outer modules:
 release 2.1's design (ECO 2 included) at `NBANKS` = 6, with a ring of 3,072
@@ -426,7 +515,7 @@ phase at fast (16 ps), and the hold margin in shift at the `ro_clk` pin,
 which rests on the readout tree's place in shift. Coverage of the release
 build was judged in a run of its own.
 
-## Release 2.1
+### Release 2.1
 
 Release 2.1 is ECO 2, a change in the metal layers on release 2.0's routed
 database. The APB slave now keeps a write that the core has answered without
@@ -491,7 +580,7 @@ Release 2.0 against release 2.1. Every figure of release 2.0 is from run
 | Static drop | 0.063% | 0.063% |
 | DRC, LVS | clean | clean |
 
-## Release 2.0
+### Release 2.0
 
 Release 2.0 takes release 1.1's function into the RTL, recovers power and
 carries spare cells, so that the next functional change can be made in the
@@ -543,7 +632,7 @@ from run `release_1_1` (commit 9f314e6) unless named, every figure of release 2.
 The hold cells of release 2.0 by class, against the baseline of the same RTL
 before the changes (run `r2_baseline`, 1,525), are in the power recovery
 record.
-## Earlier releases
+### Releases 1.0 and 1.1
 
 Releases 1.0 and 1.1 were signed off against the limits of their time, which
 had no power or cell-area goal. Their records stay in runs/: release 1.0 in
