@@ -69,29 +69,25 @@ The requirements allow a static drop of 3% per rail, and the drops of the
 chip's grid and of the block add. The block's own share, from the feed points
 down to its cells at the workload power of each release's sign-off run, is:
 
-.. list-table:: Static drop of the block from its feed points (sign-off check ``ir``, workload run in func_640 at typical)
+.. list-table:: Static drop of the block from its feed points (sign-off check ``ir``, workload run in func_640 at typical, run ``repairs_signoff``)
    :header-rows: 1
 
    * - Release
-     - Run
      - Workload power
      - Worst drop, VDD
      - Worst drop, VSS
-   * - 2.1
-     - ``release_2_1``
-     - 22.5 mW
-     - 0.755 mV (0.063%)
-     - 0.76 mV (0.063%)
-   * - 3.0 (``icecap_l1b6``)
-     - ``release_3_0``
+   * - 2.2
+     - 22.3 mW
+     - 0.728 mV (0.061%)
+     - 0.757 mV (0.063%)
+   * - 3.1 (``icecap_l1b6``)
      - 19.5 mW
-     - 0.744 mV (0.062%)
-     - 0.744 mV (0.062%)
-   * - 4.0
-     - ``release_4_0``
-     - 24.4 mW
-     - 0.060%
-     - 0.060%
+     - 0.604 mV (0.050%)
+     - 0.706 mV (0.059%)
+   * - 4.1
+     - 24.5 mW
+     - 0.637 mV (0.053%)
+     - 0.626 mV (0.052%)
 
 Each is about 2% of the 3% budget. The rest is left for the chip's grid from
 its pads to the feed points.

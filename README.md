@@ -317,8 +317,9 @@ repairs. They are rebuilt and signed off at commit 9185027 (`git checkout
 still ECO 2 on release 2.0's routed database. ECO 2's patches and scripts
 (`eco/`, `flow/eco2.tcl`, `flow/eco2_route.tcl`, `flow/eco2_splice.tcl`,
 `flow/eco2_image.py`, `flow/settings/eco2.tcl`, `scripts/eco2_endpoints.tcl`
-and `signoff/icecap_l1b_eco2.toml`) stay in the tree for that commit and are
-no longer part of the build or CI, since the sources now hold ECO 2's change.
+and `signoff/icecap_l1b_eco2.toml`) stay in the tree and run at that
+commit. They are no longer part of the build or CI, since the sources now
+hold ECO 2's change.
 The sections below describe each release as it was built there.
 
 ### Release 4.0
