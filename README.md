@@ -263,10 +263,13 @@ before each mend, is [runs/repairs.rst](runs/repairs.rst).
 | An `ECC_TEST` pattern written in the cycle in which the waiting one was applied was cleared unused | config_regs keeps a pattern loaded at the edge that applies the waiting one | bench run `ecc` (part `ecc_follow`) |
 | `presetn`'s asynchronous assertion reached the data of configuration registers that it does not reset, so a voted register could keep a mix of old and new bits | `presetn` passes a two-stage synchronizer on `clk_core` before the settle, the request synchronizer and the configuration gate see it; the APB request fields have no reset; the rate copies keep their asynchronous reset. `presetn` must now be low for at least two `clk_core` cycles | `make presetn-paths` on the synthesized netlist: 279 paths before the mend, none after |
 
-Each test fails on the sources before the mend and passes after it, on the
-RTL and, in the whole sign-off, on both netlists (`gatesim`), at eight banks,
-at six banks and on the grade's sources at 8.316 ns. At 7.56 ns the grade's
-bench fails only the two listed runs, as before.
+Each test failed on the sources before the mend, at eight and six banks and
+at 7.56 ns, and passes after it on the RTL at eight and six banks and on the
+grade's sources at 8.316 ns. At 7.56 ns the grade's bench fails only the two
+listed runs, as before. In the whole sign-off the three bench runs that carry
+the tests pass on both netlists, except that run `latency` fails on the final
+netlists of releases 2.2 and 3.1 in its last part, which shifts the scan
+chains with `scan_en` alone (below).
 
 The three products are laid out from synthesis to GDS. ECO 2 is now part of
 the sources, so the eight-bank block is built in one pass and its LEF is the
