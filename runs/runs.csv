@@ -69,3 +69,4 @@ repairs_trial,route,-0.824,-1.58,0.080,0,,,first mended sources (first mend of f
 repairs_build,route,0.092,0,0.006,0,,,working build of the final sources (0277a3d and the flow changes to 2cd766c): four failures met and mended (derivative ECO stopped on an SRAM output; eight-bank scan_clk skew 0.600 ns; derivative scan_clk skew 0.608 ns; eight-bank tie net split in extraction, routed again by the ECO with the same wires and listed); final setup at slow +0.566 / +0.501 / +0.092 ns and flow hold at fast +0.006 / +0.037 / +0.020 ns (eight banks / six banks / grade); views committed from it
 repairs_signoff,signoff,0.092,0,0.031,0,0,522014,"clean clone of 2cd766c (moved to d4cb12c with the views before the sign-off step, then to commits adding pending rows) with make signoff --record: builds equal to repairs_build byte for byte; SIGNOFF FAIL for icecap_l1b (29 passed; gatesim final run latency failed, parasitics open), icecap_l1b6 (29 passed; gatesim and electrical failed) and icecap_l1b_132 (27 passed; electrical failed; bench coverage mutants gatesim open), the failures on rows added to the pending list during the run; goals 8 8 8; faults 8 7 6; project checks pass on all three; power 22.34 / 19.49 / 24.49 mW; cell area 522014 / 462478 / 521010 um2; setup +0.566 / +0.501 / +0.092 ns; hold +0.031 / +0.037 / +0.064 ns"
 repairs_signoff_pending,signoff,,,,,,,"signoff run --only gatesim (icecap_l1b), gatesim,electrical (icecap_l1b6) and electrical (icecap_l1b_132) on the build of repairs_signoff with the pending list as committed: OPEN for each"
+ci_dc58f12,ci,,,,,,,.ci/run on a clean clone of dc58f12 with an empty HOME: ci: 20 passed 0 failed in 12.1 min
