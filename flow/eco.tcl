@@ -91,14 +91,33 @@ proc split_nets {} {
   return [lsort -unique $nets]
 }
 
+# macro outputs whose load comes within the fraction of the pin's capacitance limit at slow
+proc macro_outputs_near_limit {fraction} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 100000000 -scenes slow -digits 5
+  set text [sta::redirect_string_end]
+  set pins {}
+  set number {-?[0-9.]+}
+  foreach line [split $text \n] {
+    if {![regexp "^(\\S+)\\s+($number)\\s+($number)\\s+($number) \\((MET|VIOLATED)\\)$" $line -> name limit value]} continue
+    if {$limit <= 0 || $value < $fraction * $limit || [string first / $name] < 0} continue
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} continue
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    lappend pins $name
+  }
+  return [lsort -unique $pins]
+}
+
 set split [split_nets]
 puts "eco $mode: [llength $split] nets with parasitics that miss a load"
 set near_limit [drivers_near_limit $electrical_fraction]
 set over_limit [drivers_near_limit 1.0]
+set macro_outputs [macro_outputs_near_limit $electrical_fraction]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco $mode: $electrical slew and capacitance misses, [llength $near_limit] drivers above [expr {round($electrical_fraction * 100)}]% of a limit"
 if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst_slack_cmd min] < 0 || $electrical || [llength $near_limit]
-    || [llength $split]} {
+    || [llength $macro_outputs] || [llength $split]} {
   set before [net_terms]
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -134,6 +153,54 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst
     incr buffered
   }
   puts "eco $mode: $resized drivers near a limit sized up, $buffered delay cells over a limit buffered"
+
+  # An SRAM output near its limit gets a buffer at the pin, which takes over the wire. The resizer
+  # reads its own wire estimates there and left such outputs up to 6% over at sign-off, which
+  # counts the antenna diodes too.
+  set buffered 0
+  foreach name $macro_outputs {
+    set net [get_nets -of_objects [get_pins $name]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell $drive_buffer -net [get_full_name $net] -load_pins $loads \
+      -buffer_name eco_${mode}_macro_drive_$buffered -net_name eco_${mode}_macro_driven_$buffered
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+    [$block findInst eco_${mode}_macro_drive_$buffered] setLocation $x $y
+    incr buffered
+  }
+  puts "eco $mode: $buffered macro outputs near a limit buffered"
+
+  # The router joins a split net the same way again, so its driver, a tie cell where this was
+  # seen, is moved to a free place at least four sites away before the net is routed anew.
+  set moved {}
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  foreach name $split {
+    foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[[$inst getMaster] getName] ni [list [lindex $tie_low 0] [lindex $tie_high 0]]} continue
+      set box [$inst getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      foreach sites {4 -4 8 -8 12 -12 16 -16} {
+        set left [expr {[$box xMin] + $sites * $site_width}]
+        set free [expr {$left >= [$core xMin] && $left + $width <= [$core xMax]}]
+        foreach other [expr {$free ? [$block getInsts] : {}}] {
+          set other_box [$other getBBox]
+          if {$other ne $inst && [$other_box xMin] < $left + $width && [$other_box xMax] > $left
+              && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setLocation $left [$box yMin]
+          lappend moved [$inst getName]
+          puts "eco $mode: [$inst getName] of split net $name moved $sites sites"
+          break
+        }
+      }
+    }
+  }
+
   # Buffer removal crashed the resizer (signal 11 in stitchTrees) on a routed eight-bank
   # database, so the routed repair only sizes and buffers.
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
@@ -144,7 +211,7 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED" && $name ni $moved} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }

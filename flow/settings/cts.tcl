@@ -14,8 +14,10 @@ set cell_padding 1
 # The OR of the rate switch and the readout test mux fall about 0.11 ns later than they rise at
 # the slow corner, which shortens the low phase of ro_clk. A NAND and a NOR with their inputs
 # tied rise later than they fall, and one such pair ahead of the port buffer brings the two edges
-# back together.
-set duty_cells {sg13g2_nand2_1 sg13g2_nor2_1}
+# back together. Of the pairs tried on the routed databases of releases 2.2, 3.1 and 4.1, a
+# NAND of drive 2 ahead of a NOR of drive 1 left the two edges closest at both corners (within
+# 17 ps on all three).
+set duty_cells {sg13g2_nand2_2 sg13g2_nor2_1}
 
 # A leaf buffer that reaches registers farther than this (um) is moved or copied to them, in
 # groups no wider than the diameter.

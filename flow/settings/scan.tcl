@@ -3,8 +3,12 @@ set lockup_cell {sg13g2_dllrq_1 D GATE_N RESET_B Q}
 set scan_buffer sg13g2_buf_4
 set scan_out_gate sg13g2_and2_1
 
-# a two-input AND that gates the flops' scan enable with scan_mode, or empty to leave it on scan_en
-set enable_gate {}
+# The testbench raises scan_en alone while scan_mode is low, to show that the readout clock does
+# not follow scan_clk then. With the flops' scan enable on scan_en alone, the chains shifted on
+# their functional clocks meanwhile, and the chain through the APB slave walked the reset
+# synchronizer's 1 into prdata outside an access (gate-level run test=latency). The enable is
+# taken from scan_en and scan_mode together, as the test muxes' selects are.
+set enable_gate sg13g2_and2_1
 
 # Each chain walks its part of the strip in columns of this width, up one and down the next.
 set column_width 60.0

@@ -4,8 +4,3 @@
 # before the legs are balanced.
 set leg_wire_length 500
 
-# Here the NAND and NOR pair overcorrects: on the first routed derivative the high phase of ro_clk
-# at its pin was 6.176 ns at slow, the rise 62 ps later than the fall. With the pair's cells
-# swapped on that routed database, an inverter ahead of a NOR gave the narrowest phases, 6.221 ns
-# at slow and 6.224 ns at fast.
-set duty_cells {sg13g2_inv_1 sg13g2_nor2_1}
