@@ -1136,7 +1136,10 @@ module icecap_l1b_tb;
   int sweep_window_errors = 0;
   int sweep_window_kept = 0;
 
-  always @(posedge clk_core) core_edge = $realtime;
+  always @(posedge clk_core) begin
+    core_edge = $realtime;
+    if (model != null) model.core_edge = $realtime;
+  end
 
   // Kind 0 writes RATE, kind 1 writes CAP and kind 2 reads LATENCY or RATE.
   // penable rises in cycle late + 2, so the access is answered at edge answer.
@@ -1248,7 +1251,7 @@ module icecap_l1b_tb;
         fail($sformatf("APB access to 0x%02h, core reset %0.3f ns into it: pready with pslverr in cycle %0d, expected 2 to %0d",
                        addr, offset, ready_cycle, fourth_edge + 1));
     end
-    window = write && offset >= 1.5 * PCLK_PERIOD && offset < 4.0 * PCLK_PERIOD;
+    window = write && fall >= model.write_edge(from) && offset < 4.0 * PCLK_PERIOD;
     model.note($sformatf("sweep: access to 0x%02h, penable %0d late, core reset %0.3f ns into it, pslverr %0d in cycle %0d",
                          addr, late, offset, err, ready_cycle));
     if (window) sweep_window[kind]++;
@@ -1278,7 +1281,7 @@ module icecap_l1b_tb;
 
   // every pclk cycle from two ahead of the setup cycle to the one in which
   // pready is high, near the clk_core edges at which the core can take the
-  // request, and on each side of edge 4 and of the start of the window
+  // request, and on each side of edge 4 and of the write edge
   task automatic core_reset_sweep();
     int answer;
     real sides[2] = '{-0.3, 0.3};
@@ -1304,7 +1307,7 @@ module icecap_l1b_tb;
         end
         if (kind < 2) begin
           foreach (sides[side]) begin
-            sweep_point(kind, late, 1, -1, 0.5 * PCLK_PERIOD + sides[side]);
+            sweep_point(kind, late, 2, 3, sides[side]);
             sweep_point(kind, late, 4, -1, sides[side]);
             if (answer > 4) sweep_point(kind, late, answer, -1, sides[side]);
           end
@@ -2162,6 +2165,30 @@ module icecap_l1b_tb;
     finish_run();
   endtask
 
+  // The marked triggers come one latency after their crossings, and each
+  // needs a queue entry that only a packet sent on the link can free. The link
+  // is started so that it can send one packet for each of them, and three
+  // more for its start and the queue's release, before the first one.
+  task automatic wait_link_lead();
+    int first;
+    int packets;
+    int target;
+    real byte_period;
+    real lead;
+
+    void'(marked.first(first));
+    packets = marked.size() + 3;
+    byte_period = model.rate ? RD640_PERIOD : RD320_PERIOD;
+    lead = 0.0;
+    foreach (model.pending[i]) begin
+      if (i < packets) lead += (2 + 4 * model.pending[i].size) * byte_period;
+    end
+    target = first + model.latency - int'($ceil(lead / (3.0 * core_period)));
+    if (marked.size() == 0 || target < model.crossings)
+      fail($sformatf("stimulus: no time to free the queue for %0d marked triggers", marked.size()));
+    while (model.crossings < target) @(posedge clk_core);
+  endtask
+
   task automatic run_ring_full();
     int taken_before;
 
@@ -2191,7 +2218,7 @@ module icecap_l1b_tb;
     pair_short = 1;
     while (trigger_budget != 0) @(posedge clk_core);
     while (pair_short != 0) @(posedge clk_core);
-    wait_crossings(300);
+    wait_link_lead();
     if (model.triggers_lost != 1) fail($sformatf("%0d triggers lost with the queue full, expected 1",
                                                  model.triggers_lost));
 

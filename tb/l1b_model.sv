@@ -269,6 +269,7 @@ package l1b_model_pkg;
 
     real core_period = 0.0;
     real pclk_period = 0.0;
+    real core_edge = 0.0;
     int errors = 0;
     int verbose = 0;
 
@@ -1096,11 +1097,21 @@ package l1b_model_pkg;
       return 1;
     endfunction
 
+    // The write edge is the fourth clk_core edge after edge 1, counted from the
+    // last edge seen. The bench's half period is whole picoseconds.
+    function real write_edge(real from);
+      real period;
+      real edge_one;
+      period = 2.0 * $rtoi(core_period * 500.0 + 0.5) / 1000.0;
+      edge_one = from + pclk_period;
+      return core_edge - $floor((core_edge - edge_one - 0.0005) / period) * period + 3.0 * period;
+    endfunction
+
     // An access that rst_core_n meets, by where the fall lies. Edge n ends
     // cycle n of the access, and the core carries out a write no earlier than
-    // 2.5 pclk cycles before edge 4. Core registers are cleared by the reset
-    // whatever the outcome, so only RATE keeps a write. prdata is not defined
-    // when the fall meets the edge that samples penable, taken as within 0.5 ns.
+    // its write edge. Core registers are cleared by the reset whatever the
+    // outcome, so only RATE keeps a write. prdata is not defined when the fall
+    // meets the edge that samples penable, taken as within 0.5 ns.
     function void reset_outcome(bit write, logic [7:0] word, logic [31:0] data, logic [31:0] rdata, bit err,
                                 real from, int answer_edge, string what);
       real fall;
@@ -1132,7 +1143,7 @@ package l1b_model_pkg;
         return;
       end
 
-      if (write && !refused && fall >= answer_in - 2.5 * pclk_period) begin
+      if (write && !refused && fall >= write_edge(from)) begin
         if (fall >= answer_in && err)
           fail($sformatf("APB %s data 0x%08h, core reset %s: pslverr, although the answer was in", what, data,
                          where));
