@@ -88,8 +88,8 @@ function:
 function-l1b6: l1b6-sources
 	$(SIGNOFF) run signoff/icecap_l1b6.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_l1b6
 
-# the speed grade's sources, with the bench at 7.56 ns, and at the chip's 8.316 ns for coverage and
-# mutants, which cannot run at 7.56 ns while two runs of the locked bench fail there
+# the speed grade's sources, with the bench, coverage and mutants at 7.56 ns, and again at the
+# chip's 8.316 ns
 function-l1b_132: l1b_132-sources
 	$(SIGNOFF) run signoff/icecap_l1b_132.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_l1b_132
 
