@@ -163,8 +163,9 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin] || [sta::worst
     set loads [get_pins -of_objects $net -filter "direction == input"]
     insert_buffer -buffer_cell $drive_buffer -net [get_full_name $net] -load_pins $loads \
       -buffer_name eco_${mode}_macro_drive_$buffered -net_name eco_${mode}_macro_driven_$buffered
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
     lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
-    [$block findInst eco_${mode}_macro_drive_$buffered] setLocation $x $y
+    [sta::sta_to_db_inst $buffer] setLocation $x $y
     incr buffered
   }
   puts "eco $mode: $buffered macro outputs near a limit buffered"
