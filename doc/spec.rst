@@ -461,7 +461,9 @@ synchronizer. The gates' latches hold each enable through the high phase, so
 the narrowest output pulse is a phase of ``clk_rd640`` (6.2375 ns), 37.5 ps
 above the 6.2 ns limit. The path from the switch to the ``ro_clk`` pin is
 kept duty-balanced, and its duty distortion is taken from the routed database
-as well as from simulation.
+as well as from simulation. The OR and the test muxes fall later than they
+rise, and a NAND (``sg13g2_nand2_2``) and a NOR (``sg13g2_nor2_1``) with tied
+inputs ahead of the port buffer rise later than they fall by about as much.
 
 The enable registers carry no case analysis. In func_640 the clk_rd320 clock
 is stopped at its gate's output, and in func_320 the clk_rd640 clock, so the
@@ -477,7 +479,9 @@ input is the output of the clk_rd640 test mux, selected by ``scan_mode``
 alone. In shift every tree runs on ``scan_clk``. In capture ``scan_mode``
 stays 1 and ``scan_en`` falls, so the functional clocks capture while the
 reset bypass still holds, and shifted enable values in the switch never stop
-the readout tree.
+the readout tree. The flops' scan enable is ``scan_en`` gated by
+``scan_mode`` (``scan_enable_gate``), as the test muxes' selects are, so
+``scan_en`` alone leaves the chains in functional use.
 
 Crossings are the FIFO pointers and flush handshake between clk_core and the
 readout clock, the APB handshake between pclk and clk_core, the rate select
@@ -933,13 +937,11 @@ eight-bank block, since seven would put the middle column's group over the
 core's edge as the edge of its band. The chip's TopMetal2 straps are taken to
 cross the block at 100, 300 and 500 um, as for the eight-bank block.
 
-Four settings differ from the eight-bank block's, each for a failure of the
+Three settings differ from the eight-bank block's, each for a failure of the
 derivative's first builds. The tree stage buffers wires longer than 500 um
 before the legs stage, because the repair stage buffered the 1.6 mm leg from
 ``scan_clk`` to the core test mux after the legs were balanced and left
-0.728 ns of skew in scan_shift. The ``ro_clk`` duty cells are an inverter and
-a NOR, since the eight-bank block's NAND and NOR made the rise 62 ps late at
-the pin. In shift the ``ro_clk`` pin is held against the core registers'
+0.728 ns of skew in scan_shift. In shift the ``ro_clk`` pin is held against the core registers'
 mean arrival, and the readout tree reached the pin only 12 ps after it at
 fast, under the 50 ps of hold uncertainty, so its leg aims the tree 0.25 ns
 later at slow. Synthesis keeps the ahead
@@ -1068,27 +1070,24 @@ Scan
 The grade keeps release 2.0's eight chains, stitched by placement, with
 their lockup latches. The flops' scan enable is ``scan_en`` gated by
 ``scan_mode`` (``scan_enable_gate``), the condition under which the test
-muxes select ``scan_clk``. With ``scan_en`` alone, which the testbench
-raises to show that ``ro_clk`` does not follow ``scan_clk``, every chain
-would shift on its functional clock, and in the grade's chain order the APB
-slave's reset synchronizer shifted a 1 into ``prdata`` outside an access.
-Releases 2.0, 2.1 and 3.0 take the enable straight from ``scan_en``.
+muxes select ``scan_clk``, as in releases 2.2 and 3.1. With ``scan_en``
+alone, which the testbench raises to show that ``ro_clk`` does not follow
+``scan_clk``, every chain would shift on its functional clock, and in the
+chain orders of releases 2.2, 3.1 and 4.0 the APB slave's reset
+synchronizer shifted a 1 into ``prdata`` outside an access. Releases 2.0,
+2.1 and 3.0 take the enable straight from ``scan_en``.
 
 Testbench at 7.56 ns
 ~~~~~~~~~~~~~~~~~~~~
 
-The testbench runs at the grade's period. Two of its runs, which pass at
-8.316 ns and down to 7.95 ns, fail at 7.56 ns with the design behaving as
-specified, because the testbench fixes two intervals in ns. In
-``core_reset`` its model opens the window in which a RATE write met by a
-core reset counts as taken at edge 1 + 25 ns of the access, where the write
-edge is the fourth clk_core edge after edge 1, 22.9 to 30.2 ns at 7.56 ns.
-In ``ring_full`` it leaves a fixed number of crossings between re-enabling
-the link and the triggers of the marked crossings, in which the link drains
-one packet fewer at 7.56 ns, so the model refuses to send a trigger it
-cannot predict. Every interval of the interface description that is given
-in clk_core cycles holds for the grade in cycles. The figures in ns that the
-interface description gives for these windows hold at 8.316 ns only.
+The testbench runs at the grade's period. Its model takes the write edge of
+an APB access met by a core reset as the fourth clk_core edge after edge 1,
+counted from the clock, and run ``ring_full`` starts the link early enough
+for one packet per marked trigger and three more to leave before the first
+marked trigger, timed at the link rate. Every interval of the interface
+description that is given in clk_core cycles holds for the grade in cycles.
+The figures in ns that the interface description gives for these windows
+hold at 8.316 ns only.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
