@@ -69,7 +69,7 @@ The requirements allow a static drop of 3% per rail, and the drops of the
 chip's grid and of the block add. The block's own share, from the feed points
 down to its cells at the workload power of each release's sign-off run, is:
 
-.. list-table:: Static drop of the block from its feed points (sign-off check ``ir``, workload run in func_640 at typical, run ``repairs_signoff``)
+.. list-table:: Static drop of the block from its feed points (sign-off check ``ir``, workload run in func_640 at typical, run ``repairs_signoff_2``)
    :header-rows: 1
 
    * - Release
@@ -78,12 +78,12 @@ down to its cells at the workload power of each release's sign-off run, is:
      - Worst drop, VSS
    * - 2.2
      - 22.3 mW
-     - 0.728 mV (0.061%)
-     - 0.757 mV (0.063%)
+     - 0.727 mV (0.061%)
+     - 0.764 mV (0.064%)
    * - 3.1 (``icecap_l1b6``)
      - 19.5 mW
-     - 0.604 mV (0.050%)
-     - 0.706 mV (0.059%)
+     - 0.605 mV (0.050%)
+     - 0.738 mV (0.062%)
    * - 4.1
      - 24.5 mW
      - 0.637 mV (0.053%)
@@ -175,29 +175,28 @@ pin, from the routed database of each release:
      - Release 4.1
    * - func_640
      - slow
-     - 6.210
-     - 6.194
-     - 6.233
+     - 6.228
+     - 6.223
+     - 6.223
    * - func_640
      - fast
-     - 6.232
-     - 6.206
      - 6.225
+     - 6.225
+     - 6.221
    * - func_320
      - slow
-     - 12.419
-     - 12.471
-     - 12.427
+     - 12.436
+     - 12.412
+     - 12.438
    * - func_320
      - fast
+     - 12.473
      - 12.467
-     - 12.463
-     - 12.467
+     - 12.472
 
 The figures come from ``make rate-switch-timing`` on the routed databases of
-run ``repairs_build``, whose layouts the release run ``repairs_signoff``
-rebuilt. Release 3.1's low phase at slow, 6.194 ns, is 6 ps under the limit
-and stands as a listed miss.
+run ``repairs_build_2``, whose layouts the release run ``repairs_signoff_2``
+rebuilt.
 
 ``fc_phase`` is a clk_core output at the east edge, high in the cycles in which
 the next ``clu_strobe`` is expected. The fast-command decoder uses it to place

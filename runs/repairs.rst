@@ -224,8 +224,8 @@ databases. The grade's coverage build was killed for want of memory in this
 run, beside three sign-off runs and a CI run; its pending row names the
 bench runs that stop it.
 
-Misses
-------
+Misses of the first layout
+--------------------------
 
 - Bench run ``latency`` fails on the final netlists of releases 2.2 and 3.1
   from every start (``pslverr 0 prdata 0x00000040 while pready is 0``). Its
@@ -241,14 +241,149 @@ Misses
   (low phase), 6 ps under the limit.
 - The eight-bank block's spare tie net ``spare_column_2_0_low_2`` (above).
 
-Each needs a new layout from the scan or tree stage, which did not fit in
-this round.
+Each needed a new layout from the scan or tree stage (next section).
+
+Second layout
+-------------
+
+The second layout (working build ``repairs_build_2``, commits a043900 to
+c29d93e) starts at the scan stage for the eight-bank block and the
+derivative, and the grade's scan database came out byte for byte as before.
+Each miss of the first layout got one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Change
+     - First layout
+     - Second layout
+   * - bench run ``latency``, final netlists of 2.2 and 3.1
+     - scan enable gated by ``scan_mode`` in every product
+       (``enable_gate`` now the default, as in the grade)
+     - fails from every start
+     - passes on both netlists of all three
+   * - ``ro_clk`` narrowest phase at slow / fast (2.2, 3.1, 4.1)
+     - duty pair ``sg13g2_nand2_2`` + ``sg13g2_nor2_1`` in every product
+     - 6.210 / 6.232, 6.194 / 6.206, 6.233 / 6.225 ns
+     - 6.228 / 6.225, 6.223 / 6.225, 6.223 / 6.221 ns
+   * - SRAM output load at slow (3.1, 4.1; limit 64 fF)
+     - routed ECO buffers every macro output above 90% of its limit at the
+       pin (4 outputs in 3.1, 1 in 4.1)
+     - 67.66 fF, 64.56 fF
+     - worst 52.39 fF, 33.34 fF
+   * - ``spare_column_2_0_low_2`` extracted with 3 of 9 pins (2.2)
+     - routed ECO moves the tie cell of a split net to a free place at least
+       four sites away, then routes the net again
+     - sign-off ``parasitics`` fails
+     - tie cell moved 12 sites, every pin joined, ``parasitics`` passes
+
+The duty pairs were compared on the first layouts' routed databases by
+replacing the two cells and reading the rise and fall latencies at the pin,
+one corner a session (fall minus rise, min and max side, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - 2.2 slow / fast
+     - 3.1 slow / fast
+     - 4.1 slow / fast
+   * - ``nand2_1`` + ``nor2_1``
+     - -0.027 / +0.005
+     - -0.015 / +0.010
+     - +0.004 / +0.012
+   * - ``inv_1`` + ``nor2_1``
+     - +0.041 / +0.031
+     - +0.044 / +0.032
+     - +0.064 / +0.035
+   * - ``nand2_2`` + ``nor2_1``
+     - -0.016 / +0.010
+     - -0.005 / +0.014
+     - +0.014 / +0.017
+   * - ``nand2_1`` + ``nor2_2``
+     - -0.020 / +0.006
+     - -0.005 / +0.011
+     - +0.014 / +0.012
+
+The derivative's inverter and NOR, which had balanced release 3.0, left the
+fall 44 ps late on its first repaired layout, so the same pair can move by
+about 45 ps from one layout to the next. The routed phases of the second
+layout are within 17 ps of half the period.
+
+The first run of the derivative's and the grade's routed ECO stopped in the
+new buffering (``invalid command name "NULL"``): ``insert_buffer`` ignores
+the buffer's name when the net has one load, and the buffer is now found
+from the load's net. The eight-bank block had no output near its limit and
+was rebuilt from the ECO with the mended script.
+
+The testbench's two intervals fixed in ns (commit cfacab4) were changed in the
+same round. The old bench on the grade's sources at 7.56 ns:
+
+.. code-block:: text
+
+   fail run/test=core_reset: BENCH FAIL 126687.700 ns: APB  read 0x0c: read 0x00000000, expected 0x00000001
+   fail run/test=ring_full: BENCH FAIL 38554.465 ns: stimulus: trigger for marked crossing 1187 cannot be sent
+
+With the new bench, ``make function-l1b_132`` passes bench (19 of 19),
+coverage (852 of 852 lines, 284 of 284 branches) and mutants (29 of 30,
+control 20 of 20) at 7.56 ns, and ``signoff run --only gatesim`` on the
+grade's second-layout netlists passes every run. ``make function`` and
+``make function-l1b6`` pass as before.
+
+The working build's sign-off (the three configurations, with the first
+round's pending rows and views still committed) failed only where a pending
+row no longer matched a failure, on the views, which were then committed from
+that build, on the derivative's sign-off record (run without ``--record``:
+500 excepted endpoints against 496 recorded) and, for the grade, on the old
+bench's two runs. The grade's coverage compile was killed for memory there,
+beside a fourth coverage build.
+
+Release sign-off of the second layout
+-------------------------------------
+
+A clean clone of commit 4dcd84f beside the locked files, with an empty HOME,
+ran ``make signoff SIGNOFF_FLAGS=--record`` (run ``repairs_signoff_2``, 90
+minutes). It was not moved during the run. The three builds came out byte for
+byte as those of run ``repairs_build_2`` (DEF and views equal), and the
+pending list was empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``icecap_l1b`` (release 2.2)
+     - SIGNOFF PASS, 31 checks (frozen, levels and record not applicable)
+     - setup +0.593 ns, hold +0.056 ns, 22.33 mW, 522,212 um2, goals 8 of
+       8, faults 8
+   * - ``icecap_l1b6`` (release 3.1)
+     - SIGNOFF PASS, 31 checks (frozen, levels and record not applicable)
+     - setup +0.503 ns, hold +0.057 ns, 19.50 mW, 462,801 um2, goals 8 of
+       8, faults 7
+   * - ``icecap_l1b_132`` (release 4.1)
+     - SIGNOFF PASS, 32 checks (levels and record not applicable)
+     - setup +0.092 ns, hold +0.048 ns, 24.49 mW, 521,056 um2, goals 8 of
+       8, faults 6, frozen against the eight-bank block's database
+
+Coverage was 100% of lines and branches and mutants 29 of 30 (control 20 of
+20) for each, the grade's at 7.56 ns. The project's checks passed on the
+three final databases:
+
+.. code-block:: text
+
+   scan_shift: PASS, 8 chains of 480 to 481 flops, 1030 shift cycles
+   scan_shift: PASS, 8 chains of 430 to 431 flops, 930 shift cycles
+   scan_shift: PASS, 8 chains of 481 to 482 flops, 1032 shift cycles
+   clock_skew: PASS, 6 mode and corner runs     (each of the three)
+   presetn_paths: PASS, no path from presetn to the write path of clk_core registers that it does not reset
 
 Not run
 -------
 
-- Coverage and mutants of the grade at 7.56 ns, which the two listed bench
-  runs stop (and in this run the compiler was killed for memory).
 - No proof that mutant 7 (``apb_settle`` loaded with 0) changes no output.
 - ``presetn`` during an access has no bench run; fault 4 is shown on the
   netlist only.
+- The duty pair is not chosen from the routed database, and the cause of the
+  split extraction of ``spare_column_2_0_low_2`` was not found.

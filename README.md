@@ -26,7 +26,7 @@ The integration notes, with the pin order offered to the neighbours, are in
 
 ## Targets and results
 
-Figures of release 2.2 from its whole sign-off (run `repairs_signoff`, `make
+Figures of release 2.2 from its whole sign-off (run `repairs_signoff_2`, `make
 signoff SIGNOFF_FLAGS=--record` on a clean clone, [runs/repairs.rst](runs/repairs.rst))
 and the project's checks on the same database. The derivative's and the
 grade's figures are in section Repairs, and every run is in
@@ -34,22 +34,22 @@ grade's figures are in section Repairs, and every run is in
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| Power, workload run, func_640, typical | <= 27.3 mW | 22.34 mW | `repairs_signoff` (`power`, `goals`) |
-| Standard-cell area | <= 522,778 um2 | 522,014 um2 | `repairs_signoff` (`placement`, `goals`) |
-| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.566 ns func_640 and func_320 ns | `repairs_signoff` (`slack`) |
-| Hold, every mode, slow and fast | slack >= 0 | +0.031 ns at fast (flow timing +0.081 ns in func, +0.006 ns in shift at the `ro_clk` pin) ns | `repairs_signoff` (`slack`) |
-| Skew per domain, each mode, routed | <= 0.6 ns | clk_core 0.452, readout 0.012, scan_clk 0.452 at slow; 0.224, 0.011, 0.224 at fast | `repairs_signoff` (`make clock-skew`) |
-| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | 2.675 / 1.260 ns at slow | `repairs_signoff` (`make clock-skew`) |
-| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; 6.210 ns slow, 6.232 ns fast at the routed pin | `repairs_signoff` (bench `+test=rate_switch`); `make rate-switch-timing` on run `repairs_build`, whose layout it rebuilt |
-| Rate switches under readout | >= 20 each way | 27 to 320, 27 to 640 | `repairs_signoff` (bench `+test=rate_switch`) |
-| Trigger rate, 8-cluster packets at 320 Mb/s | >= 1,000 kHz | 1,083.2 kHz | `repairs_signoff` (bench `+test=workload`) |
-| Trigger to first FIFO word | <= 12 cycles | 5 cycles | `repairs_signoff` (bench `+test=latency`) |
-| Outline | die <= 2,166,000 um2 | 3,603.4 x 601.0 um (2,165,691 um2), LEF equal to release 2.1's | `repairs_signoff` (`goals`, `rebuilt`) |
-| Static IR drop per rail | <= 3% | 0.061% VDD (0.728 mV), 0.063% VSS (0.757 mV) at 22.3 mW | `repairs_signoff` (`ir`, with the chip's feed points) |
-| Size | about 31,000 instances planned | 16,412 cells in the synthesis (the sign-off's count), ten SRAM macros; 1,576 hold cells, 434 in the shift class | `repairs_signoff` (`size`, `placement`) |
-| DRC, LVS | clean | 0 DRC violations (862 rules); LVS matched | `repairs_signoff` (`drc`, `lvs`) |
-| Coverage | 90% lines and branches | 100% lines (846 of 846), 100% branches (282 of 282) | `repairs_signoff` (`coverage`) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (3 proved equivalent, 2 set aside; survivor `apb_settle`, under Status), 20 of 20 (5 proved equivalent) | `repairs_signoff` (`mutants`) |
+| Power, workload run, func_640, typical | <= 27.3 mW | 22.33 mW | `repairs_signoff_2` (`power`, `goals`) |
+| Standard-cell area | <= 522,778 um2 | 522,212 um2 | `repairs_signoff_2` (`placement`, `goals`) |
+| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.593 ns func_640 and func_320 | `repairs_signoff_2` (`slack`) |
+| Hold, every mode, slow and fast | slack >= 0 | +0.056 ns in scan_shift at fast, +0.081 ns in func | `repairs_signoff_2` (`slack`) |
+| Skew per domain, each mode, routed | <= 0.6 ns | clk_core 0.435, readout 0.017, scan_clk 0.435 at slow; 0.174, 0.012, 0.213 at fast | `repairs_signoff_2` (`make clock-skew`) |
+| Insertion, clk_core / readout from the switch inputs | <= 3.0 / 2.7 ns | 2.640 / 1.250 ns at slow | `repairs_signoff_2` (`make clock-skew`) |
+| Narrowest `ro_clk` phase | >= 6.2 ns | 6.237 ns in RTL simulation; 6.228 ns slow, 6.225 ns fast at the routed pin | `repairs_signoff_2` (bench `+test=rate_switch`); `make rate-switch-timing` on run `repairs_build_2`, whose layout it rebuilt |
+| Rate switches under readout | >= 20 each way | 27 to 320, 27 to 640 | `repairs_signoff_2` (bench `+test=rate_switch`) |
+| Trigger rate, 8-cluster packets at 320 Mb/s | >= 1,000 kHz | 1,083.2 kHz | `repairs_signoff_2` (bench `+test=workload`) |
+| Trigger to first FIFO word | <= 12 cycles | 5 cycles | `repairs_signoff_2` (bench `+test=latency`) |
+| Outline | die <= 2,166,000 um2 | 3,603.4 x 601.0 um (2,165,691 um2), LEF equal to release 2.1's | `repairs_signoff_2` (`goals`, `rebuilt`) |
+| Static IR drop per rail | <= 3% | 0.061% VDD (0.727 mV), 0.064% VSS (0.764 mV) at 22.3 mW | `repairs_signoff_2` (`ir`, with the chip's feed points) |
+| Size | about 31,000 instances planned | 16,412 cells in the synthesis (the sign-off's count), ten SRAM macros; 1,516 hold cells, 421 in the shift class | `repairs_signoff_2` (`size`, `placement`) |
+| DRC, LVS | clean | 0 DRC violations (862 rules); LVS matched | `repairs_signoff_2` (`drc`, `lvs`) |
+| Coverage | 90% lines and branches | 100% lines (846 of 846), 100% branches (282 of 282) | `repairs_signoff_2` (`coverage`) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (3 proved equivalent, 2 set aside; survivor `apb_settle`, under Status), 20 of 20 (5 proved equivalent) | `repairs_signoff_2` (`mutants`) |
 
 Skew is the spread of the register and macro clock arrivals of one domain
 (`make clock-skew`); the readout domain is the registers behind the rate
@@ -75,9 +75,8 @@ testbench, coverage and mutants, `make prove-ring-writer`, `make ring-sweep`,
 its flow through scan stitching, `--early` and the floorplan check) and for
 the speed grade (`make PRODUCT=l1b_132 ci-l1b_132`: its flow through scan
 stitching, `--early`, the floorplan check, `make prove-head-select`, its
-testbench, coverage and mutants at 7.56 ns, which end SIGNOFF OPEN on the two
-listed bench misses, and coverage and mutants of its sources with the bench
-at 8.316 ns), each side with its log in `build/`. `.ci/run` calls it on a
+testbench, coverage and mutants at 7.56 ns, and coverage and mutants of its
+sources with the bench at 8.316 ns), each side with its log in `build/`. `.ci/run` calls it on a
 clean clone with an empty HOME.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
@@ -126,23 +125,11 @@ below): a `LATENCY` write is refused while a trigger is in flight, the ring
 tail's validity comes from the same latency as its table word, an
 `ECC_TEST` pattern written as the waiting one is applied is kept, and
 `presetn` reaches the core's write path only through a synchronizer on
-`clk_core`. Each is laid out from the sources, and the four tests pass on
-each. **None of the three is signed off**: the whole sign-off from a clean
-clone (run `repairs_signoff`) left misses of the layouts open, each listed in
-the pending list with its figure and cause and named below, and the grade's
-two bench runs at 7.56 ns stay open as before. The run ended SIGNOFF FAIL
-for all three, because rows of the pending list were added while it ran;
-with the list as committed, the checks concerned, run again on the same build,
-end OPEN (run `repairs_signoff_pending`). Open for release 2.2: bench run
-`latency` on the final netlist (its `scan_en` part) and one spare tie net
-that the extraction splits. Open for release 3.1: the same bench run, one SRAM
-output at 67.66 fF against 64 fF and the narrowest `ro_clk` phase, 6.194 ns at
-slow against 6.2 ns. Open for release 4.1: one SRAM output at 64.56 fF and the
-two bench runs. Every other check passed, goals and faults included, and the
-project's checks passed on all three databases. The pending list,
-[tb/pending](tb/pending), holds the grade's rows as before, the eight-bank
-block's spare tie net that the extraction splits and the derivative's
-`ro_clk` phase at slow.
+`clk_core`. Each release is laid out from the sources, and the four tests
+pass on the RTL and on both netlists of each. A whole sign-off from a clean
+clone beside the locked files (run `repairs_signoff_2`) gave SIGNOFF PASS for all three (icecap_l1b 31 checks, icecap_l1b6 31, icecap_l1b_132 32),
+and the project's checks passed on all three final databases. The pending
+list, [tb/pending](tb/pending), is empty.
 
 Closed:
 
@@ -180,10 +167,10 @@ Closed:
   [doc/integration.rst](doc/integration.rst).
 
 Not agreed yet: the pin order with the four neighbours (see the integration
-notes). Thin margins of release 2.2: the narrowest `ro_clk` phase at the
-routed pin is 6.210 ns at slow against 6.2 ns, and hold at the `ro_clk` pin
-in shift is +0.006 ns at fast in the flow's timing (the sign-off's worst hold
-is +0.031 ns).
+notes). Thin margins: the narrowest `ro_clk` phase at the routed pin is
+6.221 to 6.228 ns against 6.2 ns in the three releases, the derivative's
+clk_core skew at slow is 0.571 ns against 0.6 ns, and the grade's setup slack
+at slow is +0.092 ns.
 
 Weaknesses found and not mended:
 
@@ -226,20 +213,19 @@ Weaknesses found and not mended:
 - A `LATENCY` write is refused while a trigger is in flight, and with the
   link stopped (`ro_en` 0) and the FIFO full the queue does not drain, so
   software must set `ro_en` before it changes the latency.
-- The derivative's narrowest routed `ro_clk` phase is 6.194 ns at slow,
-  6 ps under the 6.2 ns limit ([tb/pending](tb/pending)), and its hold at the
-  `ro_clk` pin in shift (+0.121 ns at fast) rests on the readout tree's later
-  place in shift, which the legs stage sets at slow only.
-- The eight-bank block's spare tie net `spare_column_2_0_low_2` is extracted
-  with three of its nine pins joined, while the routing check and LVS find it
-  whole ([tb/pending](tb/pending)).
-- In releases 2.2 and 3.1, as in 2.0, 2.1 and 3.0, the flops' scan enable is `scan_en` alone, so
-  with `scan_en` raised and `scan_mode` low the chains shift on the
-  functional clocks. The testbench does that in run `latency`, which passes
-  on their layout netlists. By a reading of release 2.1's chain order, not
-  simulated, no nonzero bit reaches `prdata` before the APB domain's reset
-  synchronizer is cleared; in the grade's order one did, and the grade gates
-  the enable with `scan_mode`.
+- The derivative's hold at the `ro_clk` pin in shift rests on the readout
+  tree's later place in shift, which the legs stage sets at slow only.
+- The `ro_clk` duty pair is one fixed choice of cells for all three
+  releases. The distortion it leaves moved by about 45 ps between two
+  layouts of the derivative, and the flow does not choose the pair from the
+  routed database.
+- The routed ECO moves the tie cell of a spare net whose extraction misses a
+  load and routes the net again (the eight-bank block's
+  `spare_column_2_0_low_2`, moved 12 sites). Why the extraction split the
+  net while the routing check and LVS found it whole was not found.
+- Releases 2.0, 2.1 and 3.0 take the flops' scan enable from `scan_en`
+  alone, so with `scan_en` raised and `scan_mode` low their chains shift on
+  the functional clocks.
 - The derivative's synthesis keeps one flip-flop that equals another
   (`kept_registers`), because the sign-off's proof of the netlist against
   the RTL could not pair the merged register, which has no reset.
@@ -264,53 +250,68 @@ before each mend, is [runs/repairs.rst](runs/repairs.rst).
 | `presetn`'s asynchronous assertion reached the data of configuration registers that it does not reset, so a voted register could keep a mix of old and new bits | `presetn` passes a two-stage synchronizer on `clk_core` before the settle, the request synchronizer and the configuration gate see it; the APB request fields have no reset; the rate copies keep their asynchronous reset. `presetn` must now be low for at least two `clk_core` cycles | `make presetn-paths` on the synthesized netlist: 279 paths before the mend, none after |
 
 Each test failed on the sources before the mend, at eight and six banks and
-at 7.56 ns, and passes after it on the RTL at eight and six banks and on the
-grade's sources at 8.316 ns. At 7.56 ns the grade's bench fails only the two
-listed runs, as before. In the whole sign-off the three bench runs that carry
-the tests pass on both netlists, except that run `latency` fails on the final
-netlists of releases 2.2 and 3.1 in its last part, which shifts the scan
-chains with `scan_en` alone (below).
+at 7.56 ns, and passes after it on the RTL and on both netlists of the three
+releases.
 
 The three products are laid out from synthesis to GDS. ECO 2 is now part of
 the sources, so the eight-bank block is built in one pass and its LEF is the
-same file as release 2.1's. Two settings follow from the first routed builds
-of the repaired sources (run `repairs_build`): the eight-bank block buffers
-its scan_clk leg before the legs are balanced, as the derivative and the
-grade do (scan_clk skew 0.600 ns at slow without it), and the derivative aims
-its readout tree 0.15 ns later in shift instead of 0.25 ns (0.608 ns of
-scan_clk skew with the readout registers latest). The routed ECO now skips
-buffer removal, which crashed the resizer on one eight-bank build, and leaves
-an SRAM output over a limit to `repair_design`, where it had stopped on the
-derivative.
+same file as release 2.1's. Settings that follow from the routed builds of
+the repaired sources (runs `repairs_build` and `repairs_build_2`,
+[runs/repairs.rst](runs/repairs.rst)):
+
+- The flops' scan enable is `scan_en` gated by `scan_mode` in every
+  product, as in release 4.0. With `scan_en` alone the chains shifted on the
+  functional clocks in bench run `latency`, and a 1 reached `prdata` on the
+  final netlists of the first layouts of releases 2.2 and 3.1.
+- The `ro_clk` duty pair is `sg13g2_nand2_2` ahead of `sg13g2_nor2_1` in
+  every product. Of the pairs tried on the first layouts, it left the
+  narrowest phases closest to half the period at both corners. The
+  derivative's first layout had 6.194 ns at slow with its own pair.
+- The routed ECO puts a buffer at every SRAM output above 90% of its
+  capacitance limit, since the resizer buffers no macro output (the first
+  layouts had 67.66 fF and 64.56 fF against 64 fF), and moves the tie cell of
+  a net whose extraction misses a load before routing it again.
+- The eight-bank block buffers its scan_clk leg before the legs are balanced,
+  as the derivative and the grade do, the derivative aims its readout tree
+  0.15 ns later in shift instead of 0.25 ns, and the routed ECO skips buffer
+  removal, which crashed the resizer on one eight-bank build.
+
+The testbench's model of a core reset met by an APB write now takes the write
+edge from the clock, the fourth clk_core edge after edge 1, and run
+`ring_full` starts the link early enough for the queue to drain before its
+marked triggers. Both intervals were fixed in ns, so the two runs failed at
+7.56 ns while the design behaved as specified. They now pass at 7.56 ns, and
+the grade's coverage and mutants run at its own period.
 
 Figures of each release before and after the repairs. Those of releases 2.1,
 3.0 and 4.0 are from runs `release_2_1`, `release_3_0` and `release_4_0`, and
-those of releases 2.2, 3.1 and 4.1 from run `repairs_signoff` (commit
-2cd766c) and the project's scripts on its databases, which are those of run
-`repairs_build` byte for byte.
+those of releases 2.2, 3.1 and 4.1 from run `repairs_signoff_2` (commit
+4dcd84f) and the project's scripts on the databases of run `repairs_build_2`,
+which that run rebuilt.
 
 | Figure | 2.1 | 2.2 | 3.0 | 3.1 | 4.0 | 4.1 |
 |---|---|---|---|---|---|---|
-| Setup at slow (sign-off) | +0.559 | +0.566 | +0.527 | +0.501 | +0.178 | +0.092 |
-| Hold, every mode and corner (sign-off) | +0.079 | +0.031 | +0.044 | +0.037 | +0.059 | +0.064 |
-| clk_core skew slow / fast, insertion (ns) | 0.429 / 0.238 / 2.934 | 0.452 / 0.224 / 2.675 | 0.460 / 0.200 / 2.751 | 0.559 / 0.241 / 2.841 | 0.478 / 0.185 / 2.754 | 0.394 / 0.216 / 2.838 |
-| scan_clk skew at slow (ns) | 0.465 | 0.452 | 0.470 | 0.559 | 0.478 | 0.394 |
-| Narrowest routed `ro_clk` phase, slow / fast (ns) | 6.234 / 6.226 | 6.210 / 6.232 | 6.224 / 6.216 | **6.194** / 6.206 | 6.215 / 6.233 | 6.233 / 6.225 |
-| Power, workload run (mW, bound) | 22.52 (27.3) | 22.34 (27.3) | 19.51 (20.5) | 19.49 (20.5) | 24.37 (26.3) | 24.49 (26.3) |
-| Standard-cell area (um2, bound) | 522,763 (522,778) | 522,014 (522,778) | 464,022 (485,000) | 462,478 (485,000) | 520,671 (549,000) | 521,010 (549,000) |
+| Setup at slow (sign-off) | +0.559 | +0.593 | +0.527 | +0.503 | +0.178 | +0.092 |
+| Hold, every mode and corner (sign-off) | +0.079 | +0.056 | +0.044 | +0.057 | +0.059 | +0.048 |
+| clk_core skew slow / fast, insertion (ns) | 0.429 / 0.238 / 2.934 | 0.435 / 0.174 / 2.640 | 0.460 / 0.200 / 2.751 | 0.571 / 0.248 / 2.843 | 0.478 / 0.185 / 2.754 | 0.402 / 0.223 / 2.846 |
+| scan_clk skew at slow (ns) | 0.465 | 0.435 | 0.470 | 0.571 | 0.478 | 0.402 |
+| Narrowest routed `ro_clk` phase, slow / fast (ns) | 6.234 / 6.226 | 6.228 / 6.225 | 6.224 / 6.216 | 6.223 / 6.225 | 6.215 / 6.233 | 6.223 / 6.221 |
+| Power, workload run (mW, bound) | 22.52 (27.3) | 22.33 (27.3) | 19.51 (20.5) | 19.50 (20.5) | 24.37 (26.3) | 24.49 (26.3) |
+| Standard-cell area (um2, bound) | 522,763 (522,778) | 522,212 (522,778) | 464,022 (485,000) | 462,801 (485,000) | 520,671 (549,000) | 521,056 (549,000) |
 | Synthesized cells (sign-off's count) | 16,440 | 16,412 | 14,148 | 14,298 | 16,426 | 16,500 |
-| Hold cells (shift class) | 1,677 (473) | 1,576 (434) | 1,615 (415) | 1,623 (452) | 1,462 (410) | 1,448 (361) |
-| Static drop, worst rail | 0.063% | 0.063% | 0.062% | 0.059% | 0.060% | 0.053% |
-| SRAM outputs over 64 fF at slow | none | none | none | **1** (67.66 fF) | none | **1** (64.56 fF) |
-| Mutants, all / control | 30 / 20 | 29 / 20 | 30 / 20 | 29 / 20 | 30 / 20 (bench at 8.316 ns) | 29 / 20 (bench at 8.316 ns, working build of 0277a3d) |
+| Hold cells (shift class) | 1,677 (473) | 1,516 (421) | 1,615 (415) | 1,412 (327) | 1,462 (410) | 1,406 (350) |
+| Static drop, worst rail | 0.063% | 0.064% | 0.062% | 0.062% | 0.060% | 0.053% |
+| Worst SRAM output load at slow (limit 64 fF) | | 48.56 fF | | 52.39 fF | | 33.34 fF |
+| Bench runs passing | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 10 of 12 | 12 of 12 |
+| Mutants, all / control | 30 / 20 | 29 / 20 | 30 / 20 | 29 / 20 | 30 / 20 (bench at 8.316 ns) | 29 / 20 |
 
 The hold cells of releases 2.2, 3.1 and 4.1 come from `make delay-cells` on
 the final databases, the `ro_clk` phases from `make rate-switch-timing` and the
-skew from `make clock-skew`. In bold are the misses, listed in
-[tb/pending](tb/pending) with their causes, together with the eight-bank
-block's spare tie net that the extraction splits and the `scan_en` part of
-bench run `latency`, which fails on the final netlists of releases 2.2 and
-3.1 because their scan enable is `scan_en` alone.
+skew from `make clock-skew`.
+
+![routed layout of release 3.1, spare cells in magenta](runs/routed_release_3_1.png)
+
+![routed layout of release 4.1, spare cells in magenta](runs/routed_release_4_1.png)
 
 ## Earlier releases
 
@@ -417,7 +418,7 @@ Open for the grade:
 
 - Two runs of the locked testbench fail at 7.56 ns, on the RTL, on both
   netlists and on release 2.1's own sources, and pass at 7.95 ns and slower
-  ([tb/pending](tb/pending)). `core_reset`: the model fixes the window in
+  (listed in the pending list at commit 9185027). `core_reset`: the model fixes the window in
   which a RATE write met by a core reset counts as taken at edge 1 + 25 ns,
   three cycles of 8.316 ns, where the design's write edge (the fourth clk_core
   edge) comes from 22.9 ns. `ring_full`: the bench leaves a fixed number of
@@ -428,6 +429,8 @@ Open for the grade:
   mutants cannot run at 7.56 ns, and the same two runs fail at gate level.
   Coverage and mutants of the same sources with the bench at 8.316 ns pass at
   100% and 30 of 30 / 20 of 20 (`make function-l1b_132-chip-clock`).
+  Release 4.1's testbench takes both intervals from the clocks (section
+  Repairs).
 - Thin margins: the narrowest `ro_clk` phase at slow is 6.215 ns (15 ps in
   hand), hold in shift at fast is +0.059 ns at the `ro_clk` pin, and the
   bank reads have +0.178 ns.
