@@ -151,9 +151,9 @@ Closed:
   and at the configuration, APB, trigger match and packet builder, inputs
   tied, outputs free, the 18 spare flip-flops on their unit's clock tree and
   in the scan chains; `make check-floorplan` counts them by region.
-- Scan: eight chains of 479 to 480 flip-flops with four lockup latches, each
-  ending on a flip-flop reset from a port, with `scan_out` held low by
-  `scan_mode` in functional use; the shift simulation passes on the final
+- Scan: eight chains of 480 to 481 flip-flops with four lockup latches, each
+  ending on a flip-flop reset from a port, with the flops' scan enable and
+  `scan_out` held low by `scan_mode` in functional use; the shift simulation passes on the final
   netlist (`make scan-shift`), and the four-state reset simulation finds every
   output known after each reset (`make reset-sim`).
 - ECO 2's change (an APB write that the core has answered keeps its answer
