@@ -242,18 +242,18 @@ first window is cleared by the reset, so it makes no difference there, but
 ``RATE`` keeps its value, and in the second window any register keeps the
 write. Software that sees ``pslverr`` on a write while the core may have been
 reset must read the register back before it retries or reports the error,
-and must read ``ECC_TEST`` before it writes a pattern again. A ``LATENCY`` write
-is refused with ``pslverr`` while a trigger is in flight, so software clears
-``trig_en``, lets the link drain the queue (``ro_en`` at 1) and repeats the
-write until it is taken. The read is
-answered once the core is out of reset. The windows follow from the core
-side's answer being cleared by the reset and from the slave's two-cycle view
-of the reset, which a change in the metal layers cannot mend. Release 2.1
-changes only accesses whose ``penable`` comes late: in release 2.0 a write
-that is still waiting for ``penable`` when the reset falls also reports
-``pslverr``, whatever its timing, so with release 2.0 software reads the
-register back after every ``pslverr`` that can follow a core reset. An access
-in progress when ``presetn`` falls never completes.
+and must read ``ECC_TEST`` before it writes a pattern again. The read is
+answered once the core is out of reset. A ``LATENCY`` write is refused with
+``pslverr`` while a trigger is in flight, so software clears ``trig_en``, lets
+the link drain the queue (``ro_en`` at 1) and repeats the write until it is
+taken. The windows follow from the core side's answer being cleared by the
+reset and from the slave's two-cycle view of the reset, which a change in
+the metal layers cannot mend. Release 2.1 changes only accesses whose
+``penable`` comes late: in release 2.0 a write that is still waiting for
+``penable`` when the reset falls also reports ``pslverr``, whatever its
+timing, so with release 2.0 software reads the register back after every
+``pslverr`` that can follow a core reset. An access in progress when
+``presetn`` falls never completes.
 
 .. list-table::
    :header-rows: 1

@@ -661,13 +661,12 @@ pattern is discarded. Only ``RATE``, which the core reset does not clear,
 keeps such a write. If the fall meets the edge that samples ``penable`` for a
 read that waits for it, ``prdata`` is not defined.
 
-A core reset whose pulse spans no rising edge of ``pclk`` is not seen by the
-slave. The access then ends in the cycle after the first edge from edge 4 on
-that samples ``penable`` high, with the outcome of the table above, or
-normally if its request reaches the core after the reset has ended. Such a
-reset clears the core's answer and the core answers again in its first cycle
-after the reset, so ``pready`` can come one edge that samples ``penable``
-high later.
+A core reset that the slave does not see ends the access in the cycle after
+the first edge from edge 4 on that samples ``penable`` high, with the outcome
+of the table above, or normally if its request reaches the core after the
+reset has ended. Such a reset clears the core's answer and the core answers
+again in its first cycle after the reset, so ``pready`` can come one edge
+that samples ``penable`` high later.
 
 In an access whose ``penable`` follows the APB3 order the answer is taken at
 edge 4, so the row for a late ``penable`` does not arise, and such accesses
