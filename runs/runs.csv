@@ -73,3 +73,4 @@ ci_dc58f12,ci,,,,,,,.ci/run on a clean clone of dc58f12 with an empty HOME: ci: 
 repairs_build_2,route,0.092,0,0.004,0,,,"second layout of the repaired sources (working build, a043900 to c29d93e): scan enable gated by scan_mode in every product, duty pair nand2_2+nor2_1, routed ECO buffers SRAM outputs above 90% of the cap limit and moves the tie cell of a split net; flow setup at slow +0.593 / +0.503 / +0.092 ns, flow hold at fast +0.042 / +0.059 / +0.004 ns (eight banks / six banks / grade); ro_clk narrowest phase 6.225 / 6.223 / 6.221 ns; views committed from it"
 repairs_signoff_2,signoff,0.092,0,0.048,0,0,522212,"clean clone of 4dcd84f with an empty HOME, make signoff --record, not moved: builds equal to repairs_build_2 byte for byte, pending list empty; SIGNOFF PASS for icecap_l1b (31 checks), icecap_l1b6 (31) and icecap_l1b_132 (32); goals 8 8 8; faults 8 7 6; project checks pass on all three; power 22.33 / 19.50 / 24.49 mW; cell area 522212 / 462801 / 521056 um2; setup +0.593 / +0.503 / +0.092 ns; hold +0.056 / +0.057 / +0.048 ns"
 ci_c34998f,ci,,,,,,,.ci/run on a clean clone of c34998f with an empty HOME: ci: 20 passed 0 failed in 14.3 min (the grade's coverage and mutants now run at 7.56 ns)
+ci_7e343ca,ci,,,,,,,".ci/run on a clean clone of 7e343ca (interface description and integration notes corrected, no source or flow change) with an empty HOME: ci: 20 passed, 0 failed in 11.9 min"
