@@ -261,6 +261,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_STAGGER ?= 480
 signoff:
 	rm -rf $(BASE) build/l1b6 build/l1b_132 build/checks build/signoff.status
+	@mkdir -p build
 	{ $(MAKE) views > build/views_icecap_l1b.log 2>&1 \
 	    || echo "icecap_l1b views" >> build/signoff.status; } & \
 	{ $(MAKE) PRODUCT=l1b6 views > build/views_icecap_l1b6.log 2>&1 \
