@@ -128,7 +128,12 @@ tail's validity comes from the same latency as its table word, an
 `clk_core`. Each release is laid out from the sources, and the four tests
 pass on the RTL and on both netlists of each. A whole sign-off from a clean
 clone beside the locked files (run `repairs_signoff_2`) gave SIGNOFF PASS for all three (icecap_l1b 31 checks, icecap_l1b6 31, icecap_l1b_132 32),
-and the project's checks passed on all three final databases. The pending
+and the project's checks passed on all three final databases. Plain `make
+signoff` on a clean clone of fa7afd5 with no `build/` and an empty HOME (run
+`clean_signoff_fa7afd5`, 84 min) gave SIGNOFF PASS for all three again
+(32, 32 and 33 checks: the `record` check, that the main figures lie within
+2% of [runs/signoff.csv](runs/signoff.csv), is among them) with the same
+figures to the digits given here, and the project's checks passed. The pending
 list, [tb/pending](tb/pending), is empty.
 
 Closed:
