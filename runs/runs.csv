@@ -75,3 +75,4 @@ repairs_signoff_2,signoff,0.092,0,0.048,0,0,522212,"clean clone of 4dcd84f with 
 ci_c34998f,ci,,,,,,,.ci/run on a clean clone of c34998f with an empty HOME: ci: 20 passed 0 failed in 14.3 min (the grade's coverage and mutants now run at 7.56 ns)
 ci_7e343ca,ci,,,,,,,".ci/run on a clean clone of 7e343ca (interface description and integration notes corrected, no source or flow change) with an empty HOME: ci: 20 passed, 0 failed in 11.9 min"
 clean_signoff_fa7afd5,signoff,0.092,0,0.048,0,0,522212,"clean clone of fa7afd5 with no build/ and an empty HOME, plain make signoff (no --record), 84 min: SIGNOFF PASS for icecap_l1b (32 checks), icecap_l1b6 (32) and icecap_l1b_132 (33), record check passed for each; goals 8 8 8; faults 8 7 6; project checks pass on all three; power 22.33 / 19.50 / 24.49 mW; cell area 522212 / 462801 / 521056 um2; setup +0.593 / +0.503 / +0.092 ns; hold +0.056 / +0.057 / +0.048 ns"
+ci_60e8aa2,ci,,,,,,,".ci/run on a clean clone of 60e8aa2 (make signoff creates build/; README and run list) with an empty HOME: ci: 20 passed, 0 failed in 13.0 min"
